@@ -167,15 +167,21 @@ was received                                   job's status beat has been accept
                                                the next job
 ``LOAD`` or ``STRIP`` with no job running      Discarded without a status beat
 ``STRIP`` other than the one expected          Order error
-``LOAD`` after the job's last strip            Order error
+Any header after the running job's last       Held (``s_axis_tready`` low) until the running
+strip was received                             job's status beat has been accepted, then
+                                               treated as with no job running
 Any other type                                 Bad type error
 =============================================  ================================================
 
 A ``LOAD`` header is accepted only when the datapath is idle: every pixel accepted
 before it has been computed completely and the gate is not running.
 Until then ``s_axis_tready`` stays low with the header waiting.
-A ``LOAD`` between strips therefore never changes what an earlier pixel computes,
-and always changes what a later pixel computes.
+The gate starts as soon as the last pass-1 strip is finished and counts as running
+from then on, so a ``LOAD`` sent between pass 1 and pass 2 is written after the gate.
+A ``LOAD`` between strips therefore never changes what an earlier pixel or gate
+computes, and always changes what a later one computes.
+Words 0 to 175 of ``u_pool_scale`` belong to the engine: a ``LOAD`` that covers them is
+accepted, but its writes to those words are dropped.
 The order of memory reads and ``LOAD`` writes needs no further rule.
 
 Errors and the status beat
@@ -285,7 +291,7 @@ channels 16g + 6i + k in bits 21k+20:21k, for k = 0 to 5 (k = 0 to 3 in word 2).
 Scale word i of group g holds channels 16g + 3i + k in bits 9k+8:9k, for i = 0 to 3 and
 k = 0 to 2, and word 4 and 5 hold channels 16g + 12 + 2(i-4) + k for k = 0 and 1.
 The engine writes words 0 to 175 of ``u_pool_scale`` itself before it reads them in a job,
-so a ``LOAD`` there has no effect on results.
+and drops ``LOAD`` writes to them.
 Words 240 to 255 of ``u_pool_scale`` and 144 to 255 of ``u_weights_depthwise`` are not read.
 
 Reset

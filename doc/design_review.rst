@@ -1,0 +1,186 @@
+Peipus-SE design review
+=======================
+
+The Peipus-SE plan was reviewed twice before its RTL was written.
+The first round had only the requirements and the first architecture plan, and worked
+concrete cases through it, looking at ordinary operation, at limits, errors and mode
+changes, and at the budgets.
+The second round worked cases through the plan as fixed after the first.
+Each finding below comes with its failing case, and every one but R4 changed the plan or
+the Peipus-SE interface.
+
+A serious finding gives wrong or lost results or misses a target.
+A minor one would have been found later, at some cost.
+Testbench runs are named by their plusarg (``+test=NAME``).
+The runs and checks in the last column are planned, and none of them has run yet.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Every requantization saturated to INT8, so the gate expand gave at most 127 and
+       the scale at most 255.
+       With the depthwise ReLU off and d = -128, the operand is
+       (-128 x 255 + 128) >> 8 = -127, and each output is off by that channel's
+       weight.
+     - serious
+     - The gate expand saturates to -128..128, and the scale is that value plus 128
+       (9 bits), so a saturated gate gives 256.
+     - ``+test=gate``, with a saturated gate, ReLU off and d = -128, bit-exact against
+       the model
+   * - R2
+     - The depthwise requantizer drains 16 lanes in cycles 9 to 24 of a group, but the
+       next group reloads the lanes at cycle 16, so lanes 7 to 15 were lost.
+       The projection lanes had no result registers, so each output pixel either lost
+       sums or stalled 15 cycles (2,940 cycles at the workload, 29,300 in all).
+     - serious
+     - A 20-bit result register in each depthwise lane, and two 32-bit result registers
+       in each projection lane (about 1,350 flops).
+     - ``+test=workload`` (``FIGURE block_cycles``) and ``+test=largest`` (``cout``
+       32), bit-exact
+   * - R3
+     - A pass-2 ``STRIP`` whose header says 198 beats ends on beat 100.
+       The open output packet then never closes, and counting on would take the next
+       job's headers as pixels.
+       After a reset in mid-packet, pixel data from the host was decoded as a header
+       and could ``LOAD`` garbage.
+     - serious
+     - Job abort, as the Peipus-SE interface, section Errors and the status beat, now
+       states.
+       A short ``STRIP`` is completed with zero pixels, bad packets are discarded, and
+       after a reset the host restarts on a packet boundary.
+     - ``+test=errors`` (short and long ``STRIP``, bad type, ``LOAD`` out of range) and
+       ``+test=reset_mid`` (reset in mid-``STRIP``, then a new job)
+   * - R4
+     - Counted from the clock pin, ``done`` must reach its pin by 893 - 27 - 450 =
+       416 ps, which a register clocked 350 ps late cannot meet.
+     - raised as serious
+     - No change.
+       Port budgets count from the mean clock arrival at our registers, because the
+       neighbours' clocks are matched to ours, so the insertion delay cancels.
+       Registers on port paths must sit within 30 ps of the mean arrival.
+     - Sign-off timing (sdc, clocks, slack) at every corner after routing
+   * - R5
+     - After the last input pixel, output (12, 13) and row 13 remain, so the pass-2
+       tail is 15 pixel slots (960 cycles), not 14.
+       The measurement window and ``cr`` were not fixed.
+     - minor
+     - The budget reads about 26,400 cycles, the window starts at the first pass-1
+       ``STRIP`` header, the workload uses ``cr`` 16, and the testbench also reports
+       the count from the ``JOB`` header.
+     - ``+test=workload`` (``FIGURE`` lines)
+   * - R6
+     - At ``cin`` 8 a group took 8 cycles, but the depthwise memory must serve 15
+       reads and the expansion requantizer 16 results in it.
+     - minor
+     - A group lasts at least 16 cycles.
+     - ``+test=shapes`` at ``cin`` 8 and ``cin`` 1, bit-exact
+   * - R7
+     - The 256x128 memories cannot turn, because their M4 pins would face a
+       horizontal edge.
+       Three south memories lying down need 252 um of a 147 um edge, and the east
+       edge cannot hold the depthwise memory and four line buffers (218 um in 191 um).
+     - minor
+     - All macros stand upright in R0 or MY, buses cross the macros on M5 to M7,
+       and the plan gives a macro map with coordinates, pin sides, channels and
+       blockages.
+     - Floorplan check script in CI (orientation, pin sides, keep-outs) and the
+       congestion map of the first placement
+   * - R8
+     - At 12 lanes, bytes 12 to 15 of each weight word have no lane, and one group
+       per word would need 352 words at the largest shape.
+     - minor
+     - The memory maps hold for 16 lanes only.
+       A smaller ``LANES`` is an architecture change and gets a review of its own.
+     - Cell count of the first synthesis, which decides whether 16 lanes stay
+
+The first round also checked these and found them sound: memory depths at the largest
+shape, line-buffer words and the reuse of the column delay, port occupancy, pooling
+partial widths, INT32 headroom, a one-cycle 8 x 8 multiply and 32-bit accumulate at SS,
+the three-stage requantizer, SRAM read paths with the 10% macro derate, the scale path
+latency, pin counts on the west and south edges, and the hand-over from pass 1 to pass 2
+at map heights of 1 and 2.
+Static IR drop was not checked, because the round had no sheet or via resistances.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The host sends the next ``JOB`` right after the last pass-2 ``STRIP``.
+       Any ``JOB`` header started a fresh job, so it cleared the running job while its
+       tail was still being computed, and at the workload at least the last 15 output
+       beats and the status beat were lost.
+     - serious
+     - A ``JOB`` after the running job's last strip is held with ``s_axis_tready`` low
+       until that job's status beat is accepted.
+       A ``JOB`` while strips are still expected is an order error, and then starts
+       the next job (Peipus-SE interface, section Packet order).
+     - ``+test=stress`` (jobs back to back with random gaps and output stalls) and
+       ``+test=errors`` (``JOB`` in mid-pass)
+   * - P2
+     - A 20-column map comes in strips 16 and 6 columns wide.
+       The last row of strip 0 was finished during the first row of strip 1, as between
+       the passes, but it needs 15 pixel slots and strip 1's row has 6, so 9 outputs
+       were lost.
+     - serious
+     - Each strip is drained at its end with zero input.
+       The overlap stays only from pass 1 into pass 2 of a single-strip job, where
+       both rows have the same width.
+     - ``+test=shapes`` (maps of several strips with a narrow last strip), bit-exact
+   * - P3
+     - At ``cout`` 32 each projection lane takes two cycles per operand, 32 cycles for
+       a group of 16 channels.
+       At ``cin`` 16 a pass-2 group lasted 16 cycles, so the projection array fell 16
+       cycles behind in each group and lost the operands it had not taken.
+     - serious
+     - A pass-2 group lasts max(16, ``cin``, 16 x ceil(``cout``/16)) cycles.
+     - ``+test=shapes`` (``cout`` 32 at ``cin`` 8 and 16), bit-exact
+   * - P4
+     - ``LOAD`` packets for the projection, the gate and their records could arrive
+       between pass-1 strips, because pass 1 does not use them.
+       But the gate expand records lie in the depthwise memory, which pass 1 reads in
+       15 of 16 cycles, and the other records lie in ``u_pool_scale``, where the
+       previous strip's flushes still run.
+       A ``LOAD`` word met a read on the same port, and no rule gave the order.
+     - serious
+     - A ``LOAD`` header is accepted only when the datapath is idle, with every pixel
+       accepted before it computed completely and the gate not running.
+     - ``+test=loads`` (``LOAD`` packets between strips of both passes, with the
+       results before and after each checked)
+   * - P5
+     - At ``cexp`` 16 a pass-2 pixel is one group of 16 cycles (32 at ``cout`` 32).
+       In it ``u_pool_scale`` had to deliver 6 scale words and one projection record
+       per output channel on one port, 22 reads in 16 cycles at ``cout`` 16.
+     - serious
+     - The projection records must not take a read slot per output pixel, or such a
+       pixel is stretched to 6 x ceil(``cexp``/16) + ``cout`` cycles.
+       The plan states this requirement, and the mechanism is chosen with the RTL.
+     - ``+test=shapes`` (``cexp`` 16 at ``cout`` 16 and 32), bit-exact
+   * - P6
+     - ``u_line_buffer_3`` stood at x 86.7, y 63.6 in MY, with its pins east.
+       The lower 20 um of its pin side faced the west side of ``u_weights_reduce``
+       with no open rows, so those pins could not be reached.
+     - minor
+     - ``u_line_buffer_3`` moves to x 110.1, y 128 in R0, above ``u_pool_scale``,
+       which moves to x 110.1, leaving 15 um in front of both.
+       The blockage at x 86.7 to 95.1 extends up to y 84.
+     - Floorplan check script (pin sides, keep-outs, orientation) and the congestion
+       map of the first placement
