@@ -1,0 +1,34 @@
+// One depthwise MAC lane: nine taps into a 20-bit accumulator
+
+module depthwise_lane (
+    input  logic               clk,
+    input  logic [7:0]         operand,
+    input  logic [7:0]         weight,
+    input  logic               accumulate,
+    input  logic               accumulate_first,
+    input  logic               result_load,
+    output logic signed [19:0] result
+);
+
+    logic signed [7:0]  operand_q;
+    logic signed [7:0]  weight_q;
+    logic signed [15:0] product_q;
+    logic signed [19:0] accumulator_q;
+
+    always_ff @(posedge clk) begin
+        operand_q <= operand;
+        weight_q <= weight;
+        product_q <= operand_q * weight_q;
+        if (accumulate) begin
+            if (accumulate_first) begin
+                accumulator_q <= 20'(product_q);
+            end else begin
+                accumulator_q <= accumulator_q + 20'(product_q);
+            end
+        end
+        if (result_load) begin
+            result <= accumulator_q;
+        end
+    end
+
+endmodule
