@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -58,6 +58,7 @@
       "+test=errors",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
+      "+test=stress +seed=3 +case=errors",
       "+test=reset_mid",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2"

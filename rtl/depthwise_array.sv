@@ -13,10 +13,13 @@ module depthwise_array
     input  logic                       reset,
     input  logic                       scan_enable,
 
+    // Each unit reads its own offsets of the schedule and fields of the slots
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [SCHEDULE_LENGTH-1:0] schedule,
     input  slot_t                      drain_slot,
     input  slot_t                      depthwise_slot,
     input  slot_t                      requant_slot,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic                       gate_read,
     input  logic [7:0]                 gate_address,
@@ -29,7 +32,6 @@ module depthwise_array
 
     output logic signed [31:0]         requant_accumulator,
     output record_t                    requant_record,
-    output logic                       requant_valid,
     output logic                       result_valid,
     output logic [3:0]                 result_lane
 );
@@ -41,7 +43,7 @@ module depthwise_array
     always_comb begin
         read_request = 1'b1;
         read_address = '0;
-        unique case (1'b1)
+        case (1'b1)
             schedule[1]:  read_address = RECORD_EXPANSION_BASE + 8'(3 * drain_slot.group);
             schedule[7]:  read_address = RECORD_EXPANSION_BASE + 8'(3 * drain_slot.group) + 8'd1;
             schedule[13]: read_address = RECORD_EXPANSION_BASE + 8'(3 * drain_slot.group) + 8'd2;
@@ -76,7 +78,8 @@ module depthwise_array
         end
     end
 
-    // Lanes: capture at 12, 13, 14, 16, 18, 20, 21, 22 and 24, accumulate two cycles later
+    // Lanes: capture at 12, 13, 14, 16, 18, 20, 21, 22 and 24, accumulate two
+    // cycles later, with the controls handed to the lanes a cycle ahead
     localparam int RESULT_LOAD = 27;
 
     logic               lane_clock;
@@ -85,8 +88,8 @@ module depthwise_array
     logic signed [19:0] lane_result [LANES];
 
     assign lane_enable = |schedule[RESULT_LOAD:12];
-    assign accumulate = schedule[14] || schedule[15] || schedule[16] || schedule[18] || schedule[20]
-                     || schedule[22] || schedule[23] || schedule[24] || schedule[26];
+    assign accumulate = schedule[13] || schedule[14] || schedule[15] || schedule[17] || schedule[19]
+                     || schedule[21] || schedule[22] || schedule[23] || schedule[25];
 
     clock_gate u_lane_gate (
         .clk         (clk),
@@ -101,7 +104,7 @@ module depthwise_array
             .operand          (tap_operand[8 * j +: 8]),
             .weight           (memory_data[8 * j +: 8]),
             .accumulate       (accumulate),
-            .accumulate_first (schedule[14]),
+            .accumulate_first (schedule[13]),
             .result_load      (schedule[RESULT_LOAD]),
             .result           (lane_result[j])
         );
@@ -164,7 +167,6 @@ module depthwise_array
         requant_lane_q <= {requant_lane_q[2:0], drain_lane_q};
     end
 
-    assign requant_valid = requant_stage_q[0];
     assign result_valid = requant_stage_q[3];
     assign result_lane = requant_lane_q[3];
 

@@ -1,4 +1,5 @@
-// One depthwise MAC lane: nine taps into a 20-bit accumulator
+// One depthwise MAC lane: nine taps into a 20-bit accumulator. The
+// accumulate controls arrive a cycle early and are registered per lane.
 
 module depthwise_lane (
     input  logic               clk,
@@ -14,13 +15,17 @@ module depthwise_lane (
     logic signed [7:0]  weight_q;
     logic signed [15:0] product_q;
     logic signed [19:0] accumulator_q;
+    logic               accumulate_q;
+    logic               first_q;
 
     always_ff @(posedge clk) begin
         operand_q <= operand;
         weight_q <= weight;
         product_q <= operand_q * weight_q;
-        if (accumulate) begin
-            if (accumulate_first) begin
+        accumulate_q <= accumulate;
+        first_q <= accumulate_first;
+        if (accumulate_q) begin
+            if (first_q) begin
                 accumulator_q <= 20'(product_q);
             end else begin
                 accumulator_q <= accumulator_q + 20'(product_q);

@@ -13,8 +13,11 @@ module expansion_array
     input  logic                       scan_enable,
 
     input  logic                       issue,
+    // Each unit reads its own offsets of the schedule and fields of the slot
+    /* verilator lint_off UNUSEDSIGNAL */
     input  slot_t                      next_slot,
     input  logic [SCHEDULE_LENGTH-1:0] schedule,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [5:0]                 input_channels,
 
     input  logic [255:0]               pixel_0,
@@ -23,11 +26,10 @@ module expansion_array
     output logic                       weight_enable,
     output logic [7:0]                 weight_address,
     input  logic [127:0]               weight_data,
-    input  logic [127:0]               record_data,
+    input  logic [125:0]               record_data,
 
     output logic signed [31:0]         requant_accumulator,
     output record_t                    requant_record,
-    output logic                       requant_valid,
     output logic                       result_valid
 );
 
@@ -80,7 +82,7 @@ module expansion_array
 
     // MAC control pipeline
     logic [2:0] mac_valid_q;
-    logic [2:0] mac_first_q;
+    logic [1:0] mac_first_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -88,7 +90,7 @@ module expansion_array
             mac_first_q <= '0;
         end else begin
             mac_valid_q <= {mac_valid_q[1:0], mac_q};
-            mac_first_q <= {mac_first_q[1:0], mac_q && index_q == 5'd0};
+            mac_first_q <= {mac_first_q[0], mac_q && index_q == 5'd0};
         end
     end
 
@@ -113,8 +115,8 @@ module expansion_array
             .clk              (lane_clock),
             .activation       (activation_select_q),
             .weight           (weight_data[8 * j +: 8]),
-            .accumulate       (mac_valid_q[2]),
-            .accumulate_first (mac_first_q[2]),
+            .accumulate       (mac_valid_q[1]),
+            .accumulate_first (mac_first_q[1]),
             .result_load      (schedule[RESULT_LOAD]),
             .result           (lane_result[j])
         );
@@ -125,7 +127,7 @@ module expansion_array
 
     always_ff @(posedge clk) begin
         if (schedule[3] || schedule[9] || schedule[15]) begin
-            record_hold_q <= record_data[125:0];
+            record_hold_q <= record_data;
         end
     end
 
@@ -172,7 +174,6 @@ module expansion_array
         end
     end
 
-    assign requant_valid = requant_stage_q[0];
     assign result_valid = requant_stage_q[3];
 
 endmodule

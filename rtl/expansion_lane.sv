@@ -1,4 +1,6 @@
-// One expansion MAC lane: operand registers, 8x8 product, INT32 accumulator
+// One expansion MAC lane: operand registers, 8x8 product, INT32 accumulator.
+// The accumulate controls arrive a cycle early and are registered per lane,
+// so one shared register does not drive all sixteen accumulators.
 
 module expansion_lane (
     input  logic               clk,
@@ -14,13 +16,17 @@ module expansion_lane (
     logic signed [7:0]  weight_q;
     logic signed [15:0] product_q;
     logic signed [31:0] accumulator_q;
+    logic               accumulate_q;
+    logic               first_q;
 
     always_ff @(posedge clk) begin
         activation_q <= activation;
         weight_q <= weight;
         product_q <= activation_q * weight_q;
-        if (accumulate) begin
-            if (accumulate_first) begin
+        accumulate_q <= accumulate;
+        first_q <= accumulate_first;
+        if (accumulate_q) begin
+            if (first_q) begin
                 accumulator_q <= 32'(product_q);
             end else begin
                 accumulator_q <= accumulator_q + 32'(product_q);

@@ -13,8 +13,11 @@ module line_buffer
     input  logic                       reset,
     input  logic                       scan_enable,
 
+    // Each unit reads its own offsets of the schedule and fields of the slot
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [SCHEDULE_LENGTH-1:0] schedule,
     input  slot_t                      slot,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0]                 groups,
 
     input  logic [7:0]                 expanded,
@@ -93,17 +96,17 @@ module line_buffer
 
     // Window columns of the slot
     logic [4:0] column_second;
-    logic [4:0] column_previous;
+    logic [3:0] column_previous;
 
     assign column_second = slot.column - 5'd2;
-    assign column_previous = slot.column - 5'd1;
+    assign column_previous = 4'(slot.column - 5'd1);
 
     // Line buffer reads: taps 0 to 2 from the pair of row rd, 3 to 5 from the other
     logic       read_start;
     logic       read_pair;
     logic [1:0] read_tap;
     logic       read_valid;
-    logic [4:0] read_column;
+    logic [3:0] read_column;
     logic [1:0] read_pair_enable_q;
     logic       read_pair_q;
     logic       data_pair_q;
@@ -113,7 +116,7 @@ module line_buffer
         read_pair = slot.row_parity;
         read_tap = 2'd0;
         read_valid = 1'b0;
-        unique case (1'b1)
+        case (1'b1)
             schedule[10]: read_tap = 2'd0;
             schedule[11]: read_tap = 2'd1;
             schedule[12]: read_tap = 2'd2;
@@ -131,7 +134,7 @@ module line_buffer
             end
             default: read_start = 1'b0;
         endcase
-        read_column = column_second + 5'(read_tap);
+        read_column = 4'(column_second + 5'(read_tap));
         if (read_pair == slot.row_parity) begin
             read_valid = read_start && slot.row_valid[0] && slot.column_valid[read_tap];
         end else begin
@@ -150,7 +153,7 @@ module line_buffer
 
     always_ff @(posedge clk) begin
         if (read_start) begin
-            read_address <= {read_column[3:0], slot.group};
+            read_address <= {read_column, slot.group};
             read_pair_q <= read_pair;
         end
         data_pair_q <= read_pair_q;
@@ -179,7 +182,7 @@ module line_buffer
 
     always_ff @(posedge clk) begin
         if (schedule[22]) begin
-            write_address <= {column_previous[3:0], slot.group};
+            write_address <= {column_previous, slot.group};
             write_source_q <= 1'b1;
         end else if (schedule[23]) begin
             write_address <= {column_second[3:0], slot.group};
@@ -192,49 +195,74 @@ module line_buffer
     assign write_data_high = write_word[127:64];
     assign write_enable = {write_pair_enable_q[1], write_pair_enable_q[1], write_pair_enable_q[0], write_pair_enable_q[0]};
 
-    // Tap operands, presented in the capture cycle of each tap
+    // Tap operands, presented in the capture cycle of each tap. Taps of rows
+    // rd-2 and rd-1 come from the line buffer, those of row rd from the column
+    // delay and the fresh group.
+    typedef enum logic [2:0] {
+        SOURCE_ZERO,
+        SOURCE_LINE,
+        SOURCE_SECOND,
+        SOURCE_PREVIOUS,
+        SOURCE_FRESH
+    } source_t;
+
     logic [127:0] line_data;
-    logic [2:0]   capture_tap;
-    logic [3:0]   capture_index;
-    logic         capture_valid;
+    logic [1:0]   capture_row;
+    logic [1:0]   capture_column;
+    source_t      capture_source;
 
     assign line_data = data_pair_q ? {read_data_3, read_data_2} : {read_data_1, read_data_0};
 
     always_comb begin
-        capture_index = 4'd9;
-        unique case (1'b1)
-            schedule[12]: capture_index = 4'd0;
-            schedule[13]: capture_index = 4'd1;
-            schedule[14]: capture_index = 4'd2;
-            schedule[16]: capture_index = 4'd3;
-            schedule[18]: capture_index = 4'd4;
-            schedule[20]: capture_index = 4'd5;
-            schedule[21]: capture_index = 4'd6;
-            schedule[22]: capture_index = 4'd7;
-            schedule[24]: capture_index = 4'd8;
-            default: capture_index = 4'd9;
+        capture_row = 2'd0;
+        capture_column = 2'd0;
+        capture_source = SOURCE_LINE;
+        case (1'b1)
+            schedule[12]: capture_column = 2'd0;
+            schedule[13]: capture_column = 2'd1;
+            schedule[14]: capture_column = 2'd2;
+            schedule[16]: begin
+                capture_row = 2'd1;
+                capture_column = 2'd0;
+            end
+            schedule[18]: begin
+                capture_row = 2'd1;
+                capture_column = 2'd1;
+            end
+            schedule[20]: begin
+                capture_row = 2'd1;
+                capture_column = 2'd2;
+            end
+            schedule[21]: begin
+                capture_row = 2'd2;
+                capture_column = 2'd0;
+                capture_source = SOURCE_SECOND;
+            end
+            schedule[22]: begin
+                capture_row = 2'd2;
+                capture_column = 2'd1;
+                capture_source = SOURCE_PREVIOUS;
+            end
+            schedule[24]: begin
+                capture_row = 2'd2;
+                capture_column = 2'd2;
+                capture_source = SOURCE_FRESH;
+            end
+            default: capture_source = SOURCE_ZERO;
         endcase
-        capture_tap = 3'd0;
-        capture_valid = 1'b0;
-        if (capture_index < 4'd9) begin
-            capture_tap = 3'(capture_index % 4'd3);
-            capture_valid = slot.row_valid[capture_index / 4'd3] && slot.column_valid[capture_tap];
+        if (!slot.row_valid[capture_row] || !slot.column_valid[capture_column]) begin
+            capture_source = SOURCE_ZERO;
         end
     end
 
     always_comb begin
-        tap_operand = '0;
-        if (capture_valid) begin
-            if (capture_index < 4'd6) begin
-                tap_operand = line_data;
-            end else if (capture_index == 4'd6) begin
-                tap_operand = second_q[7];
-            end else if (capture_index == 4'd7) begin
-                tap_operand = previous_q[7];
-            end else begin
-                tap_operand = fresh_q;
-            end
-        end
+        unique case (capture_source)
+            SOURCE_LINE:     tap_operand = line_data;
+            SOURCE_SECOND:   tap_operand = second_q[7];
+            SOURCE_PREVIOUS: tap_operand = previous_q[7];
+            SOURCE_FRESH:    tap_operand = fresh_q;
+            default:         tap_operand = '0;
+        endcase
     end
 
 endmodule

@@ -17,12 +17,7 @@ package peipus_pkg;
     localparam logic [3:0] TYPE_LOAD = 4'd2;
     localparam logic [3:0] TYPE_STRIP = 4'd3;
 
-    // Memory numbers of LOAD packets
-    localparam logic [3:0] MEMORY_EXPANSION = 4'd0;
-    localparam logic [3:0] MEMORY_DEPTHWISE = 4'd1;
-    localparam logic [3:0] MEMORY_PROJECTION = 4'd2;
-    localparam logic [3:0] MEMORY_REDUCE = 4'd3;
-    localparam logic [3:0] MEMORY_GATE_EXPAND = 4'd4;
+    // Memory numbers of LOAD packets run from the expansion weights (0) to u_pool_scale
     localparam logic [3:0] MEMORY_POOL_SCALE = 4'd5;
 
     // Depthwise memory map
@@ -58,7 +53,9 @@ package peipus_pkg;
     // offsets that differ modulo 16 never meet on a shared port.
     localparam int SCHEDULE_LENGTH = 48;
 
-    // Slot descriptor, handed down the group pipeline
+    // Slot descriptor, handed down the group pipeline. The depthwise window of
+    // a slot covers rows rd-2 to rd and columns column-2 to column, and the
+    // valid bits (oldest first) say which of them lie inside the strip.
     typedef struct packed {
         logic       valid;
         logic       compute;

@@ -21,7 +21,10 @@ module peipus_se
     input  logic         irq_clear,
 
     input  logic         scan_en,
+    // Only the scan chains that the layout stitches read scan_in
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]   scan_out
 );
 
@@ -43,7 +46,7 @@ module peipus_se
     logic [31:0]  pool_write_data;
     logic [31:0]  pool_read_data;
 
-    // Scan chains are stitched in the layout
+    // Driven by the scan chains once they are stitched
     assign scan_out = '0;
 
     // Reset, registered once. A second register of the same input gates only
@@ -197,9 +200,11 @@ module peipus_se
     logic [7:0]         expansion_weight_address;
     logic signed [31:0] expansion_accumulator;
     record_t            expansion_record;
-    logic               expansion_requant_valid;
     logic               expanded_valid;
+    // Bit 8 of a requantizer result only carries the gate value 128
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [8:0]  expanded;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     expansion_array u_expansion_array (
         .clk                 (core_clk),
@@ -214,10 +219,9 @@ module peipus_se
         .weight_enable       (expansion_weight_enable),
         .weight_address      (expansion_weight_address),
         .weight_data         (weight_read_data[0]),
-        .record_data         (weight_read_data[1]),
+        .record_data         (weight_read_data[1][125:0]),
         .requant_accumulator (expansion_accumulator),
         .requant_record      (expansion_record),
-        .requant_valid       (expansion_requant_valid),
         .result_valid        (expanded_valid)
     );
 
@@ -244,10 +248,11 @@ module peipus_se
     logic [7:0]         gate_read_address;
     logic signed [31:0] depthwise_accumulator;
     record_t            depthwise_record;
-    logic               depthwise_requant_valid;
     logic               depthwise_valid;
     logic [3:0]         depthwise_lane;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [8:0]  depthwise_result;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     line_buffer u_line_buffer (
         .clk             (core_clk),
@@ -287,7 +292,6 @@ module peipus_se
         .tap_operand         (tap_operand),
         .requant_accumulator (depthwise_accumulator),
         .requant_record      (depthwise_record),
-        .requant_valid       (depthwise_requant_valid),
         .result_valid        (depthwise_valid),
         .result_lane         (depthwise_lane)
     );
@@ -345,7 +349,7 @@ module peipus_se
         .schedule            (schedule),
         .requant_slot        (requant_slot),
         .pool_slot           (pool_slot),
-        .depthwise_result    (depthwise_result),
+        .depthwise_result    (depthwise_result[7:0]),
         .depthwise_valid     (depthwise_valid),
         .depthwise_lane      (depthwise_lane),
         .gate_start          (gate_start),
@@ -361,7 +365,7 @@ module peipus_se
         .pool_read_data      (pool_read_data),
         .gate_read           (gate_read),
         .gate_read_address   (gate_read_address),
-        .depthwise_data      (weight_read_data[1]),
+        .depthwise_data      (weight_read_data[1][125:0]),
         .reduce_enable       (reduce_enable),
         .reduce_address      (reduce_address),
         .reduce_data         (weight_read_data[3]),
@@ -438,7 +442,14 @@ module peipus_se
         .beat_last       (beat_last)
     );
 
-    assign status_push = status_due && datapath_idle && status_room;
+    // The status beat follows every result beat of its job
+    always_ff @(posedge core_clk) begin
+        if (reset) begin
+            status_push <= 1'b0;
+        end else begin
+            status_push <= status_due && datapath_idle && status_room && !status_push;
+        end
+    end
 
     stream_out u_stream_out (
         .clk           (core_clk),
@@ -466,7 +477,7 @@ module peipus_se
     logic [5:0] load_select;
 
     for (genvar m = 0; m < 6; m++) begin : load_decode
-        assign load_select[m] = load_write && load_memory == 3'(m);
+        assign load_select[m] = load_write && 4'(load_memory) == 4'(m);
     end
 
     assign weight_enable[0] = load_select[0] || expansion_weight_enable;
@@ -485,10 +496,14 @@ module peipus_se
         assign weight_write_data[m] = load_data;
     end
 
-    assign pool_enable = load_select[5] || engine_pool_enable;
-    assign pool_write = load_select[5] || engine_pool_write;
-    assign pool_address = load_select[5] ? load_address : engine_pool_address;
-    assign pool_write_data = load_select[5] ? load_data[31:0] : engine_pool_write_data;
+    // Words 0 to 175 of u_pool_scale are the engine's own, LOAD writes there are dropped
+    logic pool_load;
+
+    assign pool_load = load_select[3'(MEMORY_POOL_SCALE)] && load_address >= RECORD_PROJECTION_BASE;
+    assign pool_enable = pool_load || engine_pool_enable;
+    assign pool_write = pool_load || engine_pool_write;
+    assign pool_address = pool_load ? load_address : engine_pool_address;
+    assign pool_write_data = pool_load ? load_data[31:0] : engine_pool_write_data;
 
     for (genvar b = 0; b < 4; b++) begin : line_port
         assign line_read_enable[b] = line_enable[b];

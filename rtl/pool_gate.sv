@@ -22,11 +22,14 @@ module pool_gate
     input  logic [5:0]                 reduced_channels,
     input  record_t                    pool_record,
 
+    // Each unit reads its own offsets of the schedule and fields of the slots
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [SCHEDULE_LENGTH-1:0] schedule,
     input  slot_t                      requant_slot,
     input  slot_t                      pool_slot,
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    input  logic signed [8:0]          depthwise_result,
+    input  logic signed [7:0]          depthwise_result,
     input  logic                       depthwise_valid,
     input  logic [3:0]                 depthwise_lane,
 
@@ -45,7 +48,7 @@ module pool_gate
 
     output logic                       gate_read,
     output logic [7:0]                 gate_read_address,
-    input  logic [127:0]               depthwise_data,
+    input  logic [125:0]               depthwise_data,
 
     output logic                       reduce_enable,
     output logic [7:0]                 reduce_address,
@@ -133,7 +136,10 @@ module pool_gate
     lane_t      issue;
     lane_t      lane_1_q;
     lane_t      lane_2_q;
+    // The last stage needs only the operand fields
+    /* verilator lint_off UNUSEDSIGNAL */
     lane_t      lane_3_q;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -192,7 +198,7 @@ module pool_gate
     logic [9:0]         partial_next;
     logic signed [9:0]  depthwise_wide;
 
-    assign depthwise_wide = 10'($signed(depthwise_result[7:0]));
+    assign depthwise_wide = 10'(depthwise_result);
     assign partial_tail = partial_q[{groups[2:0] - 3'd1, 4'd15}];
     assign partial_shift = lane_2_q.pool || mean_step;
 
@@ -228,7 +234,7 @@ module pool_gate
     logic [1:0]         scale_field;
     logic [8:0]         scale;
     logic signed [16:0] scaled_q;
-    logic signed [16:0] rounded;
+    logic [7:0]         rounded;
 
     always_ff @(posedge clk) begin
         if (schedule[31] || schedule[34] || schedule[37] || schedule[40] || schedule[43] || schedule[45]) begin
@@ -242,12 +248,12 @@ module pool_gate
 
     always_ff @(posedge clk) begin
         if (lane_2_q.scale) begin
-            scaled_q <= $signed(depthwise_result[7:0]) * $signed({1'b0, scale});
+            scaled_q <= depthwise_result * $signed({1'b0, scale});
         end
     end
 
     // The product lies in -32768..32512, so the rounded operand always fits in 8 bits
-    assign rounded = (scaled_q + 17'sd128) >>> 8;
+    assign rounded = 8'((scaled_q + 17'sd128) >>> 8);
 
     // Requantizer bookkeeping
     typedef struct packed {
@@ -372,7 +378,7 @@ module pool_gate
         end
     end
 
-    // Rproj records, one per output channel of a beat pair
+    // Rproj records of the 16 or 32 output channels, turned once per drained output
     logic        reload_issue;
     logic        record_shift;
     logic        record_rotate;
@@ -505,7 +511,7 @@ module pool_gate
     logic [1:0] reduce_record_pending_q;
     record_t    reduce_hold_q;
     logic [4:0] expand_record_q;
-    logic [1:0] expand_record_word_q;
+    logic [1:0] expand_record_word;
     logic [2:0] expand_group_q;
     logic [125:0] expand_hold_q;
     logic [1:0] expand_record_pending_q;
@@ -565,20 +571,20 @@ module pool_gate
 
     always_comb begin
         gate_read = 1'b0;
-        expand_record_word_q = 2'd0;
+        expand_record_word = 2'd0;
         if (drain_delay_q[1].valid && drain_delay_q[1].kind == KIND_EXPAND) begin
             gate_read = 1'b1;
-            expand_record_word_q = 2'd0;
+            expand_record_word = 2'd0;
         end else if (expand_record_q == 5'd6) begin
             gate_read = 1'b1;
-            expand_record_word_q = 2'd1;
+            expand_record_word = 2'd1;
         end else if (expand_record_q == 5'd12) begin
             gate_read = 1'b1;
-            expand_record_word_q = 2'd2;
+            expand_record_word = 2'd2;
         end
     end
 
-    assign gate_read_address = RECORD_GATE_EXPAND_BASE + 8'(3 * expand_group_q) + 8'(expand_record_word_q);
+    assign gate_read_address = RECORD_GATE_EXPAND_BASE + 8'(3 * expand_group_q) + 8'(expand_record_word);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -590,7 +596,7 @@ module pool_gate
 
     always_ff @(posedge clk) begin
         if (expand_record_pending_q[1]) begin
-            expand_hold_q <= depthwise_data[125:0];
+            expand_hold_q <= depthwise_data;
         end
     end
 
@@ -679,7 +685,13 @@ module pool_gate
             pack_complete = scale_result_lane[0];
         end
         pack_next = (pack_field == 2'd0) ? 27'd0 : pack_q;
-        pack_next[9 * pack_field +: 9] = scale_value;
+        // A fixed slice per field: the cycle-based simulator drops a variable
+        // part-select write once synthesis has turned it into a shift.
+        unique case (pack_field)
+            2'd0:    pack_next[8:0] = scale_value;
+            2'd1:    pack_next[17:9] = scale_value;
+            default: pack_next[26:18] = scale_value;
+        endcase
     end
 
     always_ff @(posedge clk) begin
@@ -702,6 +714,7 @@ module pool_gate
     // Operand stage: scaled output, mean, reduced value or replay
     typedef struct packed {
         logic       valid;
+        logic       accumulate;
         logic       first;
         logic       last;
         kind_t      kind;
@@ -711,7 +724,6 @@ module pool_gate
 
     replay_t     replay_push;
     replay_t     replay_q [16];
-    logic [15:0] replay_valid_q;
     logic [7:0]  replay_base_q;
     logic        expand_operand;
     logic        expand_address_issue;
@@ -731,6 +743,7 @@ module pool_gate
         operand_end = '0;
         if (output_operand) begin
             replay_push.valid = projection_double;
+            replay_push.accumulate = lane_3_q.channel_valid;
             replay_push.first = lane_3_q.first;
             replay_push.last = lane_3_q.last;
             replay_push.kind = KIND_OUTPUT;
@@ -741,6 +754,7 @@ module pool_gate
             operand_end.tail = lane_3_q.tail;
         end else if (mean_operand) begin
             replay_push.valid = reduce_double;
+            replay_push.accumulate = 8'(requant_3_q.index) < expanded_channels;
             replay_push.first = requant_3_q.index == 7'd0;
             replay_push.last = requant_3_q.index == last_channel;
             replay_push.kind = KIND_REDUCE;
@@ -785,18 +799,7 @@ module pool_gate
             operand_valid <= (output_operand && lane_3_q.channel_valid)
                           || (mean_operand && 8'(requant_3_q.index) < expanded_channels)
                           || (expand_operand && 6'(expand_step_lane) < reduced_channels)
-                          || (replay_q[15].valid && replay_valid_q[15]);
-        end
-    end
-
-    // Replayed operands are valid exactly when their first pass was
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            replay_valid_q <= '0;
-        end else begin
-            replay_valid_q <= {replay_valid_q[14:0], replay_push.valid
-                               && ((output_operand && lane_3_q.channel_valid)
-                                   || (mean_operand && 8'(requant_3_q.index) < expanded_channels))};
+                          || (replay_q[15].valid && replay_q[15].accumulate);
         end
     end
 
@@ -805,7 +808,7 @@ module pool_gate
         operand_high <= 1'b0;
         operand_replay <= 1'b0;
         if (output_operand) begin
-            operand <= rounded[7:0];
+            operand <= rounded;
             operand_first <= lane_3_q.first;
             gate_weights <= 1'b0;
         end else if (mean_operand) begin
@@ -830,7 +833,7 @@ module pool_gate
             projection_enable <= 1'b0;
         end else begin
             projection_enable <= (lane_2_q.scale && lane_2_q.channel_valid)
-                              || (replay_q[14].valid && replay_q[14].kind == KIND_OUTPUT && replay_valid_q[14]);
+                              || (replay_q[14].valid && replay_q[14].kind == KIND_OUTPUT && replay_q[14].accumulate);
         end
     end
 
@@ -851,7 +854,7 @@ module pool_gate
             reduce_enable <= 1'b0;
         end else begin
             reduce_enable <= (mean_address_issue && 8'(requant_1_q.index) < expanded_channels)
-                          || (replay_q[13].valid && replay_q[13].kind == KIND_REDUCE && replay_valid_q[13]);
+                          || (replay_q[13].valid && replay_q[13].kind == KIND_REDUCE && replay_q[13].accumulate);
         end
     end
 
@@ -871,7 +874,7 @@ module pool_gate
             expand_enable <= 1'b0;
         end else begin
             expand_enable <= expand_address_issue
-                          && 6'(5'(step_q) & (reduce_double ? 5'd31 : 5'd15)) < reduced_channels;
+                          && {1'b0, 5'(step_q) & (reduce_double ? 5'd31 : 5'd15)} < reduced_channels;
         end
     end
 
@@ -886,23 +889,23 @@ module pool_gate
     assign expand_address = expand_address_q;
 
     // Gate channel weight register
-    logic [1:0] reduce_pending_q;
-    logic [1:0] expand_pending_q;
+    logic reduce_pending_q;
+    logic expand_pending_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            reduce_pending_q <= '0;
-            expand_pending_q <= '0;
+            reduce_pending_q <= 1'b0;
+            expand_pending_q <= 1'b0;
         end else begin
-            reduce_pending_q <= {reduce_pending_q[0], reduce_enable};
-            expand_pending_q <= {expand_pending_q[0], expand_enable};
+            reduce_pending_q <= reduce_enable;
+            expand_pending_q <= expand_enable;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (reduce_pending_q[0]) begin
+        if (reduce_pending_q) begin
             gate_weight_data <= reduce_data;
-        end else if (expand_pending_q[0]) begin
+        end else if (expand_pending_q) begin
             gate_weight_data <= expand_data;
         end
     end
@@ -930,18 +933,21 @@ module pool_gate
     // u_pool_scale port, one user per cycle
     logic       scale_read;
     logic [2:0] scale_word;
-    slot_t      scale_slot;
+    logic       scale_output;
+    logic [2:0] scale_group;
     logic       flush_read;
     logic       flush_write;
 
     always_comb begin
         scale_read = 1'b1;
         scale_word = 3'd0;
-        scale_slot = pool_slot;
-        unique case (1'b1)
+        scale_output = pool_slot.valid && pool_slot.output_valid && pool_slot.output_pass;
+        scale_group = pool_slot.group;
+        case (1'b1)
             schedule[29]: begin
                 scale_word = 3'd0;
-                scale_slot = requant_slot;
+                scale_output = requant_slot.valid && requant_slot.output_valid && requant_slot.output_pass;
+                scale_group = requant_slot.group;
             end
             schedule[32]: scale_word = 3'd1;
             schedule[35]: scale_word = 3'd2;
@@ -950,7 +956,7 @@ module pool_gate
             schedule[43]: scale_word = 3'd5;
             default: scale_read = 1'b0;
         endcase
-        scale_read = scale_read && scale_slot.valid && scale_slot.output_valid && scale_slot.output_pass;
+        scale_read = scale_read && scale_output;
     end
 
     assign flush_read = issue.flush;
@@ -968,15 +974,15 @@ module pool_gate
     end
 
     always_ff @(posedge clk) begin
-        unique case (1'b1)
+        case (1'b1)
             flush_read:          pool_address <= 8'(issue.channel);
             flush_write:         pool_address <= 8'(lane_2_q.channel);
-            scale_read:          pool_address <= SCALE_BASE + 8'(6 * scale_slot.group) + 8'(scale_word);
+            scale_read:          pool_address <= SCALE_BASE + 8'(6 * scale_group) + 8'(scale_word);
             reload_issue:        pool_address <= RECORD_PROJECTION_BASE + step_q[7:0];
             mean_issue:          pool_address <= 8'(mean_channel);
             reduce_record_issue: pool_address <= RECORD_REDUCE_BASE + 8'(reduce_record_index_q);
             scale_write:         pool_address <= scale_write_address;
-            default:             pool_address <= pool_address;
+            default: ;
         endcase
     end
 
@@ -1005,27 +1011,33 @@ module pool_gate
     // lane of that word, and the operand registers of the lanes one cycle after
     localparam int SCALE_LATENCY = 5;
 
-    logic       scale_address_q;
-    logic [2:0] scale_word_q;
+    typedef struct packed {
+        logic       valid;
+        logic [2:0] word;
+    } scale_token_t;
+
+    scale_token_t scale_token_q [SCALE_LATENCY - 1];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int i = 0; i < SCALE_LATENCY - 1; i++) begin
+                scale_token_q[i] <= '0;
+            end
+        end else begin
+            scale_token_q[0] <= {scale_read, scale_word};
+            for (int i = 1; i < SCALE_LATENCY - 1; i++) begin
+                scale_token_q[i] <= scale_token_q[i - 1];
+            end
+        end
+    end
 
     function automatic logic [3:0] first_scale_lane(input logic [2:0] word);
         return (word < 3'd4) ? 4'(3 * word) : (word[0] ? 4'd14 : 4'd12);
     endfunction
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            scale_address_q <= 1'b0;
-        end else begin
-            scale_address_q <= scale_read;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        scale_word_q <= scale_word;
-    end
-
-    scale_path : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        $isunknown($past(scale_address_q, SCALE_LATENCY - 2)) || !$past(scale_address_q, SCALE_LATENCY - 2)
-        || (output_operand && lane_3_q.channel[3:0] == first_scale_lane($past(scale_word_q, SCALE_LATENCY - 2))));
+    scale_path : assert property (@(posedge clk)
+        disable iff (reset !== 1'b0 || $isunknown(scale_token_q[SCALE_LATENCY - 2].valid))
+        scale_token_q[SCALE_LATENCY - 2].valid
+        |-> output_operand && lane_3_q.channel[3:0] == first_scale_lane(scale_token_q[SCALE_LATENCY - 2].word));
 
 endmodule

@@ -1,7 +1,7 @@
 // Projection array: sixteen MAC lanes that serve outputs j and j + 16 with one
 // multiplier and two accumulators. Each operand arrives once from the scale
-// path or the gate; when a second accumulator is in use the operand is
-// replayed sixteen cycles later from a delay line. The weights come from the
+// path or the gate, and when the second accumulator is in use it is replayed
+// sixteen cycles later from a delay line. The weights come from the
 // projection memory or, for the gate, from the gate channel register.
 
 module projection_array
@@ -48,22 +48,22 @@ module projection_array
 
     assign lane_operand = operand_replay ? replay_q[15] : operand;
 
-    // MAC control pipeline
-    logic [1:0] valid_q;
-    logic [1:0] first_q;
-    logic [1:0] high_q;
+    // MAC controls, one cycle ahead of the lane copies
+    logic valid_q;
+    logic first_q;
+    logic high_q;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            valid_q <= '0;
+            valid_q <= 1'b0;
         end else begin
-            valid_q <= {valid_q[0], operand_valid};
+            valid_q <= operand_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        first_q <= {first_q[0], operand_first};
-        high_q <= {high_q[0], operand_high};
+        first_q <= operand_first;
+        high_q <= operand_high;
     end
 
     // Lanes
@@ -78,9 +78,9 @@ module projection_array
             .clk              (lane_clock),
             .operand          (lane_operand),
             .weight           (lane_weights[8 * j +: 8]),
-            .accumulate       (valid_q[1]),
-            .accumulate_first (first_q[1]),
-            .accumulate_high  (high_q[1]),
+            .accumulate       (valid_q),
+            .accumulate_first (first_q),
+            .accumulate_high  (high_q),
             .result_load      (result_load),
             .result_low       (result_low[j]),
             .result_high      (result_high[j])

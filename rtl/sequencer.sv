@@ -5,7 +5,7 @@
 // internal pixels and one more to finish the strip. For a one-strip job the
 // first rows of pass 2 take the place of those internal pixels, which keeps
 // the two passes one stream. A pixel starts only when its input is there,
-// the gate is ready for it and the output queue has room for its beats;
+// the gate is ready for it and the output queue has room for its beats, and
 // once started it never stalls.
 
 module sequencer
@@ -52,7 +52,6 @@ module sequencer
     // Job constants
     logic [16:0] rows_1_q;
     logic [16:0] rows_2_q;
-    logic [16:0] rows_3_q;
     logic [16:0] double_rows_q;
     logic [16:0] double_rows_1_q;
     logic        first_long;
@@ -62,7 +61,6 @@ module sequencer
     always_ff @(posedge clk) begin
         rows_1_q <= 17'(height) + 17'd1;
         rows_2_q <= 17'(height) + 17'd2;
-        rows_3_q <= 17'(height) + 17'd3;
         double_rows_q <= {height, 1'b0};
         double_rows_1_q <= {height, 1'b1};
     end
@@ -85,34 +83,76 @@ module sequencer
     logic [2:0]  group_q;
     logic        buffer_q;
 
-    // Row of the candidate pixel against the strip rows
-    logic row_ge_1;
-    logic row_ge_2;
-    logic row_eq_1;
-    logic row_eq_2;
-    logic row_eq_h;
-    logic row_eq_h1;
-    logic row_eq_h2;
-    logic row_eq_2h;
-    logic row_eq_2h1;
-    logic row_gt_h;
-    logic row_gt_h1;
-    logic row_lt_h;
-    logic row_lt_2h;
+    // Row of the candidate pixel against the strip rows. The flags of the
+    // next row are ready long before the row moves on, so the issue decision
+    // starts from registers.
+    typedef struct packed {
+        logic ge_1;
+        logic ge_2;
+        logic eq_1;
+        logic eq_2;
+        logic eq_h;
+        logic eq_h1;
+        logic eq_h2;
+        logic eq_2h;
+        logic eq_2h1;
+        logic gt_h;
+        logic gt_h1;
+        logic lt_h;
+        logic lt_2h;
+    } row_flags_t;
 
-    assign row_ge_1 = row_q != 17'd0;
-    assign row_ge_2 = row_q > 17'd1;
-    assign row_eq_1 = row_q == 17'd1;
-    assign row_eq_2 = row_q == 17'd2;
-    assign row_eq_h = row_q == 17'(height);
-    assign row_eq_h1 = row_q == rows_1_q;
-    assign row_eq_h2 = row_q == rows_2_q;
-    assign row_eq_2h = row_q == double_rows_q;
-    assign row_eq_2h1 = row_q == double_rows_1_q;
-    assign row_gt_h = row_q > 17'(height);
-    assign row_gt_h1 = row_q > rows_1_q;
-    assign row_lt_h = row_q < 17'(height);
-    assign row_lt_2h = row_q < double_rows_q;
+    function automatic row_flags_t flags_of(input logic [16:0] row);
+        row_flags_t flags;
+        flags.ge_1 = row != 17'd0;
+        flags.ge_2 = row > 17'd1;
+        flags.eq_1 = row == 17'd1;
+        flags.eq_2 = row == 17'd2;
+        flags.eq_h = row == 17'(height);
+        flags.eq_h1 = row == rows_1_q;
+        flags.eq_h2 = row == rows_2_q;
+        flags.eq_2h = row == double_rows_q;
+        flags.eq_2h1 = row == double_rows_1_q;
+        flags.gt_h = row > 17'(height);
+        flags.gt_h1 = row > rows_1_q;
+        flags.lt_h = row < 17'(height);
+        flags.lt_2h = row < double_rows_q;
+        return flags;
+    endfunction
+
+    row_flags_t row_flags_q;
+    row_flags_t next_row_flags_q;
+    logic       row_ge_1;
+    logic       row_ge_2;
+    logic       row_eq_1;
+    logic       row_eq_2;
+    logic       row_eq_h;
+    logic       row_eq_h1;
+    logic       row_eq_h2;
+    logic       row_eq_2h;
+    logic       row_eq_2h1;
+    logic       row_gt_h;
+    logic       row_gt_h1;
+    logic       row_lt_h;
+    logic       row_lt_2h;
+
+    always_ff @(posedge clk) begin
+        next_row_flags_q <= flags_of(row_q + 17'd1);
+    end
+
+    assign row_ge_1 = row_flags_q.ge_1;
+    assign row_ge_2 = row_flags_q.ge_2;
+    assign row_eq_1 = row_flags_q.eq_1;
+    assign row_eq_2 = row_flags_q.eq_2;
+    assign row_eq_h = row_flags_q.eq_h;
+    assign row_eq_h1 = row_flags_q.eq_h1;
+    assign row_eq_h2 = row_flags_q.eq_h2;
+    assign row_eq_2h = row_flags_q.eq_2h;
+    assign row_eq_2h1 = row_flags_q.eq_2h1;
+    assign row_gt_h = row_flags_q.gt_h;
+    assign row_gt_h1 = row_flags_q.gt_h1;
+    assign row_lt_h = row_flags_q.lt_h;
+    assign row_lt_2h = row_flags_q.lt_2h;
 
     // Descriptor of the candidate slot
     logic       first_pixel_column;
@@ -313,6 +353,7 @@ module sequencer
             last_column_q <= (strip_index == strips - 8'd1) ? strip_width : strip_width - 5'd1;
             width_q <= strip_width;
             row_q <= '0;
+            row_flags_q <= flags_of(17'd0);
             column_q <= '0;
             group_q <= '0;
         end else if (advance) begin
@@ -321,6 +362,7 @@ module sequencer
                 if (5'(column_q) == width_q - 5'd1 || final_pixel) begin
                     column_q <= '0;
                     row_q <= row_q + 17'd1;
+                    row_flags_q <= next_row_flags_q;
                 end else begin
                     column_q <= column_q + 4'd1;
                 end
@@ -350,7 +392,8 @@ module sequencer
         end
     end
 
-    // Pipeline occupancy after the last issue
+    // Pipeline occupancy after the last issue, counted from the decision so
+    // that the end of a run never looks idle
     localparam int POOL_DRAIN = 84;
     localparam int OUTPUT_DRAIN = 150;
 
@@ -361,7 +404,7 @@ module sequencer
         if (reset) begin
             pool_busy_q <= '0;
             output_busy_q <= '0;
-        end else if (issue_q) begin
+        end else if (advance) begin
             pool_busy_q <= 8'(POOL_DRAIN);
             output_busy_q <= 8'(OUTPUT_DRAIN);
         end else begin

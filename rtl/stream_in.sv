@@ -125,21 +125,19 @@ module stream_in
     always_ff @(posedge clk) begin
         if (state_q == STATE_DECODE) begin
             strip_beats_q <= (input_channels > 6'd16) ? {strip_pixels[20:0], 1'b0} : strip_pixels;
-            strip_shape_bad_q <= header_width_q == 5'd0 || header_width_q > 5'd16 || header_width_q < strip_needed;
-            strip_order_bad_q <= job_q == JOB_FINISHED || header_pass_q != pass_q || header_index_q != index_q;
-            load_bad_q <= header_memory_q > 4'd5 || header_length_q == 32'd0
+            strip_shape_bad_q <= header_width_q == 5'd0 || header_width_q > 5'(MAX_WIDTH) || header_width_q < strip_needed;
+            strip_order_bad_q <= header_pass_q != pass_q || header_index_q != index_q;
+            load_bad_q <= header_memory_q > MEMORY_POOL_SCALE || header_length_q == 32'd0
                        || 33'(header_address_q) + 33'(header_length_q) > 33'd256;
             job_length_bad_q <= header_length_q != 32'd1;
         end
     end
 
-    // Beat counting
-    logic [21:0] count_q;
-    logic [21:0] count_next;
+    // Beats left in the open packet
+    logic [21:0] remaining_q;
     logic        count_end;
 
-    assign count_next = count_q + 22'd1;
-    assign count_end = 32'(count_next) == header_length_q;
+    assign count_end = remaining_q == 22'd1;
 
     // Pixel buffers
     logic [1:0]   buffer_valid_q;
@@ -209,10 +207,7 @@ module stream_in
                 end else if (job_q == JOB_NONE || job_q == JOB_ABORTED) begin
                     state_next = header_last_q ? STATE_HEADER : STATE_DISCARD;
                 end else if (header_type_q == TYPE_LOAD) begin
-                    if (job_q == JOB_FINISHED) begin
-                        job_next = JOB_ABORTED;
-                        errors_next[ERROR_ORDER] = 1'b1;
-                    end else if (load_bad_q) begin
+                    if (load_bad_q) begin
                         job_next = JOB_ABORTED;
                         errors_next[ERROR_LOAD] = 1'b1;
                     end else if (header_last_q) begin
@@ -253,10 +248,10 @@ module stream_in
 
             STATE_JOB_CHECK: begin
                 state_next = job_last_q ? STATE_HEADER : STATE_DISCARD;
-                if (input_channels == 6'd0 || input_channels > 6'd32
-                    || expanded_channels == 8'd0 || expanded_channels > 8'd128
-                    || output_channels == 6'd0 || output_channels > 6'd32
-                    || reduced_channels == 6'd0 || reduced_channels > 6'd32
+                if (input_channels == 6'd0 || input_channels > 6'(MAX_CIN)
+                    || expanded_channels == 8'd0 || expanded_channels > 8'(MAX_CEXP)
+                    || output_channels == 6'd0 || output_channels > 6'(MAX_COUT)
+                    || reduced_channels == 6'd0 || reduced_channels > 6'(MAX_CR)
                     || height == 16'd0 || strips == 8'd0) begin
                     job_next = JOB_ABORTED;
                     errors_next[ERROR_JOB] = 1'b1;
@@ -335,21 +330,23 @@ module stream_in
     // s_axis_tready for the next cycle
     logic header_go;
 
+    // After the last strip of a job every header waits until the status beat
+    // of that job has been taken, and then finds no job running
     always_comb begin
-        header_go = 1'b0;
-        if (s_axis_tvalid && !accept) begin
-            if (job_q == JOB_NONE || job_q == JOB_ABORTED) begin
-                header_go = s_axis_tdata[3:0] != TYPE_JOB || (job_q == JOB_NONE && !status_outstanding_q);
-            end else if (s_axis_tdata[3:0] == TYPE_JOB) begin
-                header_go = 1'b0;
-            end else if (s_axis_tdata[3:0] == TYPE_LOAD) begin
-                header_go = job_q == JOB_FINISHED || datapath_idle;
-            end else if (s_axis_tdata[3:0] == TYPE_STRIP) begin
-                header_go = !strip_pending;
-            end else begin
-                header_go = 1'b1;
+        unique case (job_q)
+            JOB_NONE:     header_go = !status_outstanding_q;
+            JOB_ABORTED:  header_go = s_axis_tdata[3:0] != TYPE_JOB;
+            JOB_FINISHED: header_go = 1'b0;
+            default: begin
+                case (s_axis_tdata[3:0])
+                    TYPE_JOB:   header_go = 1'b0;
+                    TYPE_LOAD:  header_go = datapath_idle;
+                    TYPE_STRIP: header_go = !strip_pending;
+                    default:    header_go = 1'b1;
+                endcase
             end
-        end
+        endcase
+        header_go = header_go && s_axis_tvalid && !accept;
     end
 
     always_comb begin
@@ -379,29 +376,25 @@ module stream_in
         end
     end
 
-    // A header in view that is not a STRIP ends the wait for pass 2, and one
-    // that is not a JOB may still add an order error to the status beat
+    // A header in view that is not a STRIP ends the wait for pass 2
     logic header_visible_q;
-    logic header_pending_q;
 
     assign stop_merge = job_q == JOB_ABORTED || (state_q == STATE_HEADER && header_visible_q);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             header_visible_q <= 1'b0;
-            header_pending_q <= 1'b0;
         end else begin
             header_visible_q <= state_q == STATE_HEADER && s_axis_tvalid && s_axis_tdata[3:0] != TYPE_STRIP;
-            header_pending_q <= state_q == STATE_HEADER && s_axis_tvalid && s_axis_tdata[3:0] != TYPE_JOB;
         end
     end
 
     // Beat count of the open packet
     always_ff @(posedge clk) begin
         if (state_q == STATE_CHECK) begin
-            count_q <= '0;
+            remaining_q <= header_length_q[21:0];
         end else if (pixel_write || (state_q == STATE_LOAD_BODY && accept)) begin
-            count_q <= count_next;
+            remaining_q <= remaining_q - 22'd1;
         end
     end
 
@@ -491,8 +484,6 @@ module stream_in
     // One clock gate per beat of each buffer, so the input beat fans out to
     // register data pins only. Beat 0 of buffer 0 also stages LOAD words.
     logic [3:0]   slot_enable;
-    logic [3:0]   slot_clock;
-    logic [127:0] slot_q [4];
 
     always_comb begin
         slot_enable = '0;
@@ -505,21 +496,24 @@ module stream_in
     end
 
     for (genvar k = 0; k < 4; k++) begin : slot
+        logic         slot_clock;
+        logic [127:0] beat_q;
+
         clock_gate u_slot_gate (
             .clk         (clk),
             .enable      (slot_enable[k]),
             .scan_enable (scan_enable),
-            .gated_clk   (slot_clock[k])
+            .gated_clk   (slot_clock)
         );
 
-        always_ff @(posedge slot_clock[k]) begin
-            slot_q[k] <= beat_data;
+        always_ff @(posedge slot_clock) begin
+            beat_q <= beat_data;
         end
     end
 
     assign pixel_valid = buffer_valid_q;
-    assign pixel_0 = {slot_q[1], slot_q[0]};
-    assign pixel_1 = {slot_q[3], slot_q[2]};
+    assign pixel_0 = {slot[1].beat_q, slot[0].beat_q};
+    assign pixel_1 = {slot[3].beat_q, slot[2].beat_q};
 
     // LOAD writes, one cycle after each beat
     logic [7:0] load_next_address_q;
@@ -544,7 +538,7 @@ module stream_in
         end
     end
 
-    assign load_data = slot_q[0];
+    assign load_data = slot[0].beat_q;
     assign load_accepted = load_open;
 
     // Status beat of the job once the input side is quiet
@@ -561,7 +555,7 @@ module stream_in
     assign status_due = (job_q == JOB_FINISHED || job_q == JOB_ABORTED)
                      && buffer_valid_q == 2'b00 && !strip_pending
                      && state_q != STATE_FILL && state_q != STATE_DECODE && state_q != STATE_CHECK
-                     && state_q != STATE_JOB_CHECK && !(state_q == STATE_HEADER && header_pending_q);
+                     && state_q != STATE_JOB_CHECK;
     assign status_flags = {|errors_q, errors_q};
 
 endmodule

@@ -1,5 +1,8 @@
-// Output stream: a four-beat queue whose head drives the port, the status
-// beat, and the done and irq sideband
+// Output stream: a head register that drives the port, a three-beat queue
+// behind it, the status beat, and the done and irq sideband. The head is
+// refilled in the cycle after it is taken, so m_axis_tready only reaches a
+// few control registers. One beat every two cycles is more than any pixel
+// rate needs.
 
 module stream_out
     import peipus_pkg::*;
@@ -28,71 +31,81 @@ module stream_out
     input  logic         irq_clear
 );
 
-    localparam int DEPTH = 4;
+    localparam int QUEUE = 3;
 
-    logic [127:0] data_q [DEPTH];
-    logic         last_q [DEPTH];
-    logic         status_q [DEPTH];
-    logic         valid_q [DEPTH];
+    logic [127:0] queue_data_q [QUEUE];
+    logic         queue_last_q [QUEUE];
+    logic         queue_status_q [QUEUE];
+    logic [1:0]   queue_count_q;
+    logic [127:0] head_data_q;
+    logic         head_last_q;
+    logic         head_status_q;
+    logic         head_valid_q;
 
     logic         push;
     logic         pop;
+    logic         refill;
+    logic [1:0]   push_slot;
     logic [127:0] push_data;
     logic         push_last;
-    logic [2:0]   count;
 
     assign push = beat_push || status_push;
     assign push_data = status_push ? {STATUS_TAG, 112'd0, status_flags} : beat_data;
     assign push_last = status_push || beat_last;
-    assign pop = valid_q[0] && m_axis_tready && !reset;
+    assign pop = head_valid_q && m_axis_tready && !reset;
+    assign refill = !head_valid_q && queue_count_q != 2'd0;
+    assign push_slot = queue_count_q - 2'(refill);
 
-    always_comb begin
-        count = '0;
-        for (int i = 0; i < DEPTH; i++) begin
-            count = count + 3'(valid_q[i]);
-        end
-    end
-
-    // Control of each entry
+    // Head register
     always_ff @(posedge clk) begin
         if (reset) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                valid_q[i] <= 1'b0;
-                last_q[i] <= 1'b0;
-                status_q[i] <= 1'b0;
-            end
-        end else begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (push && 3'(i) == count - 3'(pop)) begin
-                    valid_q[i] <= 1'b1;
-                    last_q[i] <= push_last;
-                    status_q[i] <= status_push;
-                end else if (pop) begin
-                    valid_q[i] <= (i < DEPTH - 1) ? valid_q[(i + 1) % DEPTH] : 1'b0;
-                    last_q[i] <= (i < DEPTH - 1) ? last_q[(i + 1) % DEPTH] : 1'b0;
-                    status_q[i] <= (i < DEPTH - 1) ? status_q[(i + 1) % DEPTH] : 1'b0;
-                end
-            end
+            head_valid_q <= 1'b0;
+            head_last_q <= 1'b0;
+            head_status_q <= 1'b0;
+        end else if (refill) begin
+            head_valid_q <= 1'b1;
+            head_last_q <= queue_last_q[0];
+            head_status_q <= queue_status_q[0];
+        end else if (pop) begin
+            head_valid_q <= 1'b0;
         end
     end
 
-    // Data of each entry
     always_ff @(posedge clk) begin
-        for (int i = 0; i < DEPTH; i++) begin
-            if (push && 3'(i) == count - 3'(pop)) begin
-                data_q[i] <= push_data;
-            end else if (pop && i < DEPTH - 1) begin
-                data_q[i] <= data_q[(i + 1) % DEPTH];
+        if (refill) begin
+            head_data_q <= queue_data_q[0];
+        end
+    end
+
+    // Queue, shifted toward the head on a refill
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            queue_count_q <= '0;
+        end else begin
+            queue_count_q <= queue_count_q - 2'(refill) + 2'(push);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < QUEUE; i++) begin
+            if (push && push_slot == 2'(i)) begin
+                queue_data_q[i] <= push_data;
+                queue_last_q[i] <= push_last;
+                queue_status_q[i] <= status_push;
+            end else if (refill && i < QUEUE - 1) begin
+                queue_data_q[i] <= queue_data_q[(i + 1) % QUEUE];
+                queue_last_q[i] <= queue_last_q[(i + 1) % QUEUE];
+                queue_status_q[i] <= queue_status_q[(i + 1) % QUEUE];
             end
         end
     end
 
-    assign m_axis_tdata = data_q[0];
-    assign m_axis_tvalid = valid_q[0];
-    assign m_axis_tlast = last_q[0];
-    assign status_room = count < 3'(DEPTH);
-    assign beat_taken = pop && !status_q[0];
-    assign status_taken = pop && status_q[0];
+    assign m_axis_tdata = head_data_q;
+    assign m_axis_tvalid = head_valid_q;
+    assign m_axis_tlast = head_last_q;
+    assign status_room = 3'(queue_count_q) + 3'(head_valid_q) < 3'd4;
+    assign beat_taken = pop && !head_status_q;
+    assign status_taken = pop && head_status_q;
 
     // Sideband, high the cycle after the status beat is taken
     always_ff @(posedge clk) begin
@@ -101,7 +114,7 @@ module stream_out
             irq <= 1'b0;
         end else begin
             done <= status_taken;
-            if (status_taken && data_q[0][ERROR_ANY]) begin
+            if (status_taken && head_data_q[ERROR_ANY]) begin
                 irq <= 1'b1;
             end else if (irq_clear) begin
                 irq <= 1'b0;
@@ -112,7 +125,7 @@ module stream_out
     // Checks hold from the first reset on, and an unknown state before it is not judged
     single_push : assert property (@(posedge clk) disable iff (reset !== 1'b0 || $isunknown({beat_push, status_push}))
         !(beat_push && status_push));
-    no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || $isunknown({push, pop, count}))
-        !(push && !pop && count == 3'(DEPTH)));
+    no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || $isunknown({push, refill, queue_count_q}))
+        !(push && !refill && queue_count_q == 2'(QUEUE)));
 
 endmodule

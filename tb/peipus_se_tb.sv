@@ -55,6 +55,7 @@ module peipus_se_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       $display("note: no +period_ns given, the clock runs at %0.3f ns", period_ns);
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    $display("clock period %0d ps", period_ps);
     forever begin
       #(real'(period_ps / 2) / 1000.0);
       core_clk = 1'b1;
@@ -69,6 +70,7 @@ module peipus_se_tb;
   logic [128:0] expected [0:DEPTH-1];
   bit           expected_status [0:DEPTH-1];
   bit           pass2_body [0:DEPTH-1];
+  int           job_wait [0:DEPTH-1];
   int           stimulus_count;
   int           expected_count;
 
@@ -79,6 +81,7 @@ module peipus_se_tb;
   int expected_position;
   int expected_end;
   int expected_base;
+  int window_status_count;
 
   // monitor state
   int          cycle;
@@ -97,7 +100,8 @@ module peipus_se_tb;
   int          status_count;
   int          error_status_count;
   int          done_count;
-  int          last_output_cycle;
+  int          output_wait_cycles;
+  int          input_gap_cycles;
 
   // throughput marks
   int mark_job_index;
@@ -114,12 +118,14 @@ module peipus_se_tb;
   bit          ready_hold;
   int          input_gap_percent;
   int          ready_percent;
-  bit          ready_bursts;
+  bit          traffic_bursts;
+  int          burst_cycles_left;
   bit          clear_random;
   bit          clear_collide;
   int unsigned random_state;
 
   string test_name;
+  string case_name;
   int    seed;
 
   task automatic fail(input string message);
@@ -213,8 +219,61 @@ module peipus_se_tb;
     end
     if (!expected_status[expected_count - 1])
       fail($sformatf("%s: the expected beats do not end with a status beat", name));
+    mark_job_waits(stimulus_first, expected_first);
     $display("case %s: %0d input beats, %0d output beats", name,
              stimulus_count - stimulus_first, expected_count - expected_first);
+  endtask
+
+  // A JOB that follows the final pass-2 STRIP of a job without error must wait until that
+  // job's status beat has been taken. We only know which status belongs to which job when
+  // the case has one status beat per JOB, so other cases are not checked for this.
+  task automatic mark_job_waits(input int stimulus_first, input int expected_first);
+    int jobs;
+    int statuses;
+    int status_index [$];
+    int header;
+    int strips;
+    bit final_strip;
+    int waits;
+    jobs = 0;
+    header = stimulus_first;
+    for (int i = stimulus_first; i < stimulus_count; i++) begin
+      job_wait[i] = 0;
+      if (i == header && stimulus[i][3:0] == TYPE_JOB)
+        jobs++;
+      if (stimulus[i][128])
+        header = i + 1;
+    end
+    for (int i = expected_first; i < expected_count; i++)
+      if (expected_status[i])
+        status_index.push_back(i);
+    statuses = status_index.size();
+    if (jobs != statuses)
+      return;
+
+    jobs = 0;
+    waits = 0;
+    strips = 0;
+    final_strip = 1'b0;
+    header = stimulus_first;
+    for (int i = stimulus_first; i < stimulus_count; i++) begin
+      if (i == header) begin
+        if (stimulus[i][3:0] == TYPE_JOB) begin
+          if (jobs > 0 && final_strip && !expected[status_index[jobs - 1]][7]) begin
+            job_wait[i] = jobs;
+            waits++;
+          end
+          jobs++;
+          if (i + 1 < stimulus_count)
+            strips = int'(stimulus[i + 1][55:48]);
+        end
+        final_strip = stimulus[i][3:0] == TYPE_STRIP && stimulus[i][8] && int'(stimulus[i][23:16]) == strips - 1;
+      end
+      if (stimulus[i][128])
+        header = i + 1;
+    end
+    if (waits > 0)
+      $display("%0d JOB headers must wait for the status beat of the job before them", waits);
   endtask
 
   task automatic open_windows(input int stimulus_first, input int stimulus_last,
@@ -225,6 +284,7 @@ module peipus_se_tb;
     expected_position = expected_first;
     expected_end = expected_last;
     expected_base = expected_first;
+    window_status_count = 0;
   endtask
 
   // The slowest contract rate is 128 cycles per input beat (cin 32, cexp 128),
@@ -278,6 +338,9 @@ module peipus_se_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         if (!offer_tracked)
           fail("an input beat that the bench did not offer was taken");
+        if (window_status_count < job_wait[stimulus_position])
+          fail($sformatf("JOB header at input beat %0d was taken before the status beat of the job before it",
+                         stimulus_position));
         if (stimulus_position == mark_job_index)
           job_cycle = cycle;
         if (stimulus_position == mark_strip_index)
@@ -307,15 +370,19 @@ module peipus_se_tb;
           status_taken = 1'b1;
           error_taken = expected[expected_position][7];
           status_count++;
+          window_status_count++;
           if (error_taken)
             error_status_count++;
         end
         if (expected_position == mark_result_index)
           result_cycle = cycle;
         expected_position++;
-        last_output_cycle = cycle;
       end
 
+      if (m_axis_tvalid === 1'b1 && !m_axis_tready)
+        output_wait_cycles++;
+      if (!s_axis_tvalid && stimulus_position < stimulus_end)
+        input_gap_cycles++;
       stall_pending = m_axis_tvalid === 1'b1 && !m_axis_tready;
       stall_beat = {m_axis_tlast, m_axis_tdata};
     end else begin
@@ -366,14 +433,25 @@ module peipus_se_tb;
   task automatic drive_ready();
     if (ready_hold)
       return;
-    if (ready_bursts && cycle % 256 == 0)
-      case (next_random() % 5)
+    if (traffic_bursts && burst_cycles_left == 0) begin
+      burst_cycles_left = 16 + next_random() % 1008;
+      case (next_random() % 6)
         0: ready_percent = 100;
         1: ready_percent = 80;
         2: ready_percent = 50;
         3: ready_percent = 20;
-        default: ready_percent = 5;
+        4: ready_percent = 5;
+        default: ready_percent = 0;
       endcase
+      case (next_random() % 4)
+        0: input_gap_percent = 0;
+        1: input_gap_percent = 25;
+        2: input_gap_percent = 75;
+        default: input_gap_percent = 100;
+      endcase
+    end
+    if (burst_cycles_left > 0)
+      burst_cycles_left--;
     m_axis_tready = ready_percent >= 100 || chance(ready_percent);
   endtask
 
@@ -414,6 +492,7 @@ module peipus_se_tb;
 
   // Nothing more may come out after the last expected beat.
   task automatic settle(input int cycles);
+    traffic_bursts = 1'b0;
     ready_hold = 1'b1;
     m_axis_tready = 1'b1;
     input_gap_percent = 0;
@@ -423,6 +502,8 @@ module peipus_se_tb;
   task automatic report_counts();
     $display("cycles %0d, status beats %0d, done pulses %0d, error status beats %0d",
              cycle, status_count, done_count, error_status_count);
+    $display("cycles with an output beat waiting on m_axis_tready %0d, input gaps %0d",
+             output_wait_cycles, input_gap_cycles);
     if (done_count != status_count)
       fail("done pulses and status beats differ");
   endtask
@@ -434,7 +515,7 @@ module peipus_se_tb;
     int expected_first;
     append_case(name, stimulus_first, expected_first);
     open_windows(stimulus_first, stimulus_count, expected_first, expected_count);
-    add_budget(stimulus_count, expected_count, ready_bursts || input_gap_percent > 0 ? 4 : 1);
+    add_budget(stimulus_count, expected_count, traffic_bursts || input_gap_percent > 0 ? 4 : 1);
     apply_reset();
     wait_case_end();
     settle(64);
@@ -475,6 +556,7 @@ module peipus_se_tb;
     report_counts();
     $display("FIGURE block_cycles %0d", result_cycle - strip_cycle + 1);
     $display("FIGURE job_cycles %0d", result_cycle - job_cycle + 1);
+    // LANES cannot be seen at the ports, and the memory maps hold for 16 lanes only.
     $display("FIGURE lanes 16");
   endtask
 
@@ -673,7 +755,8 @@ module peipus_se_tb;
     status_count = 0;
     error_status_count = 0;
     done_count = 0;
-    last_output_cycle = 0;
+    output_wait_cycles = 0;
+    input_gap_cycles = 0;
     mark_job_index = -1;
     mark_strip_index = -1;
     mark_result_index = -1;
@@ -689,7 +772,8 @@ module peipus_se_tb;
     ready_hold = 1'b0;
     input_gap_percent = 0;
     ready_percent = 100;
-    ready_bursts = 1'b0;
+    traffic_bursts = 1'b0;
+    burst_cycles_left = 0;
     clear_random = 1'b0;
     clear_collide = 1'b1;
 
@@ -706,19 +790,20 @@ module peipus_se_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    case_name = "stress";
+    void'($value$plusargs("case=%s", case_name));
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0)
       random_state = 1;
-    $display("test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
+    $display("test %s, seed %0d", test_name, seed);
 
     case (test_name)
       "workload": run_workload();
       "largest", "shapes", "gate", "loads", "errors": run_case(test_name);
       "stress": begin
-        input_gap_percent = 25;
-        ready_bursts = 1'b1;
+        traffic_bursts = 1'b1;
         clear_random = 1'b1;
-        run_case("stress");
+        run_case(case_name);
       end
       "reset_mid": run_reset_mid();
       "reset_random": run_reset_random();
