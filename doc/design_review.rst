@@ -11,8 +11,16 @@ the Peipus-SE interface.
 
 A serious finding gives wrong or lost results or misses a target.
 A minor one would have been found later, at some cost.
+
+The last column names the testbench runs and the flow checks that cover each finding.
 Testbench runs are named by their plusarg (``+test=NAME``).
-The runs and checks in the last column are planned, and none of them has run yet.
+The testbench has twelve runs: ``workload``, ``largest``, ``shapes``, ``gate``,
+``loads``, ``errors``, ``stress`` (seeds 1 and 2, and seed 3 on the ``errors`` case),
+``reset_mid`` and ``reset_random`` (seeds 1 and 2).
+All twelve pass on the RTL at commit 17d3738 in the sign-off command's bench check, which
+runs them in Verilator.
+The layout rows (R4, R7 and P6) are covered by flow checks, and of those only the
+floorplan check had been run at that commit.
 
 Architecture review
 -------------------
@@ -77,7 +85,8 @@ Architecture review
      - The budget reads about 26,400 cycles, the window starts at the first pass-1
        ``STRIP`` header, the workload uses ``cr`` 16, and the testbench also reports
        the count from the ``JOB`` header.
-     - ``+test=workload`` (``FIGURE`` lines)
+     - ``+test=workload``, which measures 26,421 cycles (``FIGURE block_cycles``) and
+       26,827 from the ``JOB`` header (``FIGURE job_cycles``)
    * - R6
      - At ``cin`` 8 a group took 8 cycles, but the depthwise memory must serve 15
        reads and the expansion requantizer 16 results in it.
@@ -101,7 +110,8 @@ Architecture review
      - minor
      - The memory maps hold for 16 lanes only.
        A smaller ``LANES`` is an architecture change and gets a review of its own.
-     - Cell count of the first synthesis, which decides whether 16 lanes stay
+     - The first synthesis counts 51,344 cells at 16 lanes, under the ceiling of
+       98,000 cells in the sign-off limits, and the RTL keeps 16 lanes
 
 The first round also checked these and found them sound: memory depths at the largest
 shape, line-buffer words and the reuse of the column delay, port occupancy, pooling
@@ -114,14 +124,17 @@ Static IR drop was not checked, because the round had no sheet or via resistance
 Plan review
 -----------
 
+For this round the fix column gives the mechanism as it is built in the RTL, or for P6
+as it is placed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 36 9 28 22
+   :widths: 5 34 9 30 22
 
    * - ID
      - Failing case
      - Severity
-     - Fix, or reason for none
+     - Fix as built
      - Covered by
    * - P1
      - The host sends the next ``JOB`` right after the last pass-2 ``STRIP``.
@@ -129,30 +142,42 @@ Plan review
        tail was still being computed, and at the workload at least the last 15 output
        beats and the status beat were lost.
      - serious
-     - A ``JOB`` after the running job's last strip is held with ``s_axis_tready`` low
-       until that job's status beat is accepted.
-       A ``JOB`` while strips are still expected is an order error, and then starts
-       the next job (Peipus-SE interface, section Packet order).
-     - ``+test=stress`` (jobs back to back with random gaps and output stalls) and
-       ``+test=errors`` (``JOB`` in mid-pass)
+     - ``stream_in`` inspects each header while ``s_axis_tready`` is low.
+       After a job's last strip every header is held until that job's status beat has
+       been taken.
+       A ``JOB`` while strips are still expected raises the order error at once, which
+       aborts the job, and it starts the next job once the aborted job's status beat
+       has been taken.
+     - ``+test=errors`` (``JOB`` while a pass-2 strip is expected), ``+test=shapes``
+       (eight jobs back to back), ``+test=loads`` (a second job right behind the
+       first) and ``+test=stress`` with seed 3 (the ``errors`` case with random input
+       gaps and output stalls)
    * - P2
      - A 20-column map comes in strips 16 and 6 columns wide.
        The last row of strip 0 was finished during the first row of strip 1, as between
        the passes, but it needs 15 pixel slots and strip 1's row has 6, so 9 outputs
        were lost.
      - serious
-     - Each strip is drained at its end with zero input.
-       The overlap stays only from pass 1 into pass 2 of a single-strip job, where
-       both rows have the same width.
-     - ``+test=shapes`` (maps of several strips with a narrow last strip), bit-exact
+     - The sequencer finishes every strip with a row of internal pixels and one more
+       pixel before it takes the next strip.
+       Pass 2 takes their place only in a one-strip job whose pass-2 strip has the same
+       width and arrives before any other header or an abort.
+     - ``+test=shapes`` (a 20-column map in strips of 16 and 6 columns, and maps in
+       four and in seventeen strips), bit-exact
    * - P3
      - At ``cout`` 32 each projection lane takes two cycles per operand, 32 cycles for
        a group of 16 channels.
        At ``cin`` 16 a pass-2 group lasted 16 cycles, so the projection array fell 16
        cycles behind in each group and lost the operands it had not taken.
      - serious
-     - A pass-2 group lasts max(16, ``cin``, 16 x ceil(``cout``/16)) cycles.
-     - ``+test=shapes`` (``cout`` 32 at ``cin`` 8 and 16), bit-exact
+     - A pass-2 slot lasts 32 cycles when ``cout`` is above 16 (and a slot of either
+       pass when ``cin`` is above 16).
+       Each operand goes to the accumulator of output j and is replayed 16 cycles
+       later into that of output j + 16.
+       A pixel starts only when ceil(``cout``/16) output credits are free.
+     - ``+test=shapes`` (``cin`` 16, ``cexp`` 64, ``cout`` 32 and ``cin`` 24,
+       ``cexp`` 40, ``cout`` 32) and ``+test=largest`` (``cin`` 32, ``cout`` 32),
+       bit-exact
    * - P4
      - ``LOAD`` packets for the projection, the gate and their records could arrive
        between pass-1 strips, because pass 1 does not use them.
@@ -161,19 +186,29 @@ Plan review
        previous strip's flushes still run.
        A ``LOAD`` word met a read on the same port, and no rule gave the order.
      - serious
-     - A ``LOAD`` header is accepted only when the datapath is idle, with every pixel
-       accepted before it computed completely and the gate not running.
-     - ``+test=loads`` (``LOAD`` packets between strips of both passes, with the
-       results before and after each checked)
+     - A ``LOAD`` header is held with ``s_axis_tready`` low until the datapath is
+       idle, with every slot drained, no strip waiting, the pixel buffers empty and
+       the gate neither running nor due.
+       The gate therefore runs before a ``LOAD`` sent between the passes.
+       A ``LOAD`` clears the valid flag of the Rproj ring, which is loaded again before
+       the next pass-2 output.
+       ``LOAD`` writes to words 0 to 175 of ``u_pool_scale`` are dropped.
+     - ``+test=loads`` (gate records and weights loaded between the pass-1 strips, new
+       records between the passes, words 0 to 175 of ``u_pool_scale`` loaded with
+       random values, and a second job sent back to back with no ``LOAD`` of its own),
+       bit-exact
    * - P5
      - At ``cexp`` 16 a pass-2 pixel is one group of 16 cycles (32 at ``cout`` 32).
        In it ``u_pool_scale`` had to deliver 6 scale words and one projection record
        per output channel on one port, 22 reads in 16 cycles at ``cout`` 16.
      - serious
-     - The projection records must not take a read slot per output pixel, or such a
-       pixel is stretched to 6 x ceil(``cexp``/16) + ``cout`` cycles.
-       The plan states this requirement, and the mechanism is chosen with the RTL.
-     - ``+test=shapes`` (``cexp`` 16 at ``cout`` 16 and 32), bit-exact
+     - The Rproj records of the 16 or 32 output channels are kept in a 32-entry
+       register ring, loaded by the gate and again before the next pass-2 output after
+       any ``LOAD``.
+       A pass-2 slot reads only its six scale words from ``u_pool_scale``.
+     - ``+test=shapes`` (``cexp`` 16 at ``cout`` 32, 16, 3 and 1) and ``+test=loads``
+       (the ring loaded again after the ``LOAD`` packets between the passes),
+       bit-exact.
    * - P6
      - ``u_line_buffer_3`` stood at x 86.7, y 63.6 in MY, with its pins east.
        The lower 20 um of its pin side faced the west side of ``u_weights_reduce``

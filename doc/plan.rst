@@ -6,8 +6,8 @@ squeeze-excitation for a core of the phone NPU.
 It sits between the core's L1 and its MAC array, takes input pixels, weights and
 parameters as typed packets on a 128-bit AXI4-Stream input, and returns the block's
 output on a 128-bit AXI4-Stream output.
-The block is one flat ASAP7 macro of about 49,000 cells and ten SRAMs, clocked by
-``core_clk`` at 893 ps (1.12 GHz).
+The block is one flat ASAP7 macro with ten SRAMs, clocked by ``core_clk`` at 893 ps
+(1.12 GHz).
 Everything that can be seen at the ports is fixed in the Peipus-SE interface.
 This plan describes how the block is built behind those ports.
 
@@ -48,47 +48,101 @@ Each unit is a module, one per file, and the arrays are ``LANES`` wide (16, set 
 ``peipus_pkg``).
 Lane j of an array always handles channel 16g + j of the current 16-channel group g.
 
-==================  ==========================================================  =========
-Unit                Modules                                                     Cells
-==================  ==========================================================  =========
-Stream interface    ``stream_in``, ``stream_out``                               2,500
-Sequencer           ``sequencer``                                               1,500
-Expansion array     ``expansion_array``, ``expansion_lane``                     8,000
-Depthwise array     ``depthwise_array``, ``depthwise_lane``, ``line_buffer``    11,000
-Pooling and gate    ``pool_gate``                                               4,000
-Projection array    ``projection_array``, ``projection_lane``,                  12,000
+==================  ==========================================================  =======  ===========
+Unit                Modules                                                     Planned  Synthesized
+==================  ==========================================================  =======  ===========
+Stream interface    ``stream_in``, ``stream_out``                               2,500    4,085
+Sequencer           ``sequencer``                                               1,500    1,242
+Expansion array     ``expansion_array``, ``expansion_lane``                     8,000    9,189
+Depthwise array     ``depthwise_array``, ``depthwise_lane``, ``line_buffer``    11,000   11,679
+Pooling and gate    ``pool_gate``                                               4,000    8,107
+Projection array    ``projection_array``, ``projection_lane``,                  12,000   11,255
                     ``output_packer``
-Requantizers        ``requantizer``, three instances                            6,000
-Wrappers            ``sram_256x128``, ``sram_2p_128x64``, ``sram_256x32``,
-                    ``clock_gate``
-==================  ==========================================================  =========
+Requantizers        ``requantizer``, three instances                            6,000    5,611
+Top level           ``peipus_se`` and the SRAM wrappers ``sram_256x128``,                176
+                    ``sram_2p_128x64``, ``sram_256x32``
+Total                                                                           45,000   51,344
+==================  ==========================================================  =======  ===========
 
-The cell counts are estimates before timing repair.
-SRAMs and clock gates sit behind wrappers.
+The planned counts are estimates before timing repair.
+The synthesized counts come from the first synthesis of the RTL, which is logic
+synthesis with LVT cells at the slow corner, registers kept and each unit kept as its
+own hierarchy.
+Section Size compares the two.
+SRAMs and clock gates sit behind wrappers, and each ``clock_gate`` counts in the unit
+that holds it.
 
 Stream interface
 ~~~~~~~~~~~~~~~~
 
 ``stream_in`` decodes each header, counts beats against ``length`` and writes ``LOAD``
-words into their memory at one word a cycle.
-Pixels go into a pixel register of two beats (``cin`` up to 32), which is double
-buffered so that the next pixel can arrive while the current one is used.
-``stream_in`` also holds ``s_axis_tready`` low for a ``JOB`` that must wait for the
-previous status beat and for a ``LOAD`` that must wait for an idle datapath, as the
-Peipus-SE interface, section Packet order, requires.
-``stream_out`` has a two-beat skid on ``m_axis``, sends the status beat and drives
-``done`` and ``irq``.
+words into their memory at one word a cycle, one cycle after each beat.
+Pixels go into two pixel buffers of two beats each (``cin`` up to 32), so that the next
+pixel can arrive while the current one is used.
+Each of the four beat registers has a clock gate of its own, so an input beat fans out to
+register data pins only.
+Beat 0 of buffer 0 also stages the ``LOAD`` words.
+A ``STRIP`` that ends early is completed with zero beats, and its pixels are computed
+like any others, in either pass.
+
+A header is inspected while ``s_axis_tready`` is still low, and it is taken only when its
+packet can go ahead.
+The table gives the rule for each state of the job.
+
+=======================  ==============  ==========================================================
+Job state                Header          Taken when
+=======================  ==============  ==========================================================
+No job                   any             At once, or once the previous job's status beat has
+                                         been taken
+Running                  ``LOAD``        The datapath is idle, including a gate that is due
+Running                  ``STRIP``       The sequencer has taken the previous strip
+Running                  other type      At once, and flagged as a bad type
+Running                  ``JOB``         Not while the job runs, because the header raises the
+                                         order error at once and aborts the job (next row)
+Aborted                  ``JOB``         The aborted job's status beat has been taken
+Aborted                  other           At once, and the packet is discarded
+Last strip received      any             The job's status beat has been taken
+=======================  ==============  ==========================================================
+
+The datapath is idle when the sequencer has issued and drained every slot, no strip is
+waiting, both pixel buffers are empty, and the gate is neither running nor due.
+``LOAD`` writes to words 0 to 175 of ``u_pool_scale`` are dropped at the memory port.
+
+``stream_out`` holds a four-beat output queue, a head register that drives ``m_axis``
+with three beats behind it.
+The sequencer counts the free entries as credits, and a pixel that gives output starts
+only when ceil(``cout``/16) credits are free, so a started pixel never waits for the port.
+The head is refilled in the cycle after it is taken, so ``m_axis_tready`` reaches only
+control flops.
+The port then sends at most one beat every two cycles, which is more than any pixel rate
+needs.
+``stream_out`` also sends the status beat, which follows the job's last result beat once
+the datapath is idle, and drives ``done`` and ``irq``.
 
 Sequencer
 ~~~~~~~~~
 
-The sequencer counts passes, strips, rows, columns and groups, and builds the border
-masks that zero the depthwise taps outside the map and suppress halo columns.
-Stalls act only at group boundaries.
-A group starts when its pixel is in the pixel register and the output side has room,
-counted in credits, for everything the group can produce, so the lanes themselves need
-no stall input.
+The sequencer walks the pixels of a strip and issues the work in slots, one group of one
+pixel each.
+A free-running counter divides time into 16-cycle phases.
+The issue decision is taken in phase 14 from registers, and a slot starts only on a
+phase boundary.
+The first slot of a pixel is issued only when:
+
+* its input pixel is in a pixel buffer (internal pixels need none),
+* the gate is not due, because once the last pass-1 pixel has been issued no pixel
+  starts until the gate is done,
+* for a pass-2 pixel that gives output, the Rproj records are valid and ceil(``cout``/16)
+  output credits are free.
+
+The later slots of a pixel follow without a check.
+A started pixel therefore never stalls, and the lanes need no stall input.
 This keeps a stall signal with a fanout of thousands of flops off the 893 ps paths.
+
+Each slot carries a descriptor down the pipeline with its group, column, row parity and
+the border masks that zero the depthwise taps outside the strip and mark halo columns.
+A 48-bit shift register of slot starts (``schedule``) tells every unit when to act, at
+the fixed offsets of section Schedule.
 
 Expansion array
 ~~~~~~~~~~~~~~~
@@ -101,11 +155,12 @@ takes byte j), and activation byte c of the pixel goes to all 16 lanes.
 Stage                  Bits   Contents
 =====================  =====  ==========================================================
 weight read            128    SRAM read and byte select
+activation select      8      shared register of activation byte c
 ``activation_q``       8      lane copy of the activation byte
 ``weight_q``           8      lane weight byte
 ``product_q``          16     signed 8 x 8 product
 ``accumulator_q``      32     loaded on the group's first cycle, then accumulates
-result register        32     takes the sum at the group's end
+result register        32     takes the sum three cycles after the slot ends
 =====================  =====  ==========================================================
 
 The lane copies of the activation mean the byte fans out to 16 flops and not to 16
@@ -116,20 +171,28 @@ drains the 16 sums, one a cycle, into the depthwise array.
 Depthwise array and line buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Pixel (r, c) completes the depthwise output (r-1, c-1).
-The 3x3 window for that output needs rows r-2 and r-1, which come from the line buffer,
-and row r, which is still in flight.
+Pixel (r, c) with c > 0 completes the depthwise output (r-1, c-1), and the first pixel
+of a row completes the last output of the row two above.
+The 3x3 window of an output needs two rows from the line buffer and the row still in
+flight.
 The line buffer has two row slots of 16 columns x 128 channels, slot A in
 ``u_line_buffer_0`` and ``_1`` and slot B in ``u_line_buffer_2`` and ``_3``.
 Word col x 8 + g of a pair holds the 16 channels of group g at one column.
+A slot reads taps 0 to 2 from one pair and taps 3 to 5 from the other.
 
-The column delay holds the two newest pixels of row r (columns c-1 and c-2, 128
-channels each) in flops.
-Row r's column c-2 can only be written into the line buffer after output (r-1, c-1) has
-read row r-2 at that column, and the column delay bridges that wait.
-Each pair of line buffers then sees three reads and at most one write per group.
+The taps of the current row come from flops.
+The fresh group register collects the 16 bytes of the expansion requantizer.
+The column delay keeps the two previous columns of the current row in two rings of eight group entries of
+128 bits (2,048 flops).
+Both rings turn eight times per pixel, once per group and 8 - G times more, so the group
+being worked on is always at the ring tail.
+Row r's column c-2 can only be written into the line buffer after the row two above has
+been read at that column, and the column delay bridges that wait.
+Each pair of line buffers sees three reads per slot and one write, or two at the first
+pixel of a row.
 
-Each depthwise lane is a single MAC that takes 9 cycles per output.
+Each depthwise lane is a single MAC with operand, weight and product registers and a
+20-bit accumulator, and it runs the nine taps of a slot.
 Its 20-bit result register is drained by the depthwise requantizer, one lane a cycle,
 while the next group runs.
 The tap words come from ``u_weights_depthwise``, and ReLU follows if
@@ -139,107 +202,171 @@ In pass 1 the output goes to the pooling partials, in pass 2 to the scale stage.
 Pooling and gate
 ~~~~~~~~~~~~~~~~
 
-Each expanded channel has a 10-bit pooling partial that sums four output pixels.
-A group's partials are then flushed into its pooled sums in ``u_pool_scale`` by a read
-and a write per channel.
-The groups flush in a staggered order (group g after output pixels whose count is g
-modulo 4), so the flushes spread evenly over the pixels.
+Pass 1 adds each depthwise output into a 10-bit partial sum of its channel.
+The partials sit in a ring of 128 x 10 bits that turns once per channel, so the channel
+in hand is always at the ring tail.
+Each partial is flushed into its pooled sum in ``u_pool_scale`` every fourth output
+pixel, staggered by lane, so that lanes j with j = k modulo 4 flush at output pixel k.
+Every pass-1 slot that gives output thus flushes four lanes of its group, with a read
+and a write each.
+The first flush of a job writes the partial, and the later ones add it to the word read.
+The last partials are added when the mean is formed, without write-back.
 Halo columns add nothing.
 
-When the last output of pass 1 is done, ``pool_gate`` takes over the projection lanes
-and the projection requantizer:
+The gate starts once the last pass-1 pixel has been issued and the pooling has drained.
+It runs whenever pass 1 has completed, also in a job that is aborted later, and the
+status beat waits for it.
+The gate takes over the projection lanes and the projection requantizer:
 
-1. Each pooled sum is read, its last partial added, and the mean formed with
+1. The Rproj records are read into the record ring (see below).
+2. Each pooled sum is read, its last partial added, and the mean formed with
    ``pool_multiplier`` and ``pool_shift``.
    The means feed the projection lanes at one a cycle, and the lanes accumulate the
-   reduce with weights from ``u_weights_reduce`` (the second accumulator takes ``cr``
-   above 16).
-2. The reduce sums are requantized with their records, and ReLU keeps the positive ones.
-3. The lanes accumulate the expand, one group of 16 channels at a time, with weights
+   reduce with weights from ``u_weights_reduce``.
+   At ``cr`` above 16 each mean is replayed 16 cycles later into the second
+   accumulator.
+3. The reduce sums are requantized with their Rred records, and ReLU keeps the positive
+   ones in a ring of reduced values.
+4. The lanes accumulate the expand, one group of 16 channels at a time, with weights
    from ``u_weights_gate_expand``.
-   The results are requantized, clamped to -128..128 and offset by 128, and the scales
-   are written into ``u_pool_scale``.
+   The results are requantized with the Rge records, clamped to -128..128 and offset by
+   128, and the scales are packed into six words per group in ``u_pool_scale``.
 
-The gate weights reach the projection lanes through a multiplexer and a register in the
-gate channel of the floorplan.
-In pass 2, ``pool_gate`` reads the scale words, and the scale stage forms the projection
-operand from each depthwise output and its scale.
+The gate weights reach the projection lanes through a multiplexer and a 128-bit register
+in the gate channel of the floorplan.
+
+The Rproj records of the 16 or 32 output channels are kept in a 32-entry register ring,
+which turns once per drained output.
+The gate loads it, and a ``LOAD`` clears its valid flag, so that it is loaded again
+before the next pass-2 output.
+Pass 2 therefore reads no projection record from ``u_pool_scale``.
+
+In pass 2, ``pool_gate`` reads the six scale words of each slot, picks each lane's 9-bit
+scale and forms the projection operand ``sat8((d * s + 128) >>> 8)``.
+The product lies in -32,768..32,512, so the rounded value always fits in 8 bits and the
+RTL has no clamp there.
 
 Projection array
 ~~~~~~~~~~~~~~~~
 
-Lane j holds the sums of outputs j and j + 16 in two accumulators.
-Each operand is used once for each accumulator that ``cout`` needs, so one operand takes
-ceil(``cout``/16) cycles.
-The stages match the expansion lane, with ``operand_q`` in place of ``activation_q``.
+Lane j serves outputs j and j + 16 with one multiplier and two accumulators.
+Each operand arrives once from the scale stage or the gate.
+When ``cout`` is above 16 it is replayed 16 cycles later from a 16-deep delay line into
+the second accumulator, so one operand takes ceil(``cout``/16) cycles of the lanes.
+The weights come from ``u_weights_projection`` or, for the gate, from the gate channel
+register.
 At the end of a pixel both accumulators move into two 32-bit result registers, which the
 projection requantizer drains while the next pixel accumulates.
-``output_packer`` puts 16 results into each 128-bit beat.
+``output_packer`` puts 16 results into each 128-bit beat and zeros the channels at or
+above ``cout``.
 
-The operand, product and accumulator registers of the expansion and projection lanes
-(``activation_q`` or ``operand_q``, ``weight_q``, ``product_q``, ``accumulator_q``) are
-the registers that the slice script places.
+The slice script places the operand, product and accumulator registers of the expansion
+and projection lanes.
+
+=======================================  ==========================================================
+Lane instance                            Registers
+=======================================  ==========================================================
+``u_expansion_array/lane[j].u_lane``     ``activation_q[7:0]``, ``weight_q[7:0]``,
+                                         ``product_q[15:0]``, ``accumulator_q[31:0]``
+``u_projection_array/lane[j].u_lane``    ``operand_q[7:0]``, ``weight_q[7:0]``,
+                                         ``product_q[15:0]``, ``accumulator_q[63:0]``
+=======================================  ==========================================================
+
+The projection accumulator is packed as [1:0][31:0], with output j in bits 31:0 and
+output j + 16 in bits 63:32.
 
 Requantizers
 ~~~~~~~~~~~~
 
-Each requantizer is a three-stage pipeline that takes one accumulator a cycle:
+Each requantizer is a three-stage pipeline that takes one accumulator a cycle and gives
+its result three cycles later:
 
-1. the 48-bit product of the accumulator and the multiplier M,
-2. the rounding constant added and the arithmetic shift by S,
-3. saturation to INT8 (or the gate's clamp to -128..128) and ReLU where enabled.
+1. four 16 x 8 partial products of the accumulator and the multiplier M, and the
+   rounding constant,
+2. their sum, which is the 48-bit product plus the rounding constant,
+3. the arithmetic shift by S, saturation to INT8 (or the gate's clamp to -128..128) and
+   ReLU where enabled.
 
+The range check of stage 3 looks at the bits of the unshifted sum, so it runs beside the
+shifter and not after it.
 One instance serves the expansion, one the depthwise array, and one the projection,
 the means and the gate.
-The records are fetched a group ahead so that the pipeline never waits for them.
+The Rexp, Rdw and Rge words are read from the depthwise memory just before the lanes
+that use them, and each is held in a register of six records.
+The projection instance takes Rproj from the record ring, Rred from ``u_pool_scale`` and
+the mean's record from the ``JOB`` descriptor.
 
 Schedule
 --------
 
-A pixel takes ceil(``cexp``/16) groups, and the group length depends on the pass:
+A pixel is G = ceil(``cexp``/16) slots, and a slot lasts 16 or 32 cycles.
 
-=======  =============================================
-Pass     Group length in cycles
-=======  =============================================
-1        max(16, ``cin``)
-2        max(16, ``cin``, 16 x ceil(``cout``/16))
-=======  =============================================
+=======  ==========================================================
+Pass     Slot length in cycles
+=======  ==========================================================
+1        16, or 32 when ``cin`` > 16
+2        16, or 32 when ``cin`` > 16 or ``cout`` > 16
+=======  ==========================================================
 
 The floor of 16 cycles comes from the depthwise side.
-A group needs 15 words from ``u_weights_depthwise`` (9 tap words and 3 record words each
+A slot needs 15 words from ``u_weights_depthwise`` (9 tap words and 3 record words each
 for the expansion and depthwise requantizers), and each of those two requantizers must
 take 16 results.
-The third term holds in pass 2 only, where each of the group's 16 operands costs the
-projection lanes ceil(``cout``/16) cycles.
+At ``cin`` above 16 the expansion needs more than 16 cycles.
+In pass 2 at ``cout`` above 16 each of the slot's 16 operands costs the projection lanes
+two cycles.
+Slots start only on the 16-cycle boundary, so a slot that needs more than 16 cycles
+takes 32.
+This keeps every offset below in a fixed phase of 16, and it only slows jobs with
+``cin`` 17 to 31.
 
-Pass 2 also needs enough read slots on ``u_pool_scale``.
-A pass-2 pixel reads 6 scale words per group and, unless the projection records are kept
-in registers, one record per output channel.
-That is 6 x ceil(``cexp``/16) + ``cout`` reads, which can exceed the cycles of a pixel
-that has a single group (``cexp`` up to 16).
-At ``cexp`` 16 and ``cout`` 16, for example, a pixel has 16 cycles for 22 reads.
-The design must therefore either hold the projection records in registers during pass 2
-or stretch such a pixel to 6 x ceil(``cexp``/16) + ``cout`` cycles.
-Either way the workload is unaffected, and the choice is made with the RTL.
+=============================================  =========  =========  ==============
+Shape (``cin``, ``cexp``, ``cout``)            Pass 1     Pass 2     Pass-2 pixel
+=============================================  =========  =========  ==============
+16, 64, 16 (workload)                          16         16         64
+8, 64, 16                                      16         16         64
+16, 64, 32                                     16         32         128
+24, 40, 32                                     32         32         96
+32, 128, 32 (largest)                          32         32         256
+16, 16, 16                                     16         16         16
+=============================================  =========  =========  ==============
 
-===========================================  =========  =========  ==============
-Shape (``cin``, ``cexp``, ``cout``)          Pass 1     Pass 2     Pass-2 pixel
-===========================================  =========  =========  ==============
-16, 64, 16 (workload)                        16         16         64
-8, 64, 16                                    16         16         64
-16, 64, 32                                   16         32         128
-32, 128, 32 (largest)                        32         32         256
-16, 16, 16                                   16         16         16 or 22
-===========================================  =========  =========  ==============
+Every unit acts at fixed offsets of a slot, counted in cycles from the end of its
+expansion slot.
+An offset is the cycle in which the word is at the memory or lane.
+
+===============================================  ============================================
+Step                                             Offsets
+===============================================  ============================================
+Expansion results drained into the requantizer   4 to 19
+Depthwise tap reads                              11 to 23
+Depthwise results drained into the requantizer   28 to 43
+Depthwise outputs ready                          32 to 47
+Scale reads on ``u_pool_scale`` (pass 2)         30 to 44
+Pooling flushes on ``u_pool_scale`` (pass 1)     31 to 48
+Projection operands                              34 to 49, and 50 to 65 for outputs j + 16
+===============================================  ============================================
+
+Slots start 16 or 32 cycles apart, so two steps whose offsets differ modulo 16 never meet
+on a shared port.
+Assertions in the RTL check that the depthwise memory, ``u_pool_scale`` and the
+projection operand have at most one user a cycle.
+With the Rproj records in the record ring, a pass-2 pixel of one group (``cexp`` up to
+16) needs only its 6 scale reads on ``u_pool_scale`` in its 16 or 32 cycles.
 
 The outputs that pixel row r completes (output row r-1) end during the first pixel of
 row r + 1, so rows follow without a gap.
-At the end of a strip the sequencer drains the last row with zero input before it
-takes the next strip, which costs about one row of pixel slots per strip and pass.
+After the last input row of a strip the sequencer adds a row of internal pixels and one
+more pixel, which read no input, before it takes the next strip.
+That costs about one row of pixel slots per strip and pass.
+
 We make one exception.
-In a single-strip job the rows of pass 2 have the same width as those of pass 1, so
-pass-2 row 0 is let in while the last row of pass 1 finishes, and the border masks keep
-the two passes apart.
+In a one-strip job whose pass-2 strip has the same width as pass 1, the first row of
+pass 2 and the first pixel of its second row take the place of those internal pixels,
+and the border masks keep the two passes apart.
+Pass 1 waits at its last row until the next header is in view.
+If a ``LOAD``, another header, an abort or a strip of another width comes first, pass 1
+is finished with internal pixels.
 
 A ``LOAD`` header waits until the datapath is idle.
 In the workload, all ``LOAD`` packets therefore come before the first ``STRIP``, because a
@@ -267,10 +394,10 @@ Memory                         Macro                 Contents
 =============================  ====================  =============================================
 
 At the largest shape every memory except ``u_weights_depthwise`` is full.
-The fakeregfile and fakeram7_128x64 views ship no usable simulation model, so the
-wrappers carry our own.
+The testbench compiles its own simulation models of the three macros and of the clock
+gate cell.
 
-The table below gives how busy each memory port is, counted per group of the pass
+The table below gives how busy each memory port is, counted per slot of the pass
 (G is ceil(``cexp``/16)).
 
 =========================  ==================  ============================  ========================
@@ -285,9 +412,35 @@ Memory                     Pass 1              Gate                          Pas
                                                reads
 ``u_weights_gate_expand``  idle                G x ``cr`` reads              idle
 Line buffer pair           3 reads, 1 write    idle                          3 reads, 1 write
-``u_pool_scale``           flushes, at most    ``cexp`` + ``cr`` reads,      6 reads, plus records
-                           half busy           6G writes                     (see Schedule)
+                           (2 at a row start)                                (2 at a row start)
+``u_pool_scale``           4 flush reads and   Rproj, pooled-sum and Rred    6 reads
+                           4 writes            reads, 6G writes
 =========================  ==================  ============================  ========================
+
+The depthwise memory serves three slots in each 16-cycle phase, each at its own offset.
+The phase is the offset modulo 16, and one phase is left free.
+The gate reads its Rge words only while no slot runs.
+
+=======  ==================  ========
+Phase    Word                Offset
+=======  ==================  ========
+0        Rdw word 1          32
+1        tap 4               17
+2        Rexp word 0         2
+3        tap 5               19
+4        tap 6               20
+5        tap 7               21
+6        Rdw word 2          38
+7        tap 8               23
+8        Rexp word 1         8
+9        free
+10       Rdw word 0          26
+11       tap 0               11
+12       tap 1               12
+13       tap 2               13
+14       Rexp word 2         14
+15       tap 3               15
+=======  ==================  ========
 
 Arithmetic
 ----------
@@ -310,16 +463,18 @@ Scale                          9        0 to 256
 Scale product                  17       -128 x 256 = -32,768
 =============================  =======  ===================================================
 
-The scale path runs from the address register of ``u_pool_scale`` to ``operand_q``.
-Its five stages are the address, the read data, the field select, the product of the
-depthwise output and the scale, and the rounded and saturated operand.
-The latency is fixed, and an assertion in the RTL checks that it stays within the
-specification's 8 cycles.
+The scale path takes 5 cycles from the address register of ``u_pool_scale`` to the
+lanes' ``operand_q``.
+Its stages are the read data, the scale word register, the product of the depthwise
+output and the scale, the shared operand register with the rounded operand, and the
+lane copy ``operand_q``.
+The latency is fixed, and the assertion ``scale_path`` in ``pool_gate`` checks in every
+testbench run that it stays at 5 cycles, within the specification's limit of 8.
 
 Throughput
 ----------
 
-At the workload shape a pixel is four groups of 16 cycles, 64 cycles in each pass.
+At the workload shape a pixel is four slots of 16 cycles, 64 cycles in each pass.
 The window runs from the first pass-1 ``STRIP`` header beat to the last output beat.
 
 ==========================================================  ==============
@@ -339,11 +494,11 @@ the last row no pixel slots.
 Pass 1 needs no tail, because its last row finishes during pass-2 row 0.
 
 The budget leaves 600 cycles, 2.2% of 27,000.
-A bubble of one cycle per group would cost 1,568 cycles, so the group schedule must have
+A bubble of one cycle per slot would cost 1,568 cycles, so the slot schedule must have
 no gap at all.
-The ``JOB`` and the ``LOAD`` packets come before the window, about 370 beats at the
-workload, and the testbench reports them apart (``FIGURE job_cycles``).
-Even with them the job ends near 26,800 cycles.
+The ``JOB`` and the ``LOAD`` packets come before the window, 372 beats at the workload,
+and the testbench reports the count from the ``JOB`` header apart.
+With them the workload run takes 26,827 cycles (``FIGURE job_cycles``).
 
 The workload run prints ``FIGURE block_cycles`` and ``FIGURE lanes``, and the sign-off
 goal scales the count to 16 lanes.
@@ -351,11 +506,16 @@ goal scales the count to 16 lanes.
 Size
 ----
 
-The unit estimates above add up to about 45,000 cells before timing repair, and repair
-is expected to bring that near 49,000.
-About 11,200 of them are flops, mostly lane registers, the column delay (2,048) and the
-pooling partials (1,280).
-The first synthesis gives the real count.
+The first synthesis gives 51,344 cells, 13,513 of them registers, against the 49,000
+cells planned.
+The plan expected 45,000 cells from the units and the rest from timing repair.
+Repair is not in these figures yet, so the layout will add to them.
+Most of the excess is in the pooling and gate unit.
+It holds about 3,060 flops (the partial ring, the Rproj ring, the ring of reduced values
+and the gate channel weight register), where the plan counted only the 1,280 flops of
+the pooling partials.
+The stream interface and the expansion array also came out above their estimates.
+A flat synthesis of the same RTL gives 50,077 cells.
 The memory maps assume 16 lanes, so a smaller ``LANES`` needs new maps and a new review.
 
 The macros take 8,500 um2: five 16.72 x 84 um memories (7,022 um2), four 8.36 x 33.6 um
@@ -363,8 +523,8 @@ register files (1,124 um2) and one 8.36 x 42 um memory (351 um2).
 We estimate the standard cells at 7,750 um2 (about 0.16 um2 a cell).
 At 54% starting utilization the core needs (7,750 + 8,500) / 0.54, about 30,100 um2.
 A 1.3:1 rectangle of that area with its long side west is 152 um wide and 198 um tall.
-After the first synthesis the core is sized again from the real cell area, and the
-macro map below is shifted to fit.
+The core is sized again from the synthesized cell area in the layout, and the macro map
+below is shifted to fit.
 
 Floorplan
 ---------
@@ -446,10 +606,26 @@ H-tree centred on the core at (76, 99).
 The SRAM clock pins hang on the same register tree as the flops, with no separate macro
 tree, so the memories see the same arrival as the registers that talk to them.
 
-Clock gates (behind ``clock_gate``) sit at the edge of each lane array (expansion,
-depthwise, projection) and on the column delay, the pooling partials and the pixel
-buffers.
-Their enables come from registers, and ``scan_en`` drives their SE pins.
+The RTL has ten clock gates.
+Each is a ``clock_gate`` wrapper whose instance ``u_cell`` is the kit cell
+ICGx1_ASAP7_75t_L, and ``scan_en`` drives every SE pin, so all gates are open during scan
+shift.
+
+==========================================  ==================================================
+Gate                                        Registers behind it
+==========================================  ==================================================
+``u_expansion_array/u_lane_gate``           Expansion lanes
+``u_depthwise_array/u_lane_gate``           Depthwise lanes
+``u_projection_array/u_lane_gate``          Projection lanes and the operand replay line
+``u_line_buffer/u_column_gate``             Column delay rings
+``u_line_buffer/u_fresh_gate``              Fresh group register
+``u_pool_gate/u_partial_gate``              Pooling partial ring
+``u_stream_in/slot[0..3].u_slot_gate``      The four pixel beat registers, one gate each
+==========================================  ==================================================
+
+The enables are decoded from registers, except at the pixel beat gates.
+Their enables take ``s_axis_tvalid``, so that input port reaches the enable pins of four
+clock gates.
 
 The specification caps insertion delay at 350 ps to every flop and SRAM clock pin, at
 every corner.
@@ -467,25 +643,38 @@ Reset
 -----
 
 ``core_rst_n`` is synchronous and active low.
-It is registered once at the top and fanned out as a buffered tree, timed like any other
-path at 893 ps.
-Control registers (counters, valid bits, packet state, the output skid, status and
-``irq``) have a reset.
+It is registered once at the top into two parallel flops.
+``reset`` drives the logic through a buffered tree, timed like any other path at
+893 ps.
+``port_reset`` only gates the two handshake outputs, so that their paths stay off the
+reset tree.
+
+===================  ======================================================
+Port                 Logic
+===================  ======================================================
+``s_axis_tready``    ``ready_q`` of ``stream_in`` and not ``port_reset``
+``m_axis_tvalid``    ``head_valid_q`` of ``stream_out`` and not ``port_reset``
+===================  ======================================================
+
+Control registers (state machines, counters, valid bits, the output queue, status,
+``done`` and ``irq``) have a reset.
 Datapath registers whose contents are qualified by a reset valid bit need none, which
 keeps the tree smaller.
 
-A reset clears all job, packet and output state in its first cycle.
-The minimum of four cycles is that of the Peipus-SE interface, section Reset, and it is
-more than the one cycle that the tree needs.
-The SRAM wrappers block writes while the block is in reset, and memory contents survive.
+One edge of ``reset`` clears all control state, so the minimum of four cycles in the
+Peipus-SE interface, section Reset, is met with margin.
+``s_axis_tready`` first rises in the cycle after the reset ends.
+The write enables of every memory come from reset registers, so no memory is written
+while the block is in reset, and memory contents survive.
 
 Scan
 ----
 
-Scan is full, using the kit's SDFH scan flops, in eight chains of about 1,400 flops.
+Scan is full, using the kit's SDFH scan flops, in eight chains of about 1,700 flops.
 The flops are swapped after the floorplan, and the chains are stitched by location after
 the first global placement, so each chain covers one region of the core.
-``scan_in`` and ``scan_out`` are declared in the RTL and placed on the south edge.
+``scan_in`` and ``scan_out`` are declared in the RTL and placed on the south edge, and
+``scan_out`` is tied to 0 until the chains are stitched.
 ``scan_en`` drives the scan enable of the flops and the SE pin of the clock gates through a
 buffer tree, and is held at 0 in mode ``func``.
 Shift runs at 100 MHz in mode ``scan_shift``.
@@ -563,5 +752,8 @@ The block is one flat level, so there is no flat timing across a hierarchy to ch
 Status
 ------
 
-The RTL is being written.
-There are no figures yet.
+At commit 17d3738 the RTL is complete.
+The testbench passes all twelve runs, and the mutant check catches 26 of 30 mutants over
+all modules and 18 of 20 in control logic.
+The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
+The layout is in progress.

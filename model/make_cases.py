@@ -392,6 +392,10 @@ def shapes():
     spec = JobSpec(307, 32, 8, 2, 1, 3, [1], relu=(False, False), corners=True).tune()
     case.add(spec.job(), spec)
 
+    # One expanded group against two output groups, for the pooled-sum read slots
+    spec = JobSpec(309, 16, 16, 4, 32, 2, [4], corners=True).tune()
+    case.add(spec.job(), spec)
+
     # Seventeen strips of one output column, so the strip count needs bit 4
     spec = JobSpec(308, 1, 16, 1, 1, 1, [1] * 17, corners=True).tune()
     case.add(spec.job(), spec)
