@@ -57,7 +57,7 @@
       "+test=loads",
       "+test=errors",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
+      "+test=stress +seed=2 +case=shapes",
       "+test=stress +seed=3 +case=errors",
       "+test=reset_mid",
       "+test=reset_random +seed=1",

@@ -224,9 +224,9 @@ module peipus_se_tb;
              stimulus_count - stimulus_first, expected_count - expected_first);
   endtask
 
-  // A JOB that follows the final pass-2 STRIP of a job without error must wait until that
-  // job's status beat has been taken. We only know which status belongs to which job when
-  // the case has one status beat per JOB, so other cases are not checked for this.
+  // A header that follows the final pass-2 STRIP of a job without error must wait until
+  // that job's status beat has been taken. We only know which status belongs to which job
+  // when the case has one status beat per JOB, so other cases are not checked for this.
   task automatic mark_job_waits(input int stimulus_first, input int expected_first);
     int jobs;
     int statuses;
@@ -258,11 +258,11 @@ module peipus_se_tb;
     header = stimulus_first;
     for (int i = stimulus_first; i < stimulus_count; i++) begin
       if (i == header) begin
+        if (jobs > 0 && final_strip && !expected[status_index[jobs - 1]][7]) begin
+          job_wait[i] = jobs;
+          waits++;
+        end
         if (stimulus[i][3:0] == TYPE_JOB) begin
-          if (jobs > 0 && final_strip && !expected[status_index[jobs - 1]][7]) begin
-            job_wait[i] = jobs;
-            waits++;
-          end
           jobs++;
           if (i + 1 < stimulus_count)
             strips = int'(stimulus[i + 1][55:48]);
@@ -273,7 +273,7 @@ module peipus_se_tb;
         header = i + 1;
     end
     if (waits > 0)
-      $display("%0d JOB headers must wait for the status beat of the job before them", waits);
+      $display("%0d headers must wait for the status beat of the job before them", waits);
   endtask
 
   task automatic open_windows(input int stimulus_first, input int stimulus_last,
@@ -339,7 +339,7 @@ module peipus_se_tb;
         if (!offer_tracked)
           fail("an input beat that the bench did not offer was taken");
         if (window_status_count < job_wait[stimulus_position])
-          fail($sformatf("JOB header at input beat %0d was taken before the status beat of the job before it",
+          fail($sformatf("header at input beat %0d was taken before the status beat of the job before it",
                          stimulus_position));
         if (stimulus_position == mark_job_index)
           job_cycle = cycle;
