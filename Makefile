@@ -1,0 +1,108 @@
+# Peipus-SE from RTL to GDS, hand-off views and sign-off
+
+include flow/settings.mk
+include tools/tools.mk
+-include flow/backend.mk
+
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+.PHONY: all synth synth-by-unit floorplan place cts route eco final views signoff \
+    equivalence early check-floorplan ci-flow ci model-test clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/6_eco.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS) $(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# Stage inputs by content
+# Each stage reruns when the content of its inputs changes, not their dates: the stamp below is rewritten
+# only when the list of hashes differs, and the stage depends on the stamp.
+define stage_inputs
+$(RESULTS)/$(1).inputs: $(2) FORCE | $(RESULTS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+LAYOUT_SETTINGS = flow/settings.tcl $(SDC_FUNC)
+
+$(eval $(call stage_inputs,1_synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.mk))
+$(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) flow/2_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(eval $(call stage_inputs,3_place,$(RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/3_place.tcl flow/slices.tcl flow/slice_map.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,4_cts,$(RESULTS)/3_place.odb $(LAYOUT_SETTINGS) flow/4_cts.tcl))
+$(eval $(call stage_inputs,5_route,$(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/5_route.tcl))
+$(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/6_eco.tcl))
+$(eval $(call stage_inputs,6_final,$(RESULTS)/6_eco.odb $(LAYOUT_SETTINGS) flow/6_final.tcl))
+$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl))
+
+# Synthesis
+# It reads a copy of the RTL, which the equivalence check reads too, so that both see the same text.
+$(RESULTS)/1_synth.v: $(RESULTS)/1_synth.inputs | $(LOGS) $(REPORTS)
+	@echo "synthesis, log in $(LOGS)/1_synth.log"
+	@rm -rf $(RESULTS)/rtl && mkdir -p $(RESULTS)/rtl && cp $(RTL_FILES) $(RESULTS)/rtl/
+	@$(synth_command) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@cp $(SDC_FUNC) $(RESULTS)/1_synth.sdc
+
+# Cells of each unit, from a build that keeps the modules apart
+synth-by-unit: $(RESULTS)/1_synth.v | $(REPORTS)
+	@echo "synthesis by unit, report in $(REPORTS)/synth_by_unit.rpt"
+	@$(synth_by_unit_command) > $(REPORTS)/synth_by_unit.rpt 2>&1 || { tail -20 $(REPORTS)/synth_by_unit.rpt; exit 1; }
+
+# Layout stages
+# A constraint that names nothing is only a warning to the timer, so the log is searched for it.
+$(RESULTS)/%.odb: $(RESULTS)/%.inputs | $(LOGS) $(REPORTS)
+	@echo "$*, log in $(LOGS)/$*.log"
+	@$(call layout_command,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
+	@! grep -E '$(unmatched_constraint_pattern)' $(LOGS)/$*.log
+
+# Hand-off views, one session for each corner
+views: $(RESULTS)/views.done
+
+$(RESULTS)/views.done: $(RESULTS)/views.inputs | $(LOGS)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(call layout_command,views) > $(LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# Checks on the placed design
+equivalence: $(RESULTS)/3_place.odb
+	$(call equivalence_command,$(RESULTS)/3_place.v,$(shell realpath -m $(BUILD))/equivalence)
+
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+check-floorplan: $(RESULTS)/3_place.odb
+	FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) DEF=$(abspath $(RESULTS)/3_place.def) \
+	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci-flow: place equivalence early check-floorplan
+
+# The model's own tests, then sign-off's source checks, then the flow through placement
+model-test:
+	python3 model/make_cases.py --coverage > /dev/null
+	python3 -m unittest discover model
+
+ci: model-test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+
+# Whole sign-off from this checkout: the sign-off command, then the project's own checks
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,136 @@
+# Layout settings for peipus_se, by stage
+
+proc setting_from_env {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+# Platform
+set design_top peipus_se
+set platform_dir [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32}
+set macro_lefs [lmap cell $macro_cells { file join $platform_dir lef $cell.lef }]
+set macro_libs [lmap cell $macro_cells { file join $lib_dir $cell.lib }]
+
+proc corner_libs {corner vts} {
+    global lib_dir
+    set libs {}
+    foreach vt $vts {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        }
+    }
+    return $libs
+}
+
+# LVT for every cell that synthesis writes; SLVT only where repair swaps a late cell
+set vt_flavours {LVT SLVT}
+set slow_libs [concat [corner_libs SS $vt_flavours] $macro_libs]
+set fast_libs [concat [corner_libs FF $vt_flavours] $macro_libs]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+set sdc_func [setting_from_env FLOW_SDC $flow_root/constraints/peipus_se_func.sdc]
+set thread_count [setting_from_env NUM_CORES 4]
+set random_seed 42
+
+# Build folders
+set results_dir [setting_from_env RESULTS $flow_root/build/peipus_se/results]
+set logs_dir [setting_from_env LOGS $flow_root/build/peipus_se/logs]
+set reports_dir [setting_from_env REPORTS $flow_root/build/peipus_se/reports]
+file mkdir $results_dir $logs_dir $reports_dir
+
+# Floorplan
+set start_utilization 0.54
+set aspect_ratio 1.3
+set core_margin 2.16
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set min_row_width 5.0
+set pin_side_clearance 15.0
+set min_tap_row_width 14.0
+set signal_layers M2-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set top_strap_width 1.6
+set top_strap_pitch 21.6
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chain_count 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_strip_width 10.8
+
+# Placement
+set place_density 0.62
+set place_pad 1
+set repair_max_fanout 24
+
+# Parasitics estimate for the clock: M5 carries the trunk, not the platform's mean wire
+proc set_flow_rc {} {
+    global platform_dir
+    global m8_resistance m9_resistance
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+
+    # The platform gives M8 and M9 no resistance, which stops the grid analysis.
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+}
+
+# Common start of every stage after synthesis
+proc read_platform {} {
+    global tech_lef cell_lefs macro_lefs slow_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    global sdc_func dont_use_cells
+    set ::scan_en_free 1
+    read_sdc $sdc_func
+    set_dont_use $dont_use_cells
+    set_flow_rc
+}
+
+# Every supply pin of every cell and macro on its net; check_power_grid only looks at the wires
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin [$inst getITerms] {
+            set kind [[$pin getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$pin getNet]
+            set wanted [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                lappend open "[$inst getName]/[[$pin getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supply: [llength $open] supply pins are not on their net, such as [lrange $open 0 4]"
+    }
+}

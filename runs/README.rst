@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) in mode ``func``, in ps. Before the clock tree the clock is ideal, so hold is not
+yet meaningful and is left blank. The slack of synthesis is its own estimate of the
+layout. Area is that of all cells and macros, taps included.
+
+==================================  ==========  =========  =====  =====  =====  ========  =====  ==========
+Record                              Date        Stage      WNS    TNS    Hold   Overflow  DRC    Area (um2)
+==================================  ==========  =========  =====  =====  =====  ========  =====  ==========
+2026-12-22-first-synthesis.rst      2026-12-22  synthesis  \+4    0                              16,267
+2026-12-22-first-placement.rst      2026-12-22  placement  \+42   0             0                17,792
+2026-12-22-first-placement.rst      2026-12-22  placement  \+69   0             0                17,765
+2026-12-22-pin-track-alignment.rst  2026-12-22  routing                         0         355
+2026-12-22-pin-track-alignment.rst  2026-12-22  routing    \+27   0      -0.1   0         0      18,858
+==================================  ==========  =========  =====  =====  =====  ========  =====  ==========

@@ -1,0 +1,441 @@
+# Floorplan and scan targets of a placed peipus_se: utilization, keep-outs, pin sides, macro orientation,
+# chains and routing layers. Reads the placed DEF ($DEF) with the synthesized netlist beside it ($RESULTS).
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set failures 0
+proc result {name passed text} {
+    global failures
+    if {$passed} {
+        puts "PASS  $name: $text"
+    } else {
+        puts "FAIL  $name: $text"
+        incr failures
+    }
+}
+
+# A check that cannot read its inputs fails as a whole
+if {[catch {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $::env(DEF)
+} message]} {
+    puts "FAIL  inputs: $message"
+    exit 1
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# Start utilization: synthesized cells and macros over the core
+set netlist $results_dir/1_synth.v
+set synth_area 0.0
+set counted 0
+set file [open $netlist]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s+(\w+)\s+\S+\s+\($} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master ne "NULL"} {
+            set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            incr counted
+        }
+    }
+}
+close $file
+set start [expr {$synth_area / ($core_width * $core_height)}]
+result utilization [expr {$counted > 0 && abs($start - $start_utilization) <= 0.005}] \
+    [format "%.1f%% at the start (%d cells and macros of %s, %.1f um2 over a %.2f x %.2f um core), target %.0f%%" \
+        [expr {100 * $start}] $counted [file tail $netlist] $synth_area $core_width $core_height [expr {100 * $start_utilization}]]
+set aspect [expr {$core_height / $core_width}]
+result aspect [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "core height over width %.3f, target %.2f" $aspect $aspect_ratio]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "INFO  utilization after placement: %.1f%%, taps, buffers and repair included" \
+    [expr {100 * $placed_area / ($core_width * $core_height)}]]
+
+# Macro orientation and grid
+# Pins of every macro are on its west edge in R0 and on its east edge in MY.
+set planned_orientation {
+    u_weights_expansion R0 u_weights_depthwise R0 u_weights_projection R0 u_weights_reduce MY
+    u_weights_gate_expand R0 u_pool_scale R0 u_line_buffer_0 MY u_line_buffer_1 MY u_line_buffer_2 MY
+    u_line_buffer_3 R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach {wrapper orientation} $planned_orientation {
+    set found [lsearch -all -inline -glob [lmap macro $macros { $macro getName }] "$wrapper.*"]
+    if {[llength $found] != 1} {
+        result orientation 0 "$wrapper holds [llength $found] macros"
+        continue
+    }
+    set macro [$block findInst [lindex $found 0]]
+    set box [$macro getBBox]
+    set on_rows [expr {abs(fmod([um [expr {[$box yMin] - [$core yMin]}]] + 1e-6, $row_height)) < 2e-6}]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set fixed [expr {[$macro getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
+    result orientation [expr {[$macro getOrient] eq $orientation && $on_rows && $inside && $fixed}] \
+        [format "%s %s at (%.3f, %.3f), planned %s, on the row grid %s, inside the core %s, fixed %s" \
+            $wrapper [$macro getOrient] [um [$box xMin]] [um [$box yMin]] $orientation \
+            [expr {$on_rows ? "yes" : "no"}] [expr {$inside ? "yes" : "no"}] [expr {$fixed ? "yes" : "no"}]]
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getName] >= [$second getName]} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            result orientation 0 "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+
+# Keep-outs
+# Obstacles are macros and hard placement blockages; the core edge bounds everything.
+set obstacles {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$macro getName]]
+}
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] blockage]
+}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set low [$box yMin]
+    set high [$box yMax]
+    if {[$macro getOrient] eq "MY"} {
+        set edge [$box xMax]
+        set clear [expr {[$core xMax] - $edge}]
+        foreach other [concat $obstacles $blockages] {
+            lassign $other left bottom right top
+            if {$bottom < $high && $top > $low && $left >= $edge} {
+                set clear [expr {min($clear, $left - $edge)}]
+            }
+        }
+    } else {
+        set edge [$box xMin]
+        set clear [expr {$edge - [$core xMin]}]
+        foreach other [concat $obstacles $blockages] {
+            lassign $other left bottom right top
+            if {$bottom < $high && $top > $low && $right <= $edge} {
+                set clear [expr {min($clear, $edge - $right)}]
+            }
+        }
+    }
+    result keep-out [expr {[um $clear] >= $pin_side_clearance - 0.01}] \
+        [format "%s has %.2f um of open rows before its pin side, at least %.1f" [$macro getName] [um $clear] $pin_side_clearance]
+}
+
+# Every gap under the tap limit beside a macro is blocked and has no row
+proc covered {gap} {
+    global blockages
+    lassign $gap left bottom right top
+    foreach blockage $blockages {
+        lassign $blockage block_left block_bottom block_right block_top
+        if {$block_left <= $left && $block_right >= $right && $block_bottom <= $bottom && $block_top >= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+set narrow {}
+foreach first $obstacles {
+    lassign $first left bottom right top name
+    set candidates {}
+    foreach {gap strip} [list \
+        [expr {$left - [$core xMin]}] [list [$core xMin] $bottom $left $top] \
+        [expr {[$core xMax] - $right}] [list $right $bottom [$core xMax] $top] \
+        [expr {$bottom - [$core yMin]}] [list $left [$core yMin] $right $bottom] \
+        [expr {[$core yMax] - $top}] [list $left $top $right [$core yMax]]] {
+        if {$gap > 0 && [um $gap] < $min_tap_row_width} {
+            set inside 0
+            foreach other $obstacles {
+                lassign $other x0 y0 x1 y1
+                lassign $strip s0 t0 s1 t1
+                if {$x0 < $s1 && $x1 > $s0 && $y0 < $t1 && $y1 > $t0} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend narrow $strip
+            }
+        }
+    }
+    foreach second $obstacles {
+        lassign $second other_left other_bottom other_right other_top
+        set low [expr {max($bottom, $other_bottom)}]
+        set high [expr {min($top, $other_top)}]
+        set gap [expr {$other_left - $right}]
+        if {$high > $low && $gap > 0 && [um $gap] < $min_tap_row_width} {
+            lappend narrow [list $right $low $other_left $high]
+        }
+        set low [expr {max($left, $other_left)}]
+        set high [expr {min($right, $other_right)}]
+        set gap [expr {$other_bottom - $top}]
+        if {$high > $low && $gap > 0 && [um $gap] < $min_tap_row_width} {
+            lappend narrow [list $low $top $high $other_bottom]
+        }
+    }
+}
+set open {}
+foreach gap [lsort -unique $narrow] {
+    if {![covered $gap]} {
+        lappend open [format "(%.2f %.2f %.2f %.2f)" {*}[lmap value $gap { um $value }]]
+    }
+}
+result keep-out [expr {![llength $open]}] \
+    "[llength [lsort -unique $narrow]] gaps under $min_tap_row_width um beside macros, [llength $open] without a hard blockage [join [lrange $open 0 3]]"
+
+set rows_under 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach blockage $blockages {
+        lassign $blockage left bottom right top
+        if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+            incr rows_under
+        }
+    }
+}
+result keep-out [expr {$rows_under == 0}] "$rows_under rows run under a hard blockage"
+
+# Pin sides
+# Streams on the west edge, input above output; clock, reset, sideband and scan on the south edge.
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set projection [$block findInst [lindex [lsearch -all -inline -glob [lmap macro $macros { $macro getName }] u_weights_projection.*] 0]]
+set clock_west [expr {[$core xMin] + round(14.0 * $dbu)}]
+set clock_east [[$projection getBBox] xMin]
+set misplaced {}
+set pin_count 0
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set pins [$port getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name (no pin)"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west [expr {[$box xMin] <= [$die xMin]}]
+    set south [expr {[$box yMin] <= [$die yMin]}]
+    if {[string match s_axis_* $name]} {
+        set good [expr {$west && $y > $middle}]
+    } elseif {[string match m_axis_* $name]} {
+        set good [expr {$west && $y < $middle}]
+    } elseif {$name eq "core_clk"} {
+        set good [expr {$south && $x > $clock_west && $x < $clock_east}]
+    } else {
+        set good $south
+    }
+    if {!$good} {
+        lappend misplaced [format "%s at (%.2f, %.2f)" $name [um $x] [um $y]]
+    }
+    incr pin_count
+}
+result pins [expr {$pin_count > 0 && ![llength $misplaced]}] \
+    "[expr {$pin_count - [llength $misplaced]}] of $pin_count signal pins on their edge [join [lrange $misplaced 0 4] {, }]"
+
+# Routing layers
+# Signals on M2 to M7, supply pins on M8 and M9 alone.
+set tech [[ord::get_db] getTech]
+lassign [split $signal_layers -] lowest highest
+set lowest_level [[$tech findLayer $lowest] getRoutingLevel]
+set highest_level [[$tech findLayer $highest] getRoutingLevel]
+result layers [expr {$signal_layers eq "M2-M7"}] "signal layers in the settings: $signal_layers, target M2-M7"
+set wrong {}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            set supply [expr {[$port getSigType] in {POWER GROUND}}]
+            if {$supply ? ($level < 8) : ($level < $lowest_level || $level > $highest_level)} {
+                lappend wrong "[$port getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level > $highest_level} {
+            lappend wrong "[$net getName] wired on [[$shape getTechLayer] getName]"
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set top 0
+    if {$net ne "NULL"} {
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} continue
+                set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+    if {$top != 9} {
+        lappend wrong "$supply grid tops out at level $top"
+    }
+}
+result layers [expr {![llength $wrong]}] "[llength $wrong] pins or wires off their layers [join [lrange $wrong 0 4] {, }]"
+
+# Scan chains
+# Each chain is followed from scan_in[i] through buffers, inverters and flops to scan_out[i].
+proc repeater {inst} {
+    set master [$inst getMaster]
+    expr {[regexp {^(BUF|INV|CKBUF|CKINV|HB)} [$master getName]] && [llength [$master getMTerms]] == 4}
+}
+
+# Input pins of kind PIN on cells of kind MASTER behind a net, through repeaters, with the inversions counted
+proc reached {net master_pattern pin_name} {
+    set found {}
+    set pending [list [list $net 0]]
+    set seen {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inversions
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {[string match $master_pattern [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq $pin_name} {
+                lappend found [list $pin $inversions]
+            } elseif {[repeater $inst]} {
+                set inverting [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [list [$out getNet] [expr {$inversions + $inverting}]]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The port that a net reaches through repeaters, if any
+proc port_behind {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal] && [repeater [$pin getInst]]} {
+                foreach out [[$pin getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set length 0
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend chain_faults "scan_in\[$chain\] drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$port getNet]
+    while {1} {
+        set next [reached $net SDFH* SI]
+        if {[llength $next] != 1} {
+            set end [port_behind $net]
+            if {$end ne "scan_out\[$chain\]"} {
+                lappend chain_faults "chain $chain ends after $length flops at [expr {$end eq "" ? "[llength $next] scan inputs" : $end}]"
+            }
+            break
+        }
+        set flop [[lindex $next 0 0] getInst]
+        dict incr scan_flops [$flop getName]
+        incr length
+        if {[dict get $scan_flops [$flop getName]] > 1 || [[$flop findITerm QN] getNet] eq "NULL"} {
+            lappend chain_faults "chain $chain loops or stops at [$flop getName]"
+            break
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend lengths $length
+}
+set unchained 0
+set doubled 0
+dict for {name count} $scan_flops {
+    if {$count == 0} {
+        incr unchained
+    } elseif {$count > 1} {
+        incr doubled
+    }
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result chains [expr {![llength $chain_faults] && $unchained == 0 && $doubled == 0 && $longest - $shortest <= 1 && $shortest > 0}] \
+    "[llength $lengths] chains of $shortest to $longest flops, $unchained scan flops outside every chain, $doubled in two [join $chain_faults {, }]"
+
+# Scan enable reaches the SE pin of every scan flop, through repeaters and uninverted
+set enables [reached [[$block findBTerm scan_en] getNet] SDFH* SE]
+set inverted [llength [lsearch -all -index 1 -regexp $enables {[13579]$}]]
+result chains [expr {[llength $enables] == [dict size $scan_flops] && $inverted == 0 && [llength $enables] > 0}] \
+    "scan_en reaches [llength $enables] of [dict size $scan_flops] scan flops, $inverted of them inverted"
+
+# Every flop is a scan flop
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+result chains [expr {![llength $plain]}] "[llength $plain] flops without scan [lrange $plain 0 2]"
+
+if {$failures} {
+    puts "check_floorplan: FAIL ($failures)"
+    exit 1
+}
+puts "check_floorplan: PASS"
+exit 0
