@@ -1,0 +1,283 @@
+# Clock tree: trunk, H-tree, gated and leaf trees, SRAM clocks and timing repair
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Design and corners
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $results_dir/3_place.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set center_x [expr {($core_left + $core_right) / 2}]
+set center_y [expr {($core_bottom + $core_top) / 2}]
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+
+proc center_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well ahead of
+# the registers. Each macro gets a buffer instead, which a tap's tree clocks like a register.
+set sram_clock_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend sram_clock_pins [$iterm getInst] $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+foreach iterm [$clock_net getITerms] { $iterm disconnect }
+
+# Hand-placed clock buffers
+set hand_buffers {}
+set hand_nets [list $clock_net]
+proc add_clock_buffer {name cell x y input_net} {
+    global block dbu hand_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${name}_clk]
+    $output_net setSigType CLOCK
+    [$inst findITerm Y] connect $output_net
+    lappend hand_buffers $inst
+    return $output_net
+}
+
+# Trunk from the south pin north to the middle band
+# The trunk wire ends at the core centre, where it splits into the two arms of the
+# H-tree. A buffer there would cost a level of latency for no gain in slew.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set center_net [add_clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x [expr {$core_bottom + 1.0}] $clock_net]
+lappend hand_nets $center_net
+
+# H-tree centred on the core, an arm for each half and a tap for each quadrant
+set quarter_width [expr {($core_right - $core_left) / 4}]
+set quarter_height [expr {($core_top - $core_bottom) / 4}]
+set arm_nets {}
+set tap_nets {}
+foreach side {west east} sign {-1 1} {
+    set arm_x [expr {$center_x + $sign * $quarter_width}]
+    set arm_net [add_clock_buffer clock_$side BUFx16f_ASAP7_75t_L $arm_x $center_y $center_net]
+    dict set arm_nets $side $arm_net
+    lappend hand_nets $arm_net
+    foreach half {south north} half_sign {-1 1} {
+        set tap_y [expr {$center_y + $half_sign * $quarter_height}]
+        dict set tap_nets ${half}_$side [add_clock_buffer clock_${half}_$side BUFx12_ASAP7_75t_L $arm_x $tap_y $arm_net]
+    }
+}
+
+# Clock gates on the trunk, at the edge of their arrays
+# A gate takes its clock from the trunk where it splits into the arms, one level above
+# the H-tree, because its own tree is deeper than the ungated ones. It moves to the point
+# of its registers' bounding box nearest the core centre, so that the gated tree covers
+# its array alone.
+set gates {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    $iterm connect $center_net
+    lappend gates $inst
+    set left 1e12; set right -1e12; set bottom 1e12; set top -1e12
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set box [[$load getInst] getBBox]
+        set left [expr {min($left, [$box xMin])}]
+        set right [expr {max($right, [$box xMax])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set top [expr {max($top, [$box yMax])}]
+    }
+    set x [expr {min(max(round($center_x * $dbu), $left), $right)}]
+    set y [expr {min(max(round($center_y * $dbu), $bottom), $top)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Ungated registers to the tap of their quadrant
+foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} continue
+    lassign [center_of [$iterm getInst]] x y
+    set quadrant [expr {$y < $center_y ? "south" : "north"}]_[expr {$x < $center_x ? "west" : "east"}]
+    $iterm connect [dict get $tap_nets $quadrant]
+}
+foreach {quadrant net} $tap_nets { puts "tap $quadrant: [expr {[$net getITermCount] - 1}] registers" }
+puts "clock gates on the trunk: [llength $gates]"
+
+# SRAM clocks from the taps
+# Every macro gets a buffer at its clock pin, which the tap of its quadrant clocks like
+# one more register. The macros face the lane arrays, whose registers are all gated, so
+# no ungated leaf of ours would be near them.
+set macro_buffers {}
+dict for {macro pins} $sram_clock_pins {
+    set pin_box [[lindex $pins 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set quadrant [expr {$y < $center_y ? "south" : "north"}]_[expr {$x < $center_x ? "west" : "east"}]
+    set macro_net [add_clock_buffer [$macro getName]_clock BUFx8_ASAP7_75t_L $x $y [dict get $tap_nets $quadrant]]
+    foreach iterm $pins { $iterm connect $macro_net }
+    dict set macro_buffers [$macro getName] [list [$macro_net getFirstOutput] $pins]
+}
+
+# Legal places for the moved and added cells
+global_connect
+detailed_placement
+foreach inst $hand_buffers { $inst setPlacementStatus FIRM }
+
+# Trunk and H-tree rule
+# M5 and M6 take only the widths of their tables, so the trunk gets the first wide width
+# of each, with double spacing.
+create_ndr -name clock_trunk -width {M5 0.12 M6 0.16} -spacing {M5:M6 *2}
+foreach net $hand_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# Trees below the taps and behind the gates
+# Bounds on skew and slew are options of the layout tool's own, which its hook sets.
+set tree_options {}
+set hook [file join [file dirname [info script]] .. tools hooks 4_cts.tcl]
+if {[file exists $hook]} { source $hook }
+set tree_nets [concat [dict values $tap_nets] [lmap gate $gates { [$gate findITerm GCLK] getNet }]]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    {*}$tree_options
+estimate_parasitics -placement
+
+# Registers of each branch
+# A branch is the tree below one tap or one gate. Its registers are found by walking
+# down through the tree's buffers.
+proc branch_registers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential]} {
+                lappend found $iterm
+            } elseif {![string match ICG* [$master getName]] && ![$master isBlock]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Mean clock arrival of a branch at the slow corner, midway between early and late
+proc mean_arrival {iterms} {
+    set step [expr {max(1, [llength $iterms] / 40)}]
+    set total 0.0
+    set count 0
+    for {set i 0} {$i < [llength $iterms]} {incr i $step} {
+        set iterm [lindex $iterms $i]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+        if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {!$count} { error "no clock arrival found on [llength $iterms] registers" }
+    expr {$total / $count}
+}
+
+# Branch balancing
+# The gated trees sit deeper than the ungated ones and the quadrants differ in load.
+# Each branch that arrives early gets delay buffers in front of its tap or gate until
+# every branch is within one buffer delay of the latest. The macros hang inside the
+# tap trees, so they are matched only once the taps stand still.
+set branches {}
+foreach {quadrant net} $tap_nets {
+    dict set branches $quadrant [list [[$net getFirstOutput] getInst] [branch_registers $net]]
+}
+foreach gate $gates {
+    dict set branches [$gate getName] [list $gate [branch_registers [[$gate findITerm GCLK] getNet]]]
+}
+set macro_branches {}
+dict for {name branch} $macro_buffers {
+    lassign $branch driver pins
+    dict set macro_branches $name [list [$driver getInst] $pins]
+}
+set pad_cell BUFx4_ASAP7_75t_L
+set pad_delay 23.0
+for {set round 1} {$round <= 4} {incr round} {
+    set arrivals {}
+    dict for {name branch} $branches {
+        lassign $branch head registers
+        if {[llength $registers]} { dict set arrivals $name [mean_arrival $registers] }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    dict for {name branch} $macro_branches {
+        dict set arrivals $name [mean_arrival [lindex $branch 1]]
+    }
+    set padded 0
+    foreach stage [list $branches $macro_branches] {
+        dict for {name branch} $stage {
+            set head [lindex $branch 0]
+            set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+            lassign [center_of $head] x y
+            set count [expr {int(($latest - [dict get $arrivals $name]) / $pad_delay)}]
+            for {set i 0} {$i < $count} {incr i} {
+                set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$head getName]/$input] \
+                    -location [list $x $y] -buffer_name clock_pad -net_name clock_pad]
+                lappend hand_buffers [[ord::get_db_block] findInst [get_full_name $pad]]
+                incr padded
+            }
+        }
+        if {$padded} break
+    }
+    set macro_spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    puts "balance round $round: latest branch [format %.1f $latest] ps, spread [format %.1f $spread] ps,\
+        [format %.1f $macro_spread] ps with the macros, $padded pads added"
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Hand-built part of the tree stays as built
+set_dont_touch [get_cells [lmap inst $hand_buffers { $inst getName }]]
+set_dont_touch [get_nets [lmap net $hand_nets { $net getName }]]
+estimate_parasitics -placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# Tree figures before repair
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Timing repair
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# Figures
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def

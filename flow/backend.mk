@@ -1,0 +1,40 @@
+# The project's own checks on the routed block, for the targets that sign-off does not measure
+
+CHECK_CORNERS = slow typical fast
+check_environment = FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(abspath $(LOGS)) \
+    REPORTS=$(abspath $(REPORTS)) FLOW_SDC=$(abspath $(SDC_FUNC)) NUM_CORES=$(NUM_CORES)
+
+.PHONY: check-insertion check-vt-mix check-slices scan-flush check-scale-latency checks
+
+check-insertion: $(RESULTS)/6_final.odb | $(REPORTS)
+	status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(check_environment) CHECK_CORNER=$$corner openroad -exit -no_init scripts/check_insertion.tcl \
+	        > $(REPORTS)/insertion_$$corner.rpt 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) insertion' $(REPORTS)/insertion_$$corner.rpt || { echo "FAIL insertion $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+check-vt-mix: $(RESULTS)/6_final.odb
+	tclsh scripts/check_vt_mix.tcl $(RESULTS)/6_final.def
+
+check-slices: $(RESULTS)/6_final.odb | $(REPORTS)
+	status=0; \
+	$(check_environment) openroad -exit -no_init scripts/check_slices.tcl > $(REPORTS)/slices.rpt 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL) slices|accumulate-path|outside its column' $(REPORTS)/slices.rpt || { echo "FAIL slices: no verdict"; status=1; }; \
+	exit $$status
+
+scan-flush: $(RESULTS)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_flush.tcl $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv $(BUILD)/scan_flush
+
+check-scale-latency:
+	tclsh scripts/check_scale_latency.tcl $(BUILD)/scale_latency
+
+# Every check runs, and the target fails if any of them did.
+checks:
+	status=0; \
+	for target in check-insertion check-vt-mix check-slices scan-flush check-scale-latency; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f tools/sim.mk reset-check || status=1; \
+	exit $$status

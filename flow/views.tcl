@@ -1,0 +1,37 @@
+# Hand-off views: abstract LEF and the timing model of one corner (VIEW_CORNER slow, typical or fast)
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# One corner a session
+# With several corners loaded, the fast model takes the slow clock-to-output times and
+# hides hold misses at the top level.
+set corner $::env(VIEW_CORNER)
+set view_libs [dict create \
+    slow $slow_libs \
+    typical [concat [corner_libs TT $vt_flavours] $macro_libs] \
+    fast $fast_libs]
+foreach lib [dict get $view_libs $corner] { read_liberty $lib }
+read_db $results_dir/6_final.odb
+
+# Constraints without the driving cells
+# A driving cell on the clock port would be counted into every arc of the model.
+set source [open $sdc_func]
+set text [read $source]
+close $source
+set view_sdc $results_dir/views_$corner.sdc
+set target [open $view_sdc w]
+foreach line [split $text \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $target $line }
+}
+close $target
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_flow_rc
+read_spef $results_dir/6_final.spef
+
+# Views
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $results_dir/${design_top}_$corner.lib
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers $results_dir/$design_top.lef
+}
