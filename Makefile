@@ -7,7 +7,7 @@ include tools/tools.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 .PHONY: all synth synth-by-unit floorplan place cts route eco final views signoff \
-    equivalence early check-floorplan ci-flow ci model-test clean FORCE
+    equivalence early check-floorplan ci-flow ci model-test picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -101,6 +101,10 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# Picture of the routed block for the README
+picture: $(RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=doc/peipus_se_layout.png
 
 clean:
 	rm -rf $(BUILD)

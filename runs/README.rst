@@ -14,4 +14,5 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-22-first-placement.rst      2026-12-22  placement  \+69   0             0                17,765
 2026-12-22-pin-track-alignment.rst  2026-12-22  routing                         0         355
 2026-12-22-pin-track-alignment.rst  2026-12-22  routing    \+27   0      -0.1   0         0      18,858
+2026-12-23-first-signoff.rst        2026-12-23  sign-off   \+22   0      \+8    0         0      18,807
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========
