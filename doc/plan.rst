@@ -686,7 +686,8 @@ Power
 The standard cells take VDD and VSS from rails on M1 and M2.
 Straps on M5 and M6 cross the core and the macros, whose supply pins on M4 are reached
 from M5.
-Straps on M8 and M9 are the block's supply pins, and M7 carries signals only.
+Straps on M7 join M6 to M8, and straps on M8 and M9 are the block's supply pins.
+M7 carries signals between its straps.
 
 The specification allows a static drop of 2% on each rail.
 At the typical corner (0.7 V) that is 14 mV on VDD and 14 mV on VSS.
@@ -752,8 +753,14 @@ The block is one flat level, so there is no flat timing across a hierarchy to ch
 Status
 ------
 
-At commit 17d3738 the RTL is complete.
-The testbench passes all twelve runs, and the mutant check catches 26 of 30 mutants over
-all modules and 18 of 20 in control logic.
+The RTL is frozen at commit 83e3fc4.
+From here on, a change to it needs a reason from a report, a review or a failing test.
+The frozen synthesis has 51,971 cells, and at 54% starting utilization it gives a core of
+153.0 x 199.0 um inside a die of 157.4 x 203.3 um.
+The testbench passes all twelve runs, with 98.6% of lines and 98.4% of branches covered,
+and the mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
+logic.
 The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
-The layout is in progress.
+The first whole sign-off from a clean checkout passed every check of the sign-off
+command but the record of its figures, and the insertion delay missed its limit at SS by
+5.2 ps. The table of runs has the details.

@@ -47,11 +47,14 @@ The last whole run gave SIGNOFF FAIL on `record` alone, because `runs/signoff.cs
 and the project's insertion-delay check failed at SS by 5.2 ps.
 Open items are listed in `signoff/pending`.
 
-Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes, testbench, constraints by mode,
+Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes (frozen), testbench, constraints by mode,
 synthesis, floorplan, power grid, placement with slices and scan, clock tree, routing, ECO stage, GDS and hand-off views,
 and every sign-off check but `record`.
 
-Open: insertion delay at SS, the sign-off record, and RTL freeze.
+The RTL is frozen at commit 83e3fc4: its synthesis gives 51,971 cells, and at 54% starting utilization
+a core of 153.0 x 199.0 um in a die of 157.4 x 203.3 um. Any later RTL change needs a reason from a report, a review or a failing test.
+
+Open: insertion delay at SS and the sign-off record.
 
 ## Building and testing
 
