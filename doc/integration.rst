@@ -3,8 +3,8 @@ Peipus-SE integration notes
 
 Peipus-SE (``peipus_se``) is delivered as one flat ASAP7 hard macro, one instance per NPU
 core, placed between the core's L1 and its MAC array.
-Its core area is about 152 x 198 um with the long side west, where the two streams enter
-and leave.
+Its die is 157.4 x 203.3 um around a core of 153.0 x 199.0 um, with the long side west,
+where the two streams enter and leave.
 It has one clock, ``core_clk``, at 893 ps, and one synchronous reset.
 The block's function is described in the Peipus-SE plan, and its ports and packets in the
 Peipus-SE interface.
@@ -19,8 +19,8 @@ View                         Contents
 ===========================  ===================================================================
 GDS                          The full layout, with the kit's cells and the SRAM macros merged in
 Abstract LEF                 Outline, pins with their layers, and obstructions on M1 to M7
-Liberty                      One timing model per sign-off corner, SS (0.63 V, 100 C) and FF
-                             (0.77 V, 0 C)
+Liberty                      One timing model per corner, SS (0.63 V, 100 C), TT and FF
+                             (0.77 V, 0 C), each written in a session of its own
 Scan-inserted netlist        The routed netlist in Verilog, with the eight chains stitched
 SPEF                         Parasitics extracted from the routed layout
 SDC                          One file per mode, ``func`` and ``scan_shift``
@@ -51,8 +51,8 @@ towards them and the south edge towards the core's clock and control.
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M8 and M9, which cover the whole
-block.
+The block's supply pins are its VDD and VSS straps on M8 and M9, 1.6 um wide at a pitch
+of 21.6 um, which cover the whole block.
 The core's grid must connect to these straps on M8 or M9 over the full area of the block,
 for example by laying M9 straps of the same nets on top of the block's.
 No other net of the core may be routed on M8 or M9 over the block.
@@ -94,8 +94,8 @@ relies on (Peipus-SE interface, section Reset).
 Scan
 ----
 
-The block has full scan in eight chains of about 1,400 flops, from ``scan_in[i]`` to
-``scan_out[i]``.
+The block has full scan in eight chains of 1,689 or 1,690 flops (13,513 in all), from
+``scan_in[i]`` to ``scan_out[i]``.
 With ``scan_en`` high, the chains shift at each rising edge of ``core_clk`` at up to
 100 MHz, and every clock gate inside is open.
 The chains invert data at some flops, so shift patterns must come from the scan-inserted

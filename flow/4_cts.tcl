@@ -30,7 +30,7 @@ proc center_of {inst} {
 
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well ahead of
-# the registers. Each macro gets a buffer instead, which a tap's tree clocks like a register.
+# the registers. Each macro gets a buffer instead, which is balanced like a gated branch.
 set sram_clock_pins {}
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -118,17 +118,18 @@ foreach iterm $sinks {
 foreach {quadrant net} $tap_nets { puts "tap $quadrant: [expr {[$net getITermCount] - 1}] registers" }
 puts "clock gates on the trunk: [llength $gates]"
 
-# SRAM clocks from the taps
-# Every macro gets a buffer at its clock pin, which the tap of its quadrant clocks like
-# one more register. The macros face the lane arrays, whose registers are all gated, so
-# no ungated leaf of ours would be near them.
+# SRAM clocks from the arms
+# Every macro gets a buffer at its clock pin, hung on the arm of its half as a branch of
+# its own. Hung inside a tap's tree, the buffers made the tree builder add two levels to
+# that tree, which then set the latency of the whole clock. A BUFx12 drives the 25 fF of
+# a clock pin, or two of them on the register files.
 set macro_buffers {}
 dict for {macro pins} $sram_clock_pins {
     set pin_box [[lindex $pins 0] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-    set quadrant [expr {$y < $center_y ? "south" : "north"}]_[expr {$x < $center_x ? "west" : "east"}]
-    set macro_net [add_clock_buffer [$macro getName]_clock BUFx8_ASAP7_75t_L $x $y [dict get $tap_nets $quadrant]]
+    set side [expr {$x < $center_x ? "west" : "east"}]
+    set macro_net [add_clock_buffer [$macro getName]_clock BUFx12_ASAP7_75t_L $x $y [dict get $arm_nets $side]]
     foreach iterm $pins { $iterm connect $macro_net }
     dict set macro_buffers [$macro getName] [list [$macro_net getFirstOutput] $pins]
 }
@@ -139,9 +140,11 @@ detailed_placement
 foreach inst $hand_buffers { $inst setPlacementStatus FIRM }
 
 # Trunk and H-tree rule
-# M5 and M6 take only the widths of their tables, so the trunk gets the first wide width
-# of each, with double spacing.
-create_ndr -name clock_trunk -width {M5 0.12 M6 0.16} -spacing {M5:M6 *2}
+# M5 to M7 take only the widths of their tables, so the trunk gets the first wide width
+# of each, with double spacing. M7 needs it too, because the router takes the trunk's run
+# north and the arms' runs to the macros up to M7. At its default width there, the trunk
+# alone cost 50 ps at SS, with a slew of 160 ps at the arms and gates.
+create_ndr -name clock_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 *2}
 foreach net $hand_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # Trees below the taps and behind the gates
@@ -196,10 +199,12 @@ proc mean_arrival {iterms} {
 }
 
 # Branch balancing
-# The gated trees sit deeper than the ungated ones and the quadrants differ in load.
-# Each branch that arrives early gets delay buffers in front of its tap or gate until
-# every branch is within one buffer delay of the latest. The macros hang inside the
-# tap trees, so they are matched only once the taps stand still.
+# The gated trees sit deeper than the ungated ones, the quadrants differ in load, and the
+# macros hang on the arms. Each early branch gets pads in front of its tap, gate or macro
+# buffer until it meets the target, the latest branch that has no pad. A BUFx2 pad takes
+# about 18 ps at SS, and at most 30 ps on the trunk's slew, so a round adds as many as
+# surely fit. A pad that overshoots is taken back, so that every branch ends within about
+# half a pad of the target.
 set branches {}
 foreach {quadrant net} $tap_nets {
     dict set branches $quadrant [list [[$net getFirstOutput] getInst] [branch_registers $net]]
@@ -207,47 +212,73 @@ foreach {quadrant net} $tap_nets {
 foreach gate $gates {
     dict set branches [$gate getName] [list $gate [branch_registers [[$gate findITerm GCLK] getNet]]]
 }
-set macro_branches {}
 dict for {name branch} $macro_buffers {
     lassign $branch driver pins
-    dict set macro_branches $name [list [$driver getInst] $pins]
+    dict set branches $name [list [$driver getInst] $pins]
 }
-set pad_cell BUFx4_ASAP7_75t_L
-set pad_delay 23.0
-for {set round 1} {$round <= 4} {incr round} {
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_delay_max 30.0
+set balance_rounds 12
+set pad_counts [dict map {name branch} $branches { expr 0 }]
+set settled {}
+set trial {}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
     set arrivals {}
     dict for {name branch} $branches {
         lassign $branch head registers
         if {[llength $registers]} { dict set arrivals $name [mean_arrival $registers] }
     }
+    set target [tcl::mathfunc::max {*}[lmap {name arrival} $arrivals {
+        expr {[dict get $pad_counts $name] ? [continue] : $arrival}
+    }]]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-    dict for {name branch} $macro_branches {
-        dict set arrivals $name [mean_arrival [lindex $branch 1]]
-    }
-    set padded 0
-    foreach stage [list $branches $macro_branches] {
-        dict for {name branch} $stage {
-            set head [lindex $branch 0]
-            set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
-            lassign [center_of $head] x y
-            set count [expr {int(($latest - [dict get $arrivals $name]) / $pad_delay)}]
-            for {set i 0} {$i < $count} {incr i} {
-                set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$head getName]/$input] \
-                    -location [list $x $y] -buffer_name clock_pad -net_name clock_pad]
-                lappend hand_buffers [[ord::get_db_block] findInst [get_full_name $pad]]
-                incr padded
-            }
+
+    # Overshooting pads of the last round
+    # A branch's single pad that overshot by more than it closed leaves it for good.
+    set removed {}
+    set retry {}
+    foreach {name pads before} $trial {
+        set over [expr {[dict get $arrivals $name] - $target}]
+        if {$over > 0 && ([llength $pads] > 1 || $over > $target - $before)} {
+            lappend removed [lindex $pads end]
+            dict incr pad_counts $name -1
+            if {[llength $pads] > 1} { dict set retry $name 1 } else { dict set settled $name 1 }
         }
-        if {$padded} break
     }
-    set macro_spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-    puts "balance round $round: latest branch [format %.1f $latest] ps, spread [format %.1f $spread] ps,\
-        [format %.1f $macro_spread] ps with the macros, $padded pads added"
-    if {!$padded} break
+    if {[llength $removed]} {
+        set hand_buffers [lmap inst $hand_buffers { expr {[$inst getName] in $removed ? [continue] : $inst} }]
+        remove_buffers [get_cells $removed]
+    }
+
+    # New pads
+    set trial {}
+    set added 0
+    dict for {name branch} $branches {
+        if {![dict exists $arrivals $name]} continue
+        set gap [expr {$target - [dict get $arrivals $name]}]
+        if {$gap <= 0 || [dict exists $settled $name] || [dict exists $retry $name]} continue
+        set head [lindex $branch 0]
+        set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+        lassign [center_of $head] x y
+        set pads {}
+        for {set i 0} {$i < max(1, int($gap / $pad_delay_max))} {incr i} {
+            set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$head getName]/$input] \
+                -location [list $x $y] -buffer_name clock_pad -net_name clock_pad]
+            lappend hand_buffers [[ord::get_db_block] findInst [get_full_name $pad]]
+            lappend pads [get_full_name $pad]
+        }
+        dict incr pad_counts $name [llength $pads]
+        lappend trial $name $pads [dict get $arrivals $name]
+        incr added [llength $pads]
+    }
+    puts "balance round $round: target [format %.1f $target] ps, latest branch [format %.1f $latest] ps,\
+        spread [format %.1f $spread] ps, $added pads added, [llength $removed] taken back"
+    if {!$added && ![llength $removed]} break
     detailed_placement
     estimate_parasitics -placement
 }
+if {$added || [llength $removed]} { error "branch balancing did not settle in $balance_rounds rounds" }
 
 # Hand-built part of the tree stays as built
 set_dont_touch [get_cells [lmap inst $hand_buffers { $inst getName }]]
