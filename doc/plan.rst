@@ -601,10 +601,15 @@ Clocking
 
 The block has one clock, ``core_clk``.
 Its pin is on the south edge under the projection array.
-A trunk on M5 and M6 with a double-width rule runs north to the middle band and feeds an
-H-tree centred on the core at (76, 99).
-The SRAM clock pins hang on the same register tree as the flops, with no separate macro
-tree, so the memories see the same arrival as the registers that talk to them.
+A BUFx24 at the pin drives a trunk north to the middle band, with a wide rule and double
+spacing on M5, M6 and M7, and the trunk feeds an H-tree centred on the core at (76, 99).
+Its two arms drive four quadrant taps, and the tree builder makes the register trees
+below the taps and below the clock gates, which hang on the trunk at their arrays' edges.
+Each SRAM clock pin has its own BUFx12 on its half's arm, balanced like a register branch,
+so there is no separate macro tree and the memories see the same arrival as the registers
+that talk to them.
+Early branches get BUFx2 delay cells until they are within about 23 ps of the latest
+branch that needs none.
 
 The RTL has ten clock gates.
 Each is a ``clock_gate`` wrapper whose instance ``u_cell`` is the kit cell
@@ -629,8 +634,11 @@ clock gates.
 
 The specification caps insertion delay at 350 ps to every flop and SRAM clock pin, at
 every corner.
-At SS we plan 120 ps for the trunk, 50 ps for the gates and 100 ps for the leaves, 270 ps
-in all, which leaves 80 ps.
+We planned 120 ps for the trunk, 50 ps for the gates and 100 ps for the leaves at SS,
+270 ps in all.
+The routed tree reaches its latest pin, an SRAM clock pin, at 300 ps at SS, 224 ps at TT
+and 180 ps at FF, which leaves 50 ps at SS (record of the insertion delay in the table of
+runs).
 The figures at the SRAM clock pins rest on the macros' typical-only models and are
 estimates.
 
@@ -761,6 +769,7 @@ The testbench passes all twelve runs, with 98.6% of lines and 98.4% of branches 
 and the mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
 logic.
 The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
-The first whole sign-off from a clean checkout passed every check of the sign-off
-command but the record of its figures, and the insertion delay missed its limit at SS by
-5.2 ps. The table of runs has the details.
+On the layout of commit 69457cf the sign-off command gives SIGNOFF PASS.
+Of the project's own checks, all pass but the lane slack spread of the expansion array,
+25.2 ps against 25 ps.
+The table of runs has the details.

@@ -109,3 +109,25 @@ larger skew. Balancing on global-route parasitics, or on estimates from the extr
 rules, was tried and matched the routed delays worse. The other sign-off checks, the
 hand-off views and the power figures were not run on this build. ``flow/6_eco.tcl`` and
 ``flow/settings.tcl`` are unchanged.
+
+Whole sign-off on this layout
+-----------------------------
+
+A clean clone of commit 69457cf was built with ``make final views``, and
+``signoff run signoff/peipus_se.toml --record`` then passed every check, which wrote
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 145 s
+   PASS  clocks       10 of 10 items passed, 361 s
+   PASS  ir           2 of 2 items passed, 594 s
+   PASS  drc          3 of 3 items passed, 710 s
+   SIGNOFF PASS peipus_se: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make checks`` on the same build passed every own check but the slices:
+
+.. code-block:: text
+
+   PASS insertion slow: 300.1 ps at u_weights_depthwise.u_macro/clk (limit 350), port registers within 17.1 ps of the mean (limit 30)
+   FAIL slices: 0 of 2560 registers outside their column, expansion spread 25.2 ps, projection spread 15.1 ps (limit 25 ps)

@@ -10,30 +10,30 @@ The block is one flat ASAP7 macro with ten SRAMs, clocked by `core_clk` at 893 p
 <img src="doc/peipus_se_layout.png" width="300" alt="Routed layout of peipus_se, M2 to M4">
 
 The picture shows M2 to M4 of the routed block (153 x 199 um core); the open areas are the SRAMs.
-It is drawn by `make picture` (`scripts/layout_picture.py`) from the GDS of the run below.
+It is drawn by `make picture` (`scripts/layout_picture.py`) from the GDS of the run below (commit 69457cf).
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit d6d52b1 (record: `runs/2026-12-23-first-signoff.rst`),
-unless the row names another run.
+Figures come from `make final views`, `signoff run signoff/peipus_se.toml --record` and `make checks` in a clean clone of commit 69457cf
+(records: `runs/2026-12-23-insertion-delay.rst`, and `runs/2026-12-23-first-signoff.rst` for the run before it).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Clock period, mode `func` | 893 ps | met, setup slack +22.2 ps at SS | sign-off `slack` |
-| Hold at SS and FF | 0 | +8.2 ps (FF) | sign-off `slack` |
-| Scan shift, mode `scan_shift` | 10 ns | met, +6.5 ns | sign-off `slack` |
-| Port budgets, port registers from the mean arrival | 30 ps | 17.8 ps | sign-off `clocks` |
-| Insertion delay to every flop and SRAM clock pin | 350 ps | **355.2 ps at SS (missed)**, 272.1 TT, 223.6 FF | `make check-insertion` |
+| Clock period, mode `func` | 893 ps | met, setup slack +36.4 ps at SS | sign-off `slack` |
+| Hold at SS and FF | 0 | +3.9 ps (FF) | sign-off `slack` |
+| Scan shift, mode `scan_shift` | 10 ns | met, +6.53 ns | sign-off `slack` |
+| Port budgets, port registers from the mean arrival | 30 ps | 22.2 ps | sign-off `clocks` |
+| Insertion delay to every flop and SRAM clock pin | 350 ps | 300.1 ps SS, 224.2 TT, 180.3 FF | `make check-insertion` |
 | SLVT share of cells | 32% | 0.4% | `make check-vt-mix` |
-| Static IR drop per rail | 2% | 1.86% | sign-off `ir` |
+| Static IR drop per rail | 2% | 1.87% (13.1 mV) | sign-off `ir` |
 | Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | sign-off `bench`, `FIGURE block_cycles` |
 | Scale path, scale SRAM address to projection operand | 8 cycles | 5 cycles | `make check-scale-latency`, RTL assertion |
 | Slice registers inside their slice | all | 2,560 of 2,560 | `make check-slices` |
-| Accumulate-path slack spread across lanes | 25 ps | 24.6 ps expansion, 14.0 ps projection | `make check-slices` |
+| Accumulate-path slack spread across lanes | 25 ps | **25.2 ps expansion (missed)**, 15.1 ps projection | `make check-slices` |
 | Starting utilization | 54% | 54.0% | `make check-floorplan` |
 | Outline | 1.3:1, long side west | 153.0 x 199.0 um core | `make check-floorplan` |
-| Cells | about 49,000 planned, 98,000 ceiling | 51,971 synthesized, 68,521 placed with taps and fill | sign-off `size`, `placement` |
+| Cells | about 49,000 planned, 98,000 ceiling | 51,971 synthesized, 69,402 placed with taps and fill | sign-off `size`, `placement` |
 | Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | sign-off `routing` |
 | DRC and LVS | clean | 0 and clean | sign-off `drc`, `lvs` |
 | Scan chains | full scan | 8 chains, 13,513 flops, flush passes | `make scan-flush`, `make check-floorplan` |
@@ -43,18 +43,21 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 ## Status
 
 The design is **not signed off**.
-The last whole run gave SIGNOFF FAIL on `record` alone, because `runs/signoff.csv` did not exist yet,
-and the project's insertion-delay check failed at SS by 5.2 ps.
-Open items are listed in `signoff/pending`.
+The sign-off command gives SIGNOFF PASS on the run above (28 checks passed, the rest not applicable),
+but one of the project's own checks fails: the accumulate-path slack of the expansion array's 16 lanes spreads over 25.2 ps,
+0.2 ps more than the specification allows. It stands in `signoff/pending`.
+The layout timer reads that spread at 17.9 ps, so the ECO stage's lane levelling does not act on it;
+levelling the lanes on the sign-off timer's own figures is the next step.
+Power at the workload is 95.9 mW, an estimate since the SRAM views are typical only.
 
-Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes (frozen), testbench, constraints by mode,
-synthesis, floorplan, power grid, placement with slices and scan, clock tree, routing, ECO stage, GDS and hand-off views,
-and every sign-off check but `record`.
+Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes (frozen), testbench,
+constraints by mode, synthesis, floorplan, power grid, placement with slices and scan, clock tree, routing, ECO stage,
+GDS and hand-off views, every check of the sign-off command, and every own check but the lane slack spread.
 
 The RTL is frozen at commit 83e3fc4: its synthesis gives 51,971 cells, and at 54% starting utilization
 a core of 153.0 x 199.0 um in a die of 157.4 x 203.3 um. Any later RTL change needs a reason from a report, a review or a failing test.
 
-Open: insertion delay at SS and the sign-off record.
+Open: the lane slack spread of the expansion array.
 
 ## Building and testing
 
