@@ -70,3 +70,10 @@ macro_mw.fakeram7_256x32 = 0.8
 figure = "block_cycles_at_16_lanes"
 value = "bench_block_cycles * bench_lanes / 16"
 max = 27000
+
+# Outline, fixed at RTL freeze: 54% starting utilization of the frozen RTL's
+# synthesis gives a 153.0 x 199.0 um core in a 157.4 x 203.3 um die, 1.3:1,
+# long side west.
+[[goal]]
+figure = "die_area_um2"
+max = 32000
