@@ -10,6 +10,10 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints
+
+# Timer settings of the layout tool's own, so that lanes are judged as the slice check times them
+set hook [file join [file dirname [info script]] .. tools hooks 6_eco.tcl]
+if {[file exists $hook]} { source $hook }
 set_routing_layers -signal $signal_layers -clock M5-M6
 set_global_routing_layer_adjustment M2-M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.10
@@ -30,9 +34,10 @@ set hold_margin 5
 # Within an array, the worst accumulate-path setup slack of the lanes must not differ by more
 # than 25 ps. Lanes more than lane_spread below the best lane of their array get extra setup
 # uncertainty on their accumulator clock pins for the setup repair, so that it raises them.
-# The uncertainty is set back before anything is written.
+# The uncertainty is set back before anything is written. We aim 7 ps inside the limit,
+# because the spread moves by up to 2 ps between builds with no lane logic changed.
 source [file join [file dirname [info script]] slice_map.tcl]
-set lane_spread 20.0
+set lane_spread 18.0
 proc lane_accumulators {} {
     global slice_arrays slice_lanes
     set lanes {}
