@@ -39,7 +39,7 @@ $(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) f
 $(eval $(call stage_inputs,3_place,$(RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/3_place.tcl flow/slices.tcl flow/slice_map.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,4_cts,$(RESULTS)/3_place.odb $(LAYOUT_SETTINGS) flow/4_cts.tcl $(wildcard tools/hooks/4_cts.tcl)))
 $(eval $(call stage_inputs,5_route,$(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/5_route.tcl))
-$(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/6_eco.tcl flow/slice_map.tcl))
+$(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/6_eco.tcl flow/slice_map.tcl $(wildcard tools/hooks/6_eco.tcl)))
 $(eval $(call stage_inputs,6_final,$(RESULTS)/6_eco.odb $(LAYOUT_SETTINGS) flow/6_final.tcl flow/gds_merge.py))
 $(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl))
 
