@@ -1,39 +1,405 @@
-# Layout picture for the README, drawn by KLayout from the final GDS
-# klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd out=PNG [-rd width=PIXELS]
+# Floorplan picture of the routed block, drawn by KLayout from the final DEF
+import collections
+import math
+import os
+import re
+
 import pya
 
-width = int(globals().get("width", 520))
+arguments = globals()
+out = arguments["out"]
+picture_height = int(arguments.get("height", 540))
+flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+lef_dir = arguments.get("lef_dir", os.path.join(flow_home, "platforms", "asap7", "lef"))
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+slice_map = arguments.get("slice_map", os.path.join(root, "flow", "slice_map.tcl"))
 
-# M2 to M4, drawn solid; the macros block these layers, so they show as open areas,
-# while the straps above would cover the logic
-styles = [
-    (20, 0, 0xb0b0b0),
-    (30, 0, 0x3a9a3a),
-    (40, 0, 0x2f5fd0),
+# The GDS carries no instance names, so a GDS argument is read as the DEF of the same stage beside it
+def_path = arguments.get("def")
+if def_path is None and "gds" in arguments:
+    def_path = os.path.splitext(arguments["gds"])[0] + ".def"
+if def_path is None:
+    raise RuntimeError("picture: give -rd def=DEF")
+for path in (def_path, slice_map, lef_dir):
+    if not os.path.exists(path):
+        raise RuntimeError("picture: %s not found" % path)
+
+# Units and colours
+units = [
+    ("stream", "Stream interface", 0x56b4e9, ["u_stream_in", "u_stream_out"]),
+    ("sequencer", "Sequencer", 0xcc79a7, ["u_sequencer"]),
+    ("expansion", "Expansion array", 0xe69f00, ["u_expansion_array"]),
+    ("depthwise", "Depthwise array", 0x0072b2, ["u_depthwise_array", "u_line_buffer"]),
+    ("pool", "Pooling and gate", 0x009e73, ["u_pool_gate"]),
+    ("projection", "Projection array", 0xd55e00, ["u_projection_array", "u_output_packer"]),
+    ("requantizer", "Requantizers", 0xf0e442,
+     ["u_expansion_requantizer", "u_depthwise_requantizer", "u_projection_requantizer"]),
 ]
+neutrals = [
+    ("clock", "Clock tree", 0x303030),
+    ("buffer", "Repair buffers", 0x9a9a9a),
+    ("fill", "Fill and taps", 0xe2e2e2),
+]
+unit_of_prefix = {prefix: key for key, _, _, prefixes in units for prefix in prefixes}
+categories = [entry[0] for entry in units] + [entry[0] for entry in neutrals]
+colour = {entry[0]: entry[2] for entry in units + neutrals}
+
+# A category's share of a pixel counts with these weights, so that fill and the many small
+# hold buffers do not hide the logic that they sit between.
+weight = dict.fromkeys(categories, 1.0)
+weight["buffer"] = 0.5
+weight["fill"] = 0.12
+
+
+def category_of(name, master):
+    if re.match(r"(FILLER|PHY_EDGE_ROW|TAP_TAPCELL_ROW)", name):
+        return "fill"
+    if master.startswith("ICG") or re.match(r"(clkbuf|clock_)", name):
+        return "clock"
+    if re.match(r"(hold|rebuffer|fanout|input|output|load_slew)\d", name):
+        return "buffer"
+    top = name.split(".")[0]
+    if top in unit_of_prefix:
+        return unit_of_prefix[top]
+    return None
+
+
+# Cell and site sizes, and output pins, from the kit's LEF
+sizes = {}
+outputs = collections.defaultdict(set)
+for file_name in sorted(os.listdir(lef_dir)):
+    if not file_name.endswith(".lef"):
+        continue
+    macro = None
+    pin = None
+    with open(os.path.join(lef_dir, file_name)) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) == 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif len(words) == 2 and words[0] == "PIN":
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                outputs[macro].add(pin)
+
+# Routed DEF: outline, rows, cells, blockages, pins and connections
+die = None
+rows = []
+cells = []
+blockages = []
+pins = []
+nets = []
+dbu = 1000.0
+section = None
+reading_net = False
+pin_use = None
+pin_shape = None
+connection = re.compile(r"\( (\S+) (\S+) \)")
+with open(def_path) as design:
+    for line in design:
+        if section is None:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = [value / dbu for value in numbers[:4]]
+            elif line.startswith("ROW "):
+                words = line.split()
+                master = sizes[words[2]]
+                x, y = int(words[3]) / dbu, int(words[4]) / dbu
+                count, step = int(words[7]), int(words[11]) / dbu
+                rows.append((x, y, x + (count - 1) * step + master[0], y + master[1]))
+            for name in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                if line.startswith(name + " "):
+                    section = name
+            continue
+        if line.startswith("END "):
+            section = None
+            continue
+
+        if section == "COMPONENTS":
+            match = re.match(r"\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if match:
+                name, master, x, y, orient = match.groups()
+                if master not in sizes:
+                    raise RuntimeError("picture: no LEF size for %s" % master)
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = int(x) / dbu, int(y) / dbu
+                cells.append((name.replace("\\", ""), master, (x, y, x + width, y + height)))
+        elif section == "BLOCKAGES":
+            numbers = [int(value) / dbu for value in re.findall(r"-?\d+", line)]
+            if "PLACEMENT" in line and len(numbers) == 4:
+                blockages.append(numbers)
+        elif section == "PINS":
+            match = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                pin_shape = [int(value) / dbu for value in match.groups()]
+            if line.lstrip().startswith("- "):
+                pin_use = "SPECIAL" if "+ SPECIAL" in line else "SIGNAL"
+            match = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            if match and pin_use == "SIGNAL":
+                x, y = int(match.group(1)) / dbu, int(match.group(2)) / dbu
+                pins.append((x + pin_shape[0], y + pin_shape[1], x + pin_shape[2], y + pin_shape[3]))
+        elif section == "NETS":
+            if line.startswith("    - "):
+                nets.append([])
+                reading_net = True
+            if reading_net:
+                head = line.split(" + ")[0]
+                nets[-1].extend((instance.replace("\\", ""), pin) for instance, pin in connection.findall(head))
+                if "+" in line.split() or ";" in line:
+                    reading_net = False
+
+if die is None or not rows or not cells or not nets:
+    raise RuntimeError("picture: %s lacks the die, rows, components or nets" % def_path)
+core = (min(row[0] for row in rows), min(row[1] for row in rows),
+        max(row[2] for row in rows), max(row[3] for row in rows))
+print("picture: %d cells, %d nets from %s" % (len(cells), len(nets), def_path))
+
+# Unit of every cell
+# Synthesis flattened the block, so most logic cells carry only a number. Such a cell takes the unit of the
+# cells that it drives, found backwards from the named registers, or else the unit of most of its neighbours.
+index_of = {name: index for index, (name, _, _) in enumerate(cells)}
+label = [category_of(name, master) for name, master, _ in cells]
+macros = [index for index, (name, master, _) in enumerate(cells) if master.startswith("fake")]
+if len(macros) != 10:
+    raise RuntimeError("picture: expected 10 macros, found %d" % len(macros))
+for index in macros:
+    label[index] = "macro"
+sinks = collections.defaultdict(list)
+neighbours = collections.defaultdict(list)
+for members in nets:
+    members = [(index_of[name], pin) for name, pin in members if name in index_of]
+    drivers = [index for index, pin in members if pin in outputs[cells[index][1]]]
+    loads = [index for index, pin in members if pin not in outputs[cells[index][1]]]
+    for driver in drivers:
+        sinks[driver].extend(loads)
+    if 2 <= len(members) <= 24:
+        for index, _ in members:
+            neighbours[index].extend(other for other, _ in members if other != index)
+
+unit_keys = set(entry[0] for entry in units)
+inferred = {index: key for index, key in enumerate(label) if key in unit_keys}
+open_cells = [index for index, key in enumerate(label) if key is None or key == "buffer"]
+for links in (sinks, neighbours):
+    pending = open_cells
+    while pending:
+        found = {}
+        for index in pending:
+            votes = collections.Counter(inferred[other] for other in links[index] if other in inferred)
+            if votes:
+                found[index] = votes.most_common(1)[0][0]
+        if not found:
+            break
+        inferred.update(found)
+        pending = [index for index in pending if index not in found]
+    open_cells = pending
+
+unassigned = 0
+for index, name in enumerate(label):
+    if name is None:
+        if index in inferred:
+            label[index] = inferred[index]
+        else:
+            label[index] = "buffer"
+            unassigned += 1
+print("picture: %d logic cells reach no named register and are drawn as buffers" % unassigned)
+counts = collections.Counter(label)
+print("picture: cells by category: " + ", ".join("%s %d" % (key, counts[key]) for key in categories + ["macro"]))
+
+# Area of each category in every pixel of the die, then a 3 x 3 pixel average
+height_um = die[3] - die[1]
+scale = (picture_height - 20) / height_um
+columns = int(math.ceil((die[2] - die[0]) * scale))
+lines = int(math.ceil(height_um * scale))
+area = {key: [0.0] * (columns * lines) for key in categories}
+for index, (name, master, box) in enumerate(cells):
+    key = label[index]
+    if key == "macro":
+        continue
+    x0, y0, x1, y1 = [value * scale for value in box]
+    for line in range(max(0, int(y0)), min(lines, int(math.ceil(y1)))):
+        overlap_y = min(y1, line + 1) - max(y0, line)
+        for column in range(max(0, int(x0)), min(columns, int(math.ceil(x1)))):
+            overlap = (min(x1, column + 1) - max(x0, column)) * overlap_y
+            if overlap > 0:
+                area[key][line * columns + column] += overlap
+
+
+def box_average(values):
+    across = [0.0] * len(values)
+    for line in range(lines):
+        start = line * columns
+        for column in range(columns):
+            low, high = max(0, column - 1), min(columns, column + 2)
+            across[start + column] = sum(values[start + low:start + high])
+    result = [0.0] * len(values)
+    for line in range(lines):
+        low, high = max(0, line - 1), min(lines, line + 2)
+        for column in range(columns):
+            result[line * columns + column] = sum(across[other * columns + column] for other in range(low, high))
+    return result
+
+
+area = {key: box_average(values) for key, values in area.items()}
+
+# Picture layout: the block on the left, the legend on the right
+picture = pya.Layout()
+picture.dbu = 0.001
+top = picture.create_cell("peipus_se_floorplan")
+layer_style = {}
+
+
+def style(name, fill, frame=None, pattern=0, width=1):
+    layer_style[name] = (picture.layer(len(layer_style) + 1, 0), fill, frame, pattern, width)
+
+
+for key in categories:
+    style(key, colour[key])
+style("blockage", 0xb0b0b0, 0xb0b0b0, 5)
+style("macro", 0xf4f1e8, 0x202020, 0, 1)
+style("slice", None, 0x000000, 1, 1)
+style("core", None, 0x808080, 1, 1)
+style("die", None, 0x000000, 1, 1)
+style("pin", 0x000000)
+style("text", 0x000000)
+
+
+def add_box(name, x0, y0, x1, y1):
+    top.shapes(layer_style[name][0]).insert(pya.DBox(x0, y0, x1, y1))
+
+
+def add_text(text, x, y, height, rotate=False, centre=False):
+    generator = pya.TextGenerator.default_generator()
+    magnification = height / generator.dheight()
+    region = generator.text(text, picture.dbu, magnification, False, 0.12)
+    box = region.bbox()
+    dx = -box.width() / 2 if centre else 0
+    dy = -box.height() / 2 if centre else 0
+    move = pya.ICplxTrans(1, 0, False, int(dx), int(dy))
+    if rotate:
+        move = pya.ICplxTrans(1, 90, False, 0, 0) * move
+    move = pya.ICplxTrans(1, 0, False, int(round(x / picture.dbu)), int(round(y / picture.dbu))) * move
+    region.transform(move)
+    top.shapes(layer_style["text"][0]).insert(region)
+    return region.bbox().right * picture.dbu
+
+
+# Placed cells, one colour for each pixel, run by run along each pixel line
+pixel = 1.0 / scale
+for line in range(lines):
+    run_key, run_start = None, 0
+    for column in range(columns + 1):
+        key = None
+        if column < columns:
+            position = line * columns + column
+            best = 0.02
+            for name in categories:
+                share = area[name][position] * weight[name]
+                if share > best:
+                    key, best = name, share
+        if key != run_key:
+            if run_key is not None:
+                add_box(run_key, die[0] + run_start * pixel, die[1] + line * pixel,
+                        die[0] + column * pixel, die[1] + (line + 1) * pixel)
+            run_key, run_start = key, column
+
+# Blockages, macros, slice columns, outlines and pins
+for box in blockages:
+    add_box("blockage", *box)
+
+short_names = {
+    "u_weights_expansion": "weights expansion",
+    "u_weights_depthwise": "weights depthwise",
+    "u_weights_projection": "weights projection",
+    "u_weights_reduce": "weights reduce",
+    "u_weights_gate_expand": "weights gate expand",
+    "u_pool_scale": "pool scale",
+}
+macro_box = {}
+for index in macros:
+    name, master, box = cells[index]
+    wrapper = name.split(".")[0]
+    macro_box[wrapper] = box
+    add_box("macro", *box)
+    text = short_names.get(wrapper, wrapper.replace("u_line_buffer_", "line buf "))
+    add_text(text, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, 4.0, rotate=True, centre=True)
+
+# Slice columns, placed as the slice script does from the map's numbers and the weight memory's corner
+with open(slice_map) as source:
+    map_text = source.read()
+setting = dict(re.findall(r"^set (slice_\w+) ([\d.]+)\s*$", map_text, re.M))
+memories = re.findall(r"^\s+memory (\S+)", map_text, re.M)
+if not memories or any(name not in setting for name in ("slice_lanes", "slice_width", "slice_height", "slice_gap")):
+    raise RuntimeError("picture: %s does not give the slice columns" % slice_map)
+lanes = int(setting["slice_lanes"])
+slice_width = float(setting["slice_width"])
+for memory in memories:
+    left, bottom = macro_box[memory][0], macro_box[memory][1]
+    west = left - float(setting["slice_gap"]) - lanes * slice_width
+    for lane in range(lanes):
+        add_box("slice", west + lane * slice_width, bottom,
+                west + (lane + 1) * slice_width, bottom + float(setting["slice_height"]))
+
+add_box("core", *core)
+add_box("die", *die)
+# Pins are 84 nm deep, so each is drawn as a mark two pixels into the die
+for x0, y0, x1, y1 in pins:
+    if x0 <= die[0] + 0.1:
+        add_box("pin", die[0], y0 - 0.3, die[0] + 2 * pixel, y1 + 0.3)
+    elif x1 >= die[2] - 0.1:
+        add_box("pin", die[2] - 2 * pixel, y0 - 0.3, die[2], y1 + 0.3)
+    elif y0 <= die[1] + 0.1:
+        add_box("pin", x0 - 0.3, die[1], x1 + 0.3, die[1] + 2 * pixel)
+    else:
+        add_box("pin", x0 - 0.3, die[3] - 2 * pixel, x1 + 0.3, die[3])
+
+# Legend
+x = die[2] + 8.0
+y = die[3] - 4.0
+swatch = 4.0
+legend_right = x
+entries = [(key, name) for key, name, _, _ in units] + [(key, name) for key, name, _ in neutrals]
+entries += [("macro", "SRAM macro"), ("blockage", "Blockage"), ("slice", "Slice column"), ("pin", "Signal pins")]
+for key, name in entries:
+    if key == "pin":
+        add_box(key, x, y - swatch / 2 - 0.4, x + swatch, y - swatch / 2 + 0.4)
+    else:
+        add_box(key, x, y - swatch, x + swatch, y)
+    if key == "slice":
+        add_box(key, x, y - swatch, x + swatch / 2, y)
+    right = add_text(name, x + swatch + 2.0, y - swatch, 4.4)
+    legend_right = max(legend_right, right + 4.0)
+    y -= 6.6
+
+# Drawing
+margin = 10 * pixel
+picture_box = pya.DBox(die[0] - margin, die[1] - margin, legend_right, die[3] + margin)
+width_px = int(round(picture_box.width() * scale))
+height_px = int(round(picture_box.height() * scale))
+picture_box = pya.DBox(picture_box.left, picture_box.bottom,
+                       picture_box.left + width_px / scale, picture_box.bottom + height_px / scale)
 
 view = pya.LayoutView()
-index = view.load_layout(gds, False)
-view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("cell-box-text-font", "-1")
 view.set_config("cell-box-visible", "false")
-
+view.show_layout(picture, False)
 view.clear_layers()
-for layer, datatype, color in styles:
+for name, (index, fill, frame, pattern, width) in layer_style.items():
+    info = picture.get_info(index)
     node = pya.LayerPropertiesNode()
-    node.source = "%d/%d@1" % (layer, datatype)
-    node.fill_color = color
-    node.frame_color = color
-    node.dither_pattern = 0
-    node.width = 0
+    node.source = "%d/%d@1" % (info.layer, info.datatype)
+    node.fill_color = fill if fill is not None else 0xffffff
+    node.frame_color = frame if frame is not None else fill
+    node.dither_pattern = pattern
+    node.width = width if frame is not None else 0
     view.insert_layer(view.end_layers(), node)
-
-# The die sets the picture's aspect ratio
-die = view.cellview(index).cell.dbbox()
-height = int(round(width * die.height() / die.width()))
-view.zoom_box(die)
-view.save_image(out, width, height)
-print("wrote %s (%d x %d)" % (out, width, height))
+view.max_hier()
+view.save_image_with_options(out, width_px, height_px, 1, 1, 0, picture_box, False)
+print("picture: wrote %s (%d x %d)" % (out, width_px, height_px))
