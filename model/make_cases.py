@@ -461,7 +461,13 @@ def loads():
     beats += load_packet(*images["projection records"][:2], first.pool_words(scaled(first.record_projection, 1)))
     beats += load_packet(*images["gate records"][:2], first.record_words(scaled(first.record_gate, -1)))
     beats += load_packet(*images["reduce records"][:2], first.pool_words(scaled(first.record_reduce, -1)))
-    beats += strip_packet(first, 1, 0) + strip_packet(first, 1, 1)
+    beats += strip_packet(first, 1, 0)
+
+    # New projection weights and records between the pass-2 strips act on the second strip only
+    projection = first.rng.integers(-128, 128, first.projection.shape)
+    beats += load_packet(*images["projection"][:2], first.weight_words(projection, first.cexp))
+    beats += load_packet(*images["projection records"][:2], first.pool_words(scaled(first.record_projection, 2)))
+    beats += strip_packet(first, 1, 1)
     case.add(beats)
 
     # Next job right behind, on the memory as it stands

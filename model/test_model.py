@@ -127,6 +127,26 @@ class Cases(unittest.TestCase):
         beats[changed[0]] = (tdata - (4 << 16), tlast)
         self.assertNotEqual(pm.run(beats), pm.run(self.cases["errors"].beats))
 
+    def test_load_between_pass2_strips_matters(self):
+        packets = []
+        for tdata, tlast in self.cases["loads"].beats:
+            if not packets or packets[-1][-1][1]:
+                packets.append([])
+            packets[-1].append((tdata, tlast))
+        second_strip = [number for number, packet in enumerate(packets)
+                        if packet[0][0] & 0xF == pm.TYPE_STRIP and packet[0][0] >> 8 & 1 and packet[0][0] >> 16 & 0xFF == 1]
+        self.assertEqual(len(second_strip), 1)
+        loads = packets[second_strip[0] - 2:second_strip[0]]
+        self.assertTrue(all(packet[0][0] & 0xF == pm.TYPE_LOAD for packet in loads))
+
+        without = [beat for number, packet in enumerate(packets)
+                   if number not in (second_strip[0] - 2, second_strip[0] - 1) for beat in packet]
+        changed = pm.run(self.cases["loads"].beats)
+        unchanged = pm.run(without)
+        first_packet = next(number for number, (tdata, tlast) in enumerate(changed) if tlast) + 1
+        self.assertEqual(changed[:first_packet], unchanged[:first_packet])
+        self.assertNotEqual(changed[first_packet], unchanged[first_packet])
+
     def test_saturated_gate_matters(self):
         class CappedScale(pm.PeipusModel):
             def _project(self, depthwise):
