@@ -29,3 +29,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# Own checks on a bad input
+[[fault]]
+name = "floorplan_unmirrored_macro"
+build = "tclsh tests/faults/check_floorplan.tcl"
+command = "make -o build/peipus_se/results/3_place.odb check-floorplan"
+says = "FAIL  orientation: u_weights_reduce R0"
+needs = ["build/peipus_se/results/3_place.def", "build/peipus_se/results/1_synth.v"]
+
+[[fault]]
+name = "vt_mix_slvt_buffers"
+build = "tclsh tests/faults/check_vt_mix.tcl"
+command = "make -o build/peipus_se/results/6_final.odb check-vt-mix"
+says = "FAIL vt_mix: SLVT"
+release = true
+needs = ["build/peipus_se/results/6_final.def"]
+
+[[fault]]
+name = "slices_register_in_next_column"
+build = "tclsh tests/faults/check_slices.tcl"
+command = "make -o build/peipus_se/results/6_final.odb check-slices"
+says = "outside its column: u_expansion_array.lane\\[5\\].u_lane.accumulator_q\\[7\\]"
+release = true
+needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+
+[[fault]]
+name = "insertion_slow_clock_trunk"
+build = "tclsh tests/faults/check_insertion.tcl"
+command = "make -o build/peipus_se/results/6_final.odb check-insertion"
+says = "FAIL insertion slow"
+release = true
+needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+
+[[fault]]
+name = "scan_flush_skipped_flop"
+build = "tclsh tests/faults/scan_flush.tcl"
+command = "make -o build/peipus_se/results/6_final.odb scan-flush"
+says = "FAIL scan_flush: 1 of 8 chains wrong"
+release = true
+needs = ["build/peipus_se/results/6_final.v", "build/peipus_se/results/scan_chains.tsv"]
+
+[[fault]]
+name = "scale_latency_extra_stages"
+patch = "tests/faults/check_scale_latency.patch"
+command = "make check-scale-latency"
+says = "FAIL scale_latency: 9 cycles"
+
+[[fault]]
+name = "reset_check_irq_without_reset"
+patch = "tests/faults/reset_check.patch"
+command = "make -f tools/sim.mk reset-check"
+says = "irq is x"
