@@ -33,5 +33,27 @@ read_spef $results_dir/6_final.spef
 # Views
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $results_dir/${design_top}_$corner.lib
 if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers $results_dir/$design_top.lef
+    set lef_file $results_dir/$design_top.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Top layers open
+    # M8 and M9 hold only the supply straps, which are pins of the abstract, and the core's grid
+    # joins them on these layers over the whole block, so they get no obstruction.
+    set source [open $lef_file]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set in_obstruction 0
+    set dropping 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+        if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set dropping [expr {$layer in {M8 M9}}]
+        }
+        if {!($in_obstruction && $dropping)} { lappend kept $line }
+    }
+    set target [open $lef_file w]
+    puts -nonewline $target [join $kept \n]
+    close $target
 }
