@@ -3,6 +3,7 @@
 include flow/settings.mk
 include tools/tools.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
@@ -95,16 +96,18 @@ ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 
-# Whole sign-off from this checkout: the sign-off command, then the project's own checks
+# Whole sign-off from this checkout: the sign-off command, then the project's own checks.
+# SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # Picture of the routed block for the README
 picture: $(RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/6_final.gds -rd out=doc/peipus_se_layout.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png
 
 clean:
 	rm -rf $(BUILD)

@@ -81,3 +81,44 @@ name = "reset_check_irq_without_reset"
 patch = "tests/faults/reset_check.patch"
 command = "make -f tools/sim.mk reset-check"
 says = "irq is x"
+
+# Hand-off views read back on a bad input
+[[fault]]
+name = "handoff_lef_pin_moved"
+build = "tclsh tests/faults/handoff_lef_pin.tcl build/peipus_se/handoff/peipus_se.lef build/peipus_se/handoff/peipus_se.lef"
+command = "make handoff-check-lef"
+says = "no pin shape of that size there in the GDS"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se.lef", "build/peipus_se/handoff/peipus_se.gds"]
+
+[[fault]]
+name = "handoff_liberty_arc_missing"
+build = "tclsh tests/faults/handoff_liberty_arc.tcl build/peipus_se/handoff/peipus_se_slow.lib build/peipus_se/handoff/peipus_se_slow.lib"
+command = "make handoff-check-liberty"
+says = "irq_clear has no setup arc"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+
+[[fault]]
+name = "handoff_liberty_delay_slow"
+build = "tclsh tests/faults/handoff_liberty_delay.tcl build/peipus_se/handoff/peipus_se_slow.lib build/peipus_se/handoff/peipus_se_slow.lib"
+command = "make handoff-check-liberty"
+says = "done setup slack"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+
+[[fault]]
+name = "handoff_sdc_unknown_port"
+build = "tclsh tests/faults/handoff_sdc_port.tcl build/peipus_se/handoff/peipus_se_func_slow.sdc build/peipus_se/handoff/peipus_se_func_slow.sdc"
+command = "make handoff-check-sdc"
+says = "port 'irq_clr' not found"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se.v"]
+
+[[fault]]
+name = "handoff_sdc_sources_helper"
+build = "tclsh tests/faults/handoff_sdc_source.tcl build/peipus_se/handoff/peipus_se_func_fast.sdc build/peipus_se/handoff/peipus_se_func_fast.sdc"
+command = "make handoff-check-sdc"
+says = "it sources another file"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se.v"]
