@@ -17,4 +17,6 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-23-first-signoff.rst        2026-12-23  sign-off   \+22   0      \+8    0         0      18,807
 2026-12-23-insertion-delay.rst      2026-12-23  sign-off   \+36   0      \+4    0                18,896
 2026-12-23-lane-spread.rst          2026-12-23  sign-off   \+36   0      \+4
+2026-12-23-release-1.0.rst          2026-12-23  sign-off   \+36   0      \+4    0         0      18,894
+2026-12-23-hand-off.rst             2026-12-23  hand-off
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========
