@@ -647,6 +647,16 @@ clocks are matched to ours (that is the reason for the cap).
 The insertion delay then cancels out of the port budgets, but the registers on port
 paths must sit within 30 ps of the mean arrival.
 
+Hold at the input ports has little margin, because the input budgets have a minimum
+delay of 0 and the registers behind the stream input sit up to 22 ps after the mean
+arrival.
+On the routed block it is +4.0 ps at FF (``s_axis_tdata[22]``), with the 10 ps hold
+uncertainty already counted.
+The ECO stage repairs hold to a margin of 5 ps on the flow's own timing, input ports
+included, and adds no separate repair at the ports.
+We would add one, to a stated margin and with the port registers kept within 30 ps of the
+mean, if the sign-off figure fell below about 2 ps.
+
 Reset
 -----
 
@@ -764,12 +774,15 @@ Status
 The RTL is frozen at commit 83e3fc4.
 From here on, a change to it needs a reason from a report, a review or a failing test.
 The frozen synthesis has 51,971 cells, and at 54% starting utilization it gives a core of
-153.0 x 199.0 um inside a die of 157.4 x 203.3 um.
+153.0 x 199.0 um inside a die of 157.4 x 203.3 um (31,992 um2, inside the outline goal of
+32,000 um2).
 The testbench passes all twelve runs, with 98.6% of lines and 98.4% of branches covered,
 and the mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
 logic.
+The six survivors change no output and are listed in the testbench documentation.
 The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
-On the layout of commit 69457cf the sign-off command gives SIGNOFF PASS.
-Of the project's own checks, all pass but the lane slack spread of the expansion array,
-25.2 ps against 25 ps.
+On the layout of commit 1f82a23, built from a clean clone, the sign-off command gives
+SIGNOFF PASS, and every own check of the project passes.
+The lane slack spread is 12.6 ps in the expansion array and 13.2 ps in the projection
+array, against 25 ps, since the ECO stage judges the lanes on the slice check's own timing.
 The table of runs has the details.
