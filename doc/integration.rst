@@ -21,6 +21,9 @@ The measured figures in these notes come from the closing run, ``make signoff`` 
 ``--record`` in a clean clone of commit 1f82a23, which builds the layout, runs the sign-off
 command and then the project's own checks, and from ``make handoff`` and
 ``make handoff-check`` on the same build.
+Release 1.0 (commit afabb24) was built and judged the same way from a clean clone and gave
+the same figures, and its hand-off set differs from that of the closing run only in the
+time stamps inside the GDS.
 Each table says which report it was read from.
 
 Views
@@ -447,9 +450,11 @@ The figures that rest on them are estimates:
 Status
 ------
 
-On the closing run (commit 1f82a23) the sign-off command gives
+On the closing run (commit 1f82a23) and on release 1.0 (commit afabb24) the sign-off
+command gives
 ``SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``,
-and every own check of the project passes.
+every own check of the project passes, and the release run gives
+``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
 The block is signed off.
 
 ===========================================  ======================================

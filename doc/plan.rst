@@ -783,6 +783,7 @@ The six survivors change no output and are listed in the testbench documentation
 The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
 On the layout of commit 1f82a23, built from a clean clone, the sign-off command gives
 SIGNOFF PASS, and every own check of the project passes.
+Release 1.0 is commit afabb24, which passes the same way and also passes the release run.
 The lane slack spread is 12.6 ps in the expansion array and 13.2 ps in the projection
 array, against 25 ps, since the ECO stage judges the lanes on the slice check's own timing.
 The table of runs has the details.

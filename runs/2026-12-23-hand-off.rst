@@ -208,6 +208,10 @@ Manifest
            1381  27a7440164d20a0660c1c546824b3e32450f3dbe4ed333b5adcbc6e76b106f6e  slice_map.tcl
            6292  ed5c640113f39a1c77983a9c1be4431eb394b37c1c3f4b8a7acf4a3b104b403f  slices.tcl
 
+The hand-off set of release 1.0 (commit afabb24), collected and read back the same way,
+is the same file for file but for time stamps inside the GDS. Its manifest is in the
+record of release 1.0.
+
 Not run
 -------
 

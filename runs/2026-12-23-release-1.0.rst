@@ -27,7 +27,55 @@ Verdicts
 
 The first line is ``signoff run signoff/peipus_se.toml --record`` inside ``make signoff``,
 whose figures went to ``runs/signoff.csv`` unchanged from the rehearsal of the same
-commit. The second is the release run.
+commit. The second is the release run, which planted the 12 faults that commit had and
+caught them all.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit afabb24. It adds to 1f82a23 a fault for the slice check's spread
+rule, the tool notes, and these documents, and changes no RTL, constraint or flow
+script. The same five commands ran on a clean clone of it with an empty ``build/``, and
+gave the same two verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of the sign-off report was the same as in the closing run of 1f82a23 but the
+bench's own simulation time, every own check printed the same line, every read-back
+check passed with the same figures, and the release run caught all 13 faults, the new
+one included. Of the hand-off files only the GDS differs, in the time stamps of its
+library and cell headers (one BGNLIB and 173 BGNSTR records), and the picture came out
+byte for byte the same. ``make signoff`` took 20 minutes, ``make handoff`` 6,
+``make handoff-check`` 4 and the release run 17.5. The manifest of release 1.0:
+
+.. code-block:: text
+
+   Commit: afabb244f39c5f78fa6cb3db93e5726535d9a3ee
+   Working tree: clean
+   Build: build/peipus_se/results
+   Build inputs that differ from this checkout: none
+
+          bytes  sha256                                                            file
+       81641730  d72fc4a27f9057ab2d89c42644bf895de4328ba1ec5fe94dddf4555e9c973980  peipus_se.gds
+          46965  c8d14a0b165586397b97b5cf271a08673a037855af1aa4eb5f79a935bb050616  peipus_se.lef
+       68252126  c671028084fc5be1d52d0d463a60b7911f7f0de1d896ba88c74c3610c59bc0f6  peipus_se.spef
+        8669970  45b8803ed3a7aad352def00508280988eaa82671261b6abc43c81af90ea79828  peipus_se.v
+         744578  55ea7ffc6937378264465d91285aad147fc3232295a427733984bfa2bf6478b7  peipus_se_fast.lib
+          89479  ee992081dad20b257d3cf5aee80bb01ec904687e8fbaf7653f976527aad112d3  peipus_se_func_fast.sdc
+          89491  30666e9ea4f47d04891ba74a7dcc3e57a7885210dfeb31536650d52b062d4fff  peipus_se_func_slow.sdc
+          89481  47d0bd665e0bb337c4375e65403b9271f40b86d6f6192f73b9f7bfcf1a395103  peipus_se_func_typical.sdc
+          89929  24e18acda39b19f6444984e249c25fef2be233d7269f7956ac0c14aebd2838ef  peipus_se_scan_shift_fast.sdc
+          89941  82226050324221f10b17f61cd6b61d4c33de06d5f94fbea4798631b7417b1f4c  peipus_se_scan_shift_slow.sdc
+          89931  851a75a92feb6ec5f37b76e91fbed87a954599f98644ea9301912db4ebebab27  peipus_se_scan_shift_typical.sdc
+         746337  f8b1960b85be5f710e256c7937eaba540acab040bbfe6b8e9dd5e882a2dd6011  peipus_se_slow.lib
+         762171  78020d6c276cc4fb19a79ba14a61f33d7f8619b2507368c38a4e6925e2a08c4f  peipus_se_typical.lib
+        1057644  61dfe1a7380bb0028209ba3790e1e82f7da6918823d3e031ded8b1d6f9d867c6  scan_chains.tsv
+           2635  d5bb59a08847975e522d69e3f75a10ab714ff2102b58ccb52806845f2811523f  scan_chains.txt
+           1381  27a7440164d20a0660c1c546824b3e32450f3dbe4ed333b5adcbc6e76b106f6e  slice_map.tcl
+           6292  ed5c640113f39a1c77983a9c1be4431eb394b37c1c3f4b8a7acf4a3b104b403f  slices.tcl
 
 Sign-off figures
 ----------------
@@ -114,7 +162,8 @@ Faults
 ------
 
 The release run plants every ``[[fault]]`` of the sign-off configuration on a copy of the
-build and requires its command to fail with the given message. Each was caught:
+build and requires its command to fail with the given message. The release run of
+afabb24 caught each of the 13:
 
 ====================================  =====================================================  ==========================================
 Fault                                 Bad input                                              The check printed
@@ -141,8 +190,8 @@ Fault                                 Bad input                                 
 Hand-off
 --------
 
-The hand-off set of this build and its read-back are in the record of the hand-off views.
-All read-back checks passed. Its manifest:
+The hand-off set of the closing run's build and its read-back are in the record of the
+hand-off views. All read-back checks passed. Its manifest:
 
 .. code-block:: text
 

@@ -11,12 +11,13 @@ The block is one flat ASAP7 macro with ten SRAMs, clocked by `core_clk` at 893 p
 
 The picture is the floorplan of the routed block (153.0 x 199.0 um core, west edge on the left):
 the ten SRAM macros outlined and named, the placed cells coloured by unit, and the 16 slice columns of the expansion and projection arrays.
-`make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of the run below.
+`make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of release 1.0.
 
 ## Targets and results
 
-Figures come from the closing run: `make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone of commit 1f82a23 with an empty `build/`,
-which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record` and then `make checks`
+Figures come from release 1.0: `make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone
+of commit afabb24 with an empty `build/`, which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record`
+and then `make checks`. The closing run of commit 1f82a23, with the same flow, gave the same figures
 (record: `runs/2026-12-23-release-1.0.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
@@ -52,8 +53,12 @@ the resistance of a minimum-width wire (section Clock of the integration notes).
 
 ## Status
 
-The closing run gives `SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`,
-and every own check passes. `signoff/pending` is empty.
+**Release 1.0 is commit afabb24, and the block is signed off.**
+From a clean clone of it with an empty `build/`, `make signoff` gave
+`SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` with every own check passing,
+and `signoff run signoff/peipus_se.toml --release` then gave
+`SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with all 13 faults caught.
+`make handoff` and `make handoff-check` on the same build passed; the manifest is in the release record. `signoff/pending` is empty.
 
 Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes (frozen), testbench,
 constraints by mode, synthesis, floorplan, power grid, placement with slices and scan, clock tree, routing, ECO stage
