@@ -1,7 +1,13 @@
 # Scale-path latency of the RTL, measured in Verilator on the bench's workload
 
 set latency_limit 8
-set probed_reads {3 7 50 101 250 502 751 1000}
+
+# Sampled reads
+# One early and one late read of each of the six scale words of a group. Every channel that
+# these reads serve has a nonzero depthwise output in the workload case, because a zero output
+# gives the same operand with any scale and hides its read. A changed case can make a read
+# unobservable, and the check then fails on it by name: pick another read of the same word.
+set sampled_reads {5 16 25 116 123 258 4590 4609 4623 4637 4642 4652}
 
 proc fail {message} {
     puts "FAIL scale_latency: $message"
@@ -29,56 +35,89 @@ if {[catch {exec verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-styl
     fail "cannot run: Verilator stopped, see $work/build.log"
 }
 
-proc run {probe perturb} {
+proc run {read mask} {
     global work
-    catch {exec $work/obj/scale_latency +test=workload +period_ns=0.893 +probe_read=$probe +perturb=$perturb 2>@1} output
+    catch {exec $work/obj/scale_latency +test=workload +period_ns=0.893 +probe_read=$read \
+        +perturb_mask=[format %08x $mask] 2>@1} output
     set operands {}
+    set address ""
     set loaded ""
+    set complete 0
     foreach line [split $output \n] {
-        if {[regexp {^SCALE_READ address \d+ loaded at edge (\d+)} $line -> edge]} { set loaded $edge }
+        regexp {^SCALE_READ address (\d+) loaded at edge (\d+)} $line -> address loaded
         if {[regexp {^OPERAND edge (\d+) lane (\d+) value (\S+)} $line -> edge lane value]} {
             dict set operands $edge,$lane $value
         }
-        if {[string match "SCALE_LATENCY error*" $line]} { fail "cannot run: $line" }
+        if {$line eq "SCALE_WINDOW complete"} { set complete 1 }
+        if {[regexp {^SCALE_LATENCY error: (.*)} $line -> message]} { error $message }
     }
-    list $loaded $operands
+    if {$loaded eq ""} { error "no read loaded" }
+    if {!$complete} { error "the run ended before the window of operand registers did" }
+    list $address $loaded $operands
 }
 
-# Probes
-# For each probed read, one run inverts the scale word and one does not, and the first cycle
-# in which a projection operand register differs is counted from the edge that loaded the
-# SRAM's address register. A lane whose depthwise output is zero gives the same operand with
-# any scale, so a read can show its first change late or not at all. The latency is therefore
-# the earliest first change over all probed reads.
-set latencies {}
-foreach probe $probed_reads {
-    lassign [run $probe 0] loaded plain
-    lassign [run $probe 1] loaded_again perturbed
-    if {$loaded eq "" && $loaded_again eq ""} {
-        puts "scale read $probe: not reached, the workload ended first"
-        continue
-    }
-    if {$loaded ne $loaded_again} { fail "cannot run: scale read $probe came at different edges in the two runs" }
-    if {![dict size $plain]} { fail "cannot run: no operand registers printed after scale read $probe" }
+# First edge at which any projection operand register differs between two runs
+proc first_change {plain perturbed} {
     set first ""
-    foreach key [lsort -dictionary [dict keys $plain]] {
+    foreach key [dict keys $plain] {
         lassign [split $key ,] edge lane
-        if {![dict exists $perturbed $key]} { fail "cannot run: the runs printed different cycles" }
-        if {[dict get $plain $key] ne [dict get $perturbed $key] && ($first eq "" || $edge < $first)} { set first $edge }
+        if {![dict exists $perturbed $key]} { error "the runs printed different cycles" }
+        if {[dict get $plain $key] ne [dict get $perturbed $key] && ($first eq "" || $edge < $first)} {
+            set first $edge
+        }
     }
-    if {$first eq ""} {
-        puts "scale read $probe (address register loaded at edge $loaded): no operand changed"
+    return $first
+}
+
+# Latency of each scale of a read
+# A scale word holds the scales of three channels (words 0 to 3 of a group) or two (words 4
+# and 5), and the scale word register keeps it while those channels pass one a cycle, so the
+# first channel's scale reaches the operand registers 5 cycles after the address register and
+# the last one 7. Each scale is therefore changed in a run of its own, by flipping its bit 8:
+# the product moves by 256 times the depthwise output, so the rounded operand moves by exactly
+# that output. Inverting the whole word would leave a small output's operand unchanged at times,
+# and the word's first change would show only its earliest channel with a nonzero output.
+proc measure {read} {
+    lassign [run $read 0] address loaded plain
+    set word [expr {($address - 128) % 6}]
+    set scales [expr {$word < 4 ? 3 : 2}]
+    set figures {}
+    for {set field 0} {$field < $scales} {incr field} {
+        lassign [run $read [expr {1 << (9 * $field + 8)}]] address_again loaded_again perturbed
+        if {$loaded_again ne $loaded || $address_again ne $address} {
+            error "the altered run read at a different edge or address"
+        }
+        set first [first_change $plain $perturbed]
+        if {$first eq ""} { error "scale $field of word $word at address $address changed no operand register" }
+        lappend figures [expr {$first - $loaded}]
+    }
+    list $word $address $loaded $figures
+}
+
+# A read that cannot be measured fails the check, and the latency of the others is still given.
+set latencies {}
+set unmeasured 0
+foreach read $sampled_reads {
+    if {[catch {measure $read} result]} {
+        puts "scale read $read: cannot run, $result"
+        incr unmeasured
         continue
     }
-    set latency [expr {$first - $loaded}]
-    puts "scale read $probe (address register loaded at edge $loaded): first operand change at edge $first, latency $latency cycles"
+    lassign $result word address loaded figures
+    set latency [tcl::mathfunc::max {*}$figures]
+    puts "scale read $read (word $word at address $address, address register loaded at edge $loaded):\
+        scales reach the operand registers after [join $figures {, }] cycles, latency $latency cycles"
     lappend latencies $latency
 }
-if {[llength $latencies] < 2} { fail "only [llength $latencies] of [llength $probed_reads] probed reads reached an operand register" }
-set latency [tcl::mathfunc::min {*}$latencies]
-set matching [llength [lsearch -all -exact $latencies $latency]]
-if {$matching < 2} { fail "the earliest change, $latency cycles, was seen on one read only" }
-set verdict [expr {$latency <= $latency_limit ? "PASS" : "FAIL"}]
+
+if {![llength $latencies]} { fail "cannot run: none of the [llength $sampled_reads] sampled reads was measured" }
+set latency [tcl::mathfunc::max {*}$latencies]
+set verdict [expr {$latency <= $latency_limit && !$unmeasured ? "PASS" : "FAIL"}]
+if {$unmeasured} {
+    set sample "the worst of [llength $latencies] measured reads, and $unmeasured of [llength $sampled_reads] sampled reads cannot run"
+} else {
+    set sample "the worst of [llength $latencies] sampled reads"
+}
 puts "$verdict scale_latency: $latency cycles from the scale SRAM address register to the projection operand registers,\
-    seen on $matching of [llength $probed_reads] reads (limit $latency_limit)"
+    $sample (limit $latency_limit)"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

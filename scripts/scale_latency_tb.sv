@@ -1,7 +1,4 @@
-// Scale-path latency: the bench's workload runs with one scale word read from u_pool_scale
-// inverted (+perturb=1) or as it is (+perturb=0), and the projection lanes' operand registers
-// are printed for the cycles after that read. The cycle in which the two runs first differ,
-// counted from the edge that loaded the SRAM's address register, is the latency.
+// Scale-path latency bench: the workload with one scale read of u_pool_scale altered by an XOR mask
 `timescale 1ns/1ps
 
 module scale_latency_tb;
@@ -26,13 +23,13 @@ module scale_latency_tb;
     int edges = 0;
     int scale_reads = 0;
     int probed_read;
-    int perturb;
+    logic [31:0] perturb_mask;
     int read_edge = -1;
     logic [31:0] word;
 
     initial begin
-        if (!$value$plusargs("probe_read=%d", probed_read) || !$value$plusargs("perturb=%d", perturb)) begin
-            $display("SCALE_LATENCY error: +probe_read and +perturb are needed");
+        if (!$value$plusargs("probe_read=%d", probed_read) || !$value$plusargs("perturb_mask=%h", perturb_mask)) begin
+            $display("SCALE_LATENCY error: +probe_read and +perturb_mask are needed");
             $finish;
         end
     end
@@ -49,18 +46,27 @@ module scale_latency_tb;
         end
     end
 
-    // The word read at that edge, inverted for one cycle
+    // Read data of the probed read, altered for one cycle
     always @(negedge clk) begin
-        if (read_edge >= 0 && edges == read_edge + 1 && perturb != 0) begin
+        if (read_edge >= 0 && edges == read_edge + 1 && perturb_mask != 0) begin
             word = bench.dut.u_pool_scale.u_macro.rd_out;
-            force bench.dut.u_pool_scale.u_macro.rd_out = ~word;
-        end else if (read_edge >= 0 && edges == read_edge + 2 && perturb != 0) begin
+            force bench.dut.u_pool_scale.u_macro.rd_out = word ^ perturb_mask;
+        end else if (read_edge >= 0 && edges == read_edge + 2 && perturb_mask != 0) begin
             release bench.dut.u_pool_scale.u_macro.rd_out;
         end
         if (read_edge >= 0 && edges > read_edge && edges <= read_edge + WINDOW) begin
             for (int j = 0; j < LANES; j++) begin
                 $display("OPERAND edge %0d lane %0d value %02h", edges - 1, j, operands[j]);
             end
+            if (edges == read_edge + WINDOW) begin
+                $display("SCALE_WINDOW complete");
+            end
+        end
+    end
+
+    final begin
+        if (read_edge < 0) begin
+            $display("SCALE_LATENCY error: not reached, the run ended after %0d scale reads", scale_reads);
         end
     end
 

@@ -82,7 +82,7 @@ needs = ["build/peipus_se/results/6_final.v", "build/peipus_se/results/scan_chai
 name = "scale_latency_extra_stages"
 patch = "tests/faults/check_scale_latency.patch"
 command = "make check-scale-latency"
-says = "FAIL scale_latency: 9 cycles"
+says = "FAIL scale_latency: 11 cycles"
 
 [[fault]]
 name = "reset_check_irq_without_reset"
