@@ -463,13 +463,51 @@ Scale                          9        0 to 256
 Scale product                  17       -128 x 256 = -32,768
 =============================  =======  ===================================================
 
-The scale path takes 5 cycles from the address register of ``u_pool_scale`` to the
-lanes' ``operand_q``.
+Scale path
+~~~~~~~~~~
+
+The scale path runs from the address register of ``u_pool_scale`` to the lanes'
+``operand_q``.
 Its stages are the read data, the scale word register, the product of the depthwise
 output and the scale, the shared operand register with the rounded operand, and the
 lane copy ``operand_q``.
-The latency is fixed, and the assertion ``scale_path`` in ``pool_gate`` checks in every
-testbench run that it stays at 5 cycles, within the specification's limit of 8.
+A scale word holds the scales of three channels (two in words 4 and 5), and the scale
+word register keeps it while these channels pass at one a cycle.
+The latency therefore depends on the scale's place in its word, and is fixed for each:
+
+==============================  ==================
+Scale in its word               Cycles
+==============================  ==================
+First (every word)              5
+Second (every word)             6
+Third (words 0 to 3)            7
+==============================  ==================
+
+The scale path is thus 7 cycles at most, within the specification's limit of 8.
+The assertion ``scale_path`` in ``pool_gate`` checks the first scale of every word in
+every testbench run.
+
+``make check-scale-latency`` measures every scale.
+It runs the workload in the simulator once as it is and once for each scale of a sampled
+read with bit 8 of that scale flipped, and counts the cycles from the load of the address
+register to the first change in any ``operand_q``.
+Flipping bit 8 moves the product by 256 times the depthwise output, so the operand moves
+by exactly that output.
+A zero depthwise output hides its scale, because it gives a zero operand with any scale.
+For example, read 50 of the workload (word 2 of group 0, channels 6 to 8) has a zero
+output on channel 6, so a change of its whole word first shows on channel 7 after 6
+cycles, and read 101 (word 5, channels 14 and 15) has zero outputs on both channels and
+shows no change at all.
+The check therefore samples two reads of each of the six words, early and late in pass 2,
+whose channels all have nonzero outputs in the workload case, and it fails on any read
+that it cannot measure.
+It reports the worst latency of the sampled reads.
+On the frozen RTL, with the check of commit f684757, it gave 7 cycles on each of the eight
+reads of words 0 to 3 and 6 cycles on the four reads of words 4 and 5:
+
+.. code-block:: text
+
+   PASS scale_latency: 7 cycles from the scale SRAM address register to the projection operand registers, the worst of 12 sampled reads (limit 8)
 
 Throughput
 ----------
@@ -747,8 +785,9 @@ Layers                  Signals on M1 to M7, M8 and M9 for power        Sign-off
 Threshold voltages      SLVT at most 32% of cells, LVT unrestricted     Project script on the final netlist
 Static IR drop          At most 2% per rail, with the macro power of    Sign-off (power, ir)
                         section Power
-Scale path              At most 8 cycles from the scale SRAM address    Assertion in the RTL, in every
-                        to the projection operand                       testbench run
+Scale path              At most 8 cycles from the scale SRAM address    Scale-latency check script on the
+                        to the projection operand                       workload run, and an assertion in the
+                                                                        RTL in every testbench run
 Slice placement         Every scripted register inside its slice        Slice check script after routing
 Lane balance            Accumulate-path worst setup slack within 25 ps  Slice check script after routing
                         across the lanes of each array

@@ -19,4 +19,5 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-23-lane-spread.rst          2026-12-23  sign-off   \+36   0      \+4
 2026-12-23-release-1.0.rst          2026-12-23  sign-off   \+36   0      \+4    0         0      18,894
 2026-12-23-hand-off.rst             2026-12-23  hand-off
+2026-12-23-scale-latency.rst        2026-12-23  RTL
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========

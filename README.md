@@ -20,6 +20,9 @@ of commit afabb24 with an empty `build/`, which builds RTL to GDS and the views,
 and then `make checks`. The closing run of commit 1f82a23, with the same flow, gave the same figures
 (record: `runs/2026-12-23-release-1.0.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
+The scale-path row alone comes from `make check-scale-latency` with the check of commit f684757, on the same
+frozen RTL. That check measures every scale of each sampled read and reports the worst, where release 1.0's took the
+earliest change of a whole word and gave 5 cycles (plan, section Scale path).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
@@ -32,7 +35,7 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | Static IR drop per rail | 2% | 1.87% (13.1 mV) | sign-off `ir` |
 | Power at the workload, TT | none | 95.9 mW, 65.8 mW of it in the SRAMs (estimate) | sign-off `power` |
 | Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
-| Scale path, scale SRAM address to projection operand | 8 cycles | 5 cycles | `make check-scale-latency`, RTL assertion |
+| Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles, at the third scale of a word (the first takes 5) | `make check-scale-latency`, RTL assertion (first scale) |
 | Slice registers inside their slice | all | 2,560 of 2,560 | `make check-slices` |
 | Accumulate-path slack spread across lanes | 25 ps | 12.6 ps expansion, 13.2 ps projection | `make check-slices` |
 | Starting utilization | 54% | 54.0% | `make check-floorplan` |
