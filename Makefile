@@ -7,11 +7,11 @@ include tools/tools.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
-.PHONY: all synth synth-by-unit floorplan place cts route eco final views signoff \
+.PHONY: all synth synth-by-unit floorplan place cts route eco final report views signoff \
     equivalence early check-floorplan ci-flow ci model-test picture clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final report views
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -40,9 +40,12 @@ $(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) f
 $(eval $(call stage_inputs,3_place,$(RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/3_place.tcl flow/slices.tcl flow/slice_map.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,4_cts,$(RESULTS)/3_place.odb $(LAYOUT_SETTINGS) flow/4_cts.tcl $(wildcard tools/hooks/4_cts.tcl)))
 $(eval $(call stage_inputs,5_route,$(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/5_route.tcl))
-$(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/6_eco.tcl flow/slice_map.tcl $(wildcard tools/hooks/6_eco.tcl)))
+$(eval $(call stage_inputs,5_route_spef,$(RESULTS)/5_route.odb flow/settings.tcl flow/extract.tcl))
+$(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(LAYOUT_SETTINGS) flow/6_eco.tcl flow/slice_map.tcl $(wildcard tools/hooks/6_eco.tcl)))
 $(eval $(call stage_inputs,6_final,$(RESULTS)/6_eco.odb $(LAYOUT_SETTINGS) flow/6_final.tcl flow/gds_merge.py))
-$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(LAYOUT_SETTINGS) flow/views.tcl))
+$(eval $(call stage_inputs,6_final_spef,$(RESULTS)/6_final.odb flow/settings.tcl flow/extract.tcl))
+$(eval $(call stage_inputs,6_report,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) flow/6_report.tcl))
+$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) flow/views.tcl))
 
 # Synthesis
 # It reads a copy of the RTL, which the equivalence check reads too, so that both see the same text.
@@ -63,6 +66,25 @@ $(RESULTS)/%.odb: $(RESULTS)/%.inputs | $(LOGS) $(REPORTS)
 	@echo "$*, log in $(LOGS)/$*.log"
 	@$(call layout_command,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@! grep -E '$(unmatched_constraint_pattern)' $(LOGS)/$*.log
+
+# Parasitics of a routed stage, from its DEF
+# The same extraction as the sign-off's (OpenRCX with the kit's rules on a database read from
+# the DEF), so that repair, reports and views time what the sign-off times.
+$(RESULTS)/%.spef: $(RESULTS)/%_spef.inputs | $(LOGS)
+	@echo "extraction of $*, log in $(LOGS)/$*_extract.log"
+	@FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(abspath $(LOGS)) REPORTS=$(abspath $(REPORTS)) \
+	    EXTRACT_DEF=$(abspath $(RESULTS)/$*.def) EXTRACT_SPEF=$(abspath $@) \
+	    openroad -exit -no_init -threads 1 flow/extract.tcl > $(LOGS)/$*_extract.log 2>&1 \
+	    || { tail -20 $(LOGS)/$*_extract.log; exit 1; }
+
+# Final timing on those parasitics
+report: $(RESULTS)/6_report.done
+
+$(RESULTS)/6_report.done: $(RESULTS)/6_report.inputs | $(LOGS)
+	@echo "6_report, log in $(LOGS)/6_report.log"
+	@$(call layout_command,6_report) > $(LOGS)/6_report.log 2>&1 || { tail -20 $(LOGS)/6_report.log; exit 1; }
+	@! grep -E '$(unmatched_constraint_pattern)' $(LOGS)/6_report.log
+	@touch $@
 
 # Hand-off views, one session for each corner
 views: $(RESULTS)/views.done
@@ -99,7 +121,7 @@ ci: model-test
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final report views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

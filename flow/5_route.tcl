@@ -76,18 +76,8 @@ set report [open $reports_dir/5_route_drc.rpt]
 puts "routing: [regexp -all {violation type} [read $report]] violations left by the router"
 close $report
 
-# The database and DEF go out before extraction, which drops the router's patches.
+# The database and DEF go out before any extraction, which would drop the router's patches.
+# The routed parasitics come from the DEF, in a step of their own.
 write_db $results_dir/5_route.odb
 write_def $results_dir/5_route.def
-
-# Routed timing with extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_route.spef
-read_spef $results_dir/5_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_latency
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports_dir/5_route_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports_dir/5_route_hold.rpt
 report_design_area

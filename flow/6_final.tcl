@@ -1,4 +1,4 @@
-# Final views: database, DEF, netlist, constraints, parasitics and GDS
+# Final views: database, DEF, netlist, constraints and GDS
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
@@ -34,16 +34,3 @@ exec klayout -zz -r [file join [file dirname [info script]] gds_merge.py] \
     -rd lefs=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
     -rd cell_gds=[join $gds_files] \
     -rd {empty_allowed=fake(ram|ram7|regfile)_.*} >@ stdout 2>@ stderr
-
-# Parasitics
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef $results_dir/6_final.spef
-
-# Final timing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area

@@ -6,7 +6,7 @@ check_environment = FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(
 
 .PHONY: check-insertion check-vt-mix check-slices scan-flush check-scale-latency checks
 
-check-insertion: $(RESULTS)/6_final.odb | $(REPORTS)
+check-insertion: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    $(check_environment) CHECK_CORNER=$$corner openroad -exit -no_init scripts/check_insertion.tcl \
@@ -18,7 +18,7 @@ check-insertion: $(RESULTS)/6_final.odb | $(REPORTS)
 check-vt-mix: $(RESULTS)/6_final.odb
 	tclsh scripts/check_vt_mix.tcl $(RESULTS)/6_final.def
 
-check-slices: $(RESULTS)/6_final.odb | $(REPORTS)
+check-slices: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	status=0; \
 	$(check_environment) openroad -exit -no_init scripts/check_slices.tcl > $(REPORTS)/slices.rpt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL) slices|accumulate-path|outside its column' $(REPORTS)/slices.rpt || { echo "FAIL slices: no verdict"; status=1; }; \

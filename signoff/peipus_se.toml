@@ -49,7 +49,7 @@ needs = ["build/peipus_se/results/6_final.def"]
 [[fault]]
 name = "slices_register_in_next_column"
 build = "tclsh tests/faults/check_slices.tcl"
-command = "make -o build/peipus_se/results/6_final.odb check-slices"
+command = "make -o build/peipus_se/results/6_final.odb -o build/peipus_se/results/6_final.spef check-slices"
 says = "outside its column: u_expansion_array.lane\\[5\\].u_lane.accumulator_q\\[7\\]"
 release = true
 needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
@@ -57,7 +57,7 @@ needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final
 [[fault]]
 name = "slices_lane_spread_loaded_lane"
 build = "tclsh tests/faults/check_slices_spread.tcl"
-command = "make -o build/peipus_se/results/6_final.odb check-slices"
+command = "make -o build/peipus_se/results/6_final.odb -o build/peipus_se/results/6_final.spef check-slices"
 says = "FAIL slices: 0 of 2560 registers outside their column, expansion spread 66.8 ps"
 release = true
 needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
@@ -65,7 +65,7 @@ needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final
 [[fault]]
 name = "insertion_slow_clock_trunk"
 build = "tclsh tests/faults/check_insertion.tcl"
-command = "make -o build/peipus_se/results/6_final.odb check-insertion"
+command = "make -o build/peipus_se/results/6_final.odb -o build/peipus_se/results/6_final.spef check-insertion"
 says = "FAIL insertion slow"
 release = true
 needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
