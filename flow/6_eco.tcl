@@ -28,9 +28,12 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: routed worst setup slack [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps"
 
-# Margins kept in hand for the difference between our extraction and sign-off's
+# Margins
+# Hold is repaired to 8 ps, the margin that flat timing at the NPU top needs inside the block,
+# plus 4 ps for the nets that the ECO routes again, whose parasitics are estimates until the
+# final extraction.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 12
 
 # Accumulate-path slack by lane
 # Within an array, the worst accumulate-path setup slack of the lanes must not differ by more
