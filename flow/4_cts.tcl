@@ -140,11 +140,10 @@ detailed_placement
 foreach inst $hand_buffers { $inst setPlacementStatus FIRM }
 
 # Trunk and H-tree rule
-# M5 to M7 take only the widths of their tables, so the trunk gets the first wide width
-# of each, with double spacing. M7 needs it too, because the router takes the trunk's run
-# north and the arms' runs to the macros up to M7. At its default width there, the trunk
-# alone cost 50 ps at SS, with a slew of 160 ps at the arms and gates.
-create_ndr -name clock_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 *2}
+# Default widths with double spacing. The kit's extraction rules hold one width for each
+# layer, and the sign-off's extraction reads every wire at that width, so a wider trunk
+# would be timed there as if it were drawn at the default width.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 foreach net $hand_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # Trees below the taps and behind the gates
