@@ -502,7 +502,7 @@ The check therefore samples two reads of each of the six words, early and late i
 whose channels all have nonzero outputs in the workload case, and it fails on any read
 that it cannot measure.
 It reports the worst latency of the sampled reads.
-On the frozen RTL, with the check of commit f684757, it gave 7 cycles on each of the eight
+On the frozen RTL, with the check of commit 90871a8, it gave 7 cycles on each of the eight
 reads of words 0 to 3 and 6 cycles on the four reads of words 4 and 5:
 
 .. code-block:: text

@@ -32,7 +32,7 @@ workload case. A read that is not reached or changes no operand fails the check 
 and the check reports the worst latency of the reads.
 
 =============================  ==================================  ==================================
-``make check-scale-latency``   Release 1.0 (afabb24)               f684757
+``make check-scale-latency``   Release 1.0 (afabb24)               90871a8
 =============================  ==================================  ==================================
 Figure                         5 cycles, earliest first change     7 cycles, worst of all scales
 Reads measured                 7 of 8, read 101 skipped            12 of 12, each scale separately

@@ -20,7 +20,7 @@ of commit afabb24 with an empty `build/`, which builds RTL to GDS and the views,
 and then `make checks`. The closing run of commit 1f82a23, with the same flow, gave the same figures
 (record: `runs/2026-12-23-release-1.0.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
-The scale-path row alone comes from `make check-scale-latency` with the check of commit f684757, on the same
+The scale-path row alone comes from `make check-scale-latency` with the check of commit 90871a8, on the same
 frozen RTL. That check measures every scale of each sampled read and reports the worst, where release 1.0's took the
 earliest change of a whole word and gave 5 cycles (plan, section Scale path).
 
