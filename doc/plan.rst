@@ -639,8 +639,14 @@ Clocking
 
 The block has one clock, ``core_clk``.
 Its pin is on the south edge under the projection array.
-A BUFx24 at the pin drives a trunk north to the middle band, with a wide rule and double
-spacing on M5, M6 and M7, and the trunk feeds an H-tree centred on the core at (76, 99).
+A BUFx24 at the pin drives a trunk north to the middle band, at the default width with
+double spacing on M5, M6 and M7, and the trunk feeds an H-tree centred on the core at (76, 99).
+Release 1.0 drew the trunk 0.16 um wide on M6 and M7.
+The kit's extraction rules hold one width for each layer, and the sign-off's extraction
+reads every wire at that width, so it timed the wide trunk at 4.3 kohm where the drawn
+width gives about 1.9 kohm, and the clock arrived 21 to 27 ps later there than in the
+flow.
+At the default width the drawn trunk, the flow and the sign-off read the same resistance.
 Its two arms drive four quadrant taps, and the tree builder makes the register trees
 below the taps and below the clock gates, which hang on the trunk at their arrays' edges.
 Each SRAM clock pin has its own BUFx12 on its half's arm, balanced like a register branch,
@@ -685,15 +691,31 @@ clocks are matched to ours (that is the reason for the cap).
 The insertion delay then cancels out of the port budgets, but the registers on port
 paths must sit within 30 ps of the mean arrival.
 
-Hold at the input ports has little margin, because the input budgets have a minimum
-delay of 0 and the registers behind the stream input sit up to 22 ps after the mean
-arrival.
-On the routed block it is +4.0 ps at FF (``s_axis_tdata[22]``), with the 10 ps hold
-uncertainty already counted.
-The ECO stage repairs hold to a margin of 5 ps on the flow's own timing, input ports
-included, and adds no separate repair at the ports.
-We would add one, to a stated margin and with the port registers kept within 30 ps of the
-mean, if the sign-off figure fell below about 2 ps.
+Hold margin
+~~~~~~~~~~~
+
+In flat timing at the NPU top, with the block's parasitics read per instance, hold inside
+an ASAP7 block reads 4 to 6 ps worse than in the block alone.
+We therefore keep at least 8 ps of hold slack at SS and FF, in both modes, inside the block
+and at every port, in the sign-off's own timing.
+The ECO stage repairs hold to 12 ps, which leaves 4 ps for the nets that it routes again,
+whose parasitics are estimates until the final extraction.
+
+The ECO times the routed block on the same parasitics as the sign-off.
+``flow/extract.tcl`` runs OpenRCX with the kit's rules and via resistances on a database
+read from the stage's DEF, which gives the sign-off's SPEF exactly.
+Release 1.0 repaired on the layout tool's own extraction, which reads about 9% more wire
+capacitance and read the wide trunk at its drawn width.
+Timed on the release-1.0 layout, that extraction gave hold at +27.8 ps at SS and +12.6 ps at
+FF, where the sign-off's SPEF gave +15.3 ps and +2.4 ps with the same timer, so the
+repair stopped about 10 ps short.
+The port budgets also take their reference register from the clock arrivals at the moment
+the constraints are read, so the ECO reads the routed parasitics first.
+
+The SRAMs have a typical view only, for their check values as for their delays.
+We derate their setup and hold requirements by 10% at every corner, as their delays are
+derated by 10%, because nothing tells us how the requirements move at SS and FF.
+That raises the write-data hold requirement of each memory from 50 to 55 ps.
 
 Reset
 -----
