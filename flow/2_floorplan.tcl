@@ -8,7 +8,10 @@ read_verilog $results_dir/1_synth.v
 link_design $design_top
 read_constraints
 
-# Core size from the synthesized netlist
+# Core size
+# The outline was fixed at RTL freeze from 54% starting utilization of that synthesis, and the
+# base layers keep it, so later syntheses of the same RTL get the same die. The utilization that
+# the outline gives this netlist is reported.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,20 +25,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-
-# Long side west: height is 1.3 times the width, both on the row and site grid
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $site_name]
     if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -220,20 +219,20 @@ foreach strip [lsort -unique $strips] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
 
-# Pins by interface: streams on the west edge, clock and sideband on the south edge
-set die_height [expr {$y1 + $core_margin}]
-set middle [expr {$die_height / 2.0}]
-set input_stream [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}]
-set output_stream [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}]
-set_io_pin_constraint -pin_names $input_stream -region [format "left:%.3f-%.3f" [expr {$middle + 2.0}] [expr {$y1 - 2.0}]]
-set_io_pin_constraint -pin_names $output_stream -region [format "left:%.3f-%.3f" [expr {$y0 + 2.0}] [expr {$middle - 2.0}]]
-
-set projection_middle [expr {($x0 + 14.0 + $weights_x) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports core_clk] \
-    -region [format "bottom:%.3f-%.3f" [expr {$projection_middle - 1.0}] [expr {$projection_middle + 1.0}]]
-set sideband [get_ports {core_rst_n done irq irq_clear scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $sideband -region [format "bottom:%.3f-%.3f" [expr {$x0 + 2.0}] [expr {$projection_middle - 3.0}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Pins
+# Release 1.0 placed the pins by interface (streams on the west edge, clock and sideband on the
+# south edge) with the pin placer, whose order within an edge follows the netlist. The base
+# layers keep those shapes, so every pin is placed where the release-1.0 abstract has it.
+# pin_placement.tcl is generated from that abstract by scripts/pin_placement_from_lef.py.
+source [file join [file dirname [info script]] pin_placement.tcl]
+if {abs([lindex $frozen_die 0] - $die_width) > 1e-6 || abs([lindex $frozen_die 1] - $die_height) > 1e-6} {
+    error "floorplan: the pin placement is for a die of $frozen_die um, and the die is $die_width x $die_height um"
+}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: port [$port getName] has no place in the pin placement"
+    }
+}
 
 # Scan flops and power grid
 source [file join [file dirname [info script]] scan_swap.tcl]

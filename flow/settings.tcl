@@ -46,8 +46,12 @@ set reports_dir [setting_from_env REPORTS $flow_root/build/peipus_se/reports]
 file mkdir $results_dir $logs_dir $reports_dir
 
 # Floorplan
+# The outline is that of release 1.0, fixed at RTL freeze, where 54% starting utilization of that
+# synthesis at 1.3:1 gave a core of 153.036 x 198.990 um.
 set start_utilization 0.54
 set aspect_ratio 1.3
+set die_width 157.356
+set die_height 203.310
 set core_margin 2.16
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
