@@ -37,7 +37,7 @@ LAYOUT_SETTINGS = flow/settings.tcl $(SDC_FUNC)
 
 $(eval $(call stage_inputs,1_synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.mk))
 $(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) flow/2_floorplan.tcl flow/pin_placement.tcl flow/pdn.tcl flow/scan_swap.tcl))
-$(eval $(call stage_inputs,3_place,$(RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/3_place.tcl flow/slices.tcl flow/slice_map.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,3_place,$(RESULTS)/2_floorplan.odb $(LAYOUT_SETTINGS) flow/3_place.tcl flow/slices.tcl flow/slice_map.tcl flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call stage_inputs,4_cts,$(RESULTS)/3_place.odb $(LAYOUT_SETTINGS) flow/4_cts.tcl $(wildcard tools/hooks/4_cts.tcl)))
 $(eval $(call stage_inputs,5_route,$(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/5_route.tcl))
 $(eval $(call stage_inputs,5_route_spef,$(RESULTS)/5_route.odb flow/settings.tcl flow/extract.tcl))

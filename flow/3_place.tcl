@@ -1,4 +1,4 @@
-# Placement: slices, global placement, scan chains, repair and detailed placement
+# Placement: slices, global placement, scan chains, repair, detailed placement and spares
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
@@ -17,12 +17,6 @@ global_placement -timing_driven -density $place_density -random_seed $random_see
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Once the chains are stitched, constraints that leave an endpoint or a port open stop the flow
-check_setup -verbose > $reports_dir/3_check_setup.rpt
-if {[file size $reports_dir/3_check_setup.rpt] > 0} {
-    error "placement: check_setup found gaps, see $reports_dir/3_check_setup.rpt"
-}
-
 # Placement repair; the fanout limit on every net also builds the scan_en tree
 estimate_parasitics -placement
 set_max_fanout $repair_max_fanout [current_design]
@@ -30,7 +24,16 @@ repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
 improve_placement -random_seed $random_seed
+
+# Spare cell groups, placed into the legal placement
+source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose -report_file_name $reports_dir/3_check_placement.rpt
+
+# Once the chains are stitched and the spares in, constraints that leave an endpoint or a port open stop the flow
+check_setup -verbose > $reports_dir/3_check_setup.rpt
+if {[file size $reports_dir/3_check_setup.rpt] > 0} {
+    error "placement: check_setup found gaps, see $reports_dir/3_check_setup.rpt"
+}
 
 # Supplies of the port buffers and repair cells
 global_connect

@@ -282,6 +282,9 @@ if {$added || [llength $removed]} { error "branch balancing did not settle in $b
 # Hand-built part of the tree stays as built
 set_dont_touch [get_cells [lmap inst $hand_buffers { $inst getName }]]
 set_dont_touch [get_nets [lmap net $hand_nets { $net getName }]]
+
+# Spare flops, free until the tree was built, are kept out of repair too
+set_dont_touch [get_cells spare_*_SDFH*]
 estimate_parasitics -placement
 
 # Port budgets follow the tree

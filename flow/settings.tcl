@@ -88,6 +88,30 @@ set place_density 0.62
 set place_pad 1
 set repair_max_fanout 24
 
+# Spare cells: the mix of one group, the units that get groups of their own, and the grid
+# of groups over the whole core
+set spare_mix {
+    INVx2_ASAP7_75t_L 3
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    AOI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    XOR2x1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 2
+}
+set spare_units {
+    sequencer {u_sequencer} 4
+    stream_in {u_stream_in} 4
+    pool_gate {u_pool_gate} 4
+    stream_out {u_output_packer u_stream_out} 4
+}
+set spare_grid_columns 5
+set spare_grid_rows 5
+set spare_tie_fanout 18
+
 # Parasitics estimate for the clock: M5 carries the trunk, not the platform's mean wire
 proc set_flow_rc {} {
     global platform_dir

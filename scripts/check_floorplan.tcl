@@ -366,9 +366,10 @@ proc port_behind {net} {
     return ""
 }
 
+# Spare flops stay out of the chains
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -393,6 +394,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         set flop [[lindex $next 0 0] getInst]
+        if {[string match spare_* [$flop getName]]} {
+            lappend chain_faults "chain $chain takes the spare flop [$flop getName]"
+            break
+        }
         dict incr scan_flops [$flop getName]
         incr length
         if {[dict get $scan_flops [$flop getName]] > 1 || [[$flop findITerm QN] getNet] eq "NULL"} {
