@@ -114,9 +114,8 @@ proc tie_net {group level} {
     set key $group,$level
     if {![dict exists $tie_loads $key] || [dict get $tie_loads $key] % $spare_tie_fanout == 0} {
         set index [expr {[dict exists $tie_loads $key] ? [dict get $tie_loads $key] / $spare_tie_fanout : 0}]
-        set name spare_${group}_tie_${level}_$index
-        set tie [odb::dbInst_create $block [expr {$level eq "high" ? $tie_high : $tie_low}] $name]
-        set net [odb::dbNet_create $block $name]
+        set tie [odb::dbInst_create $block [expr {$level eq "high" ? $tie_high : $tie_low}] spare_${group}_tie_${level}_$index]
+        set net [odb::dbNet_create $block spare_${group}_${level}_$index]
         [$tie findITerm [expr {$level eq "high" ? "H" : "L"}]] connect $net
         lappend spares [list $group $tie]
         dict set tie_nets $key $net
