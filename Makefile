@@ -4,6 +4,7 @@ include flow/settings.mk
 include tools/tools.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/metal_eco.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
