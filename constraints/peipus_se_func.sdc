@@ -30,6 +30,11 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Design rules, the limits that the layout repairs to
+set_max_transition 250 [current_design]
+set_max_transition -clock_path 100 [get_clocks core_clk]
+set_max_fanout 24 [current_design]
+
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -27,6 +27,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Design rules, the limits that the layout repairs to
+set_max_transition 250 [current_design]
+set_max_transition -clock_path 100 [get_clocks core_clk]
+set_max_fanout 24 [current_design]
+
 # Port budgets, 30% of the shift period on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

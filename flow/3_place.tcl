@@ -17,9 +17,8 @@ global_placement -timing_driven -density $place_density -random_seed $random_see
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Placement repair; the fanout limit on every net also builds the scan_en tree
+# Placement repair to the constraints' design rules; the fanout limit also builds the scan_en tree
 estimate_parasitics -placement
-set_max_fanout $repair_max_fanout [current_design]
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -86,7 +86,6 @@ set scan_strip_width 10.8
 # Placement
 set place_density 0.62
 set place_pad 1
-set repair_max_fanout 24
 
 # Spare cells: the mix of one group, the units that get groups of their own, and the grid
 # of groups over the whole core

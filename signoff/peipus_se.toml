@@ -1,6 +1,11 @@
 include = "signoff/peipus_se.limits.toml"
 design = "design.json"
 
+# Design rules, which the SDC of each mode must set
+[timing]
+max_slew_ns = 0.25
+max_fanout = 24
+
 [files]
 synth = "build/peipus_se/results/1_synth.v"
 def = "build/peipus_se/results/6_final.def"
