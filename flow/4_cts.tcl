@@ -59,12 +59,14 @@ proc add_clock_buffer {name cell x y input_net} {
 }
 
 # Trunk from the south pin north to the middle band
-# The trunk wire ends at the core centre, where it splits into the two arms of the
-# H-tree. A buffer there would cost a level of latency for no gain in slew.
+# The trunk runs north above the pin to a repeater in the middle band, which drives the two
+# arms of the H-tree and the clock gates. At the default width a single buffer driving the
+# trunk, both arms and the gates left a 147 ps edge at the arms at SS.
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set center_net [add_clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x [expr {$core_bottom + 1.0}] $clock_net]
-lappend hand_nets $center_net
+set trunk_net [add_clock_buffer clock_root BUFx24_ASAP7_75t_L $pin_x [expr {$core_bottom + 1.0}] $clock_net]
+set center_net [add_clock_buffer clock_center BUFx24_ASAP7_75t_L $pin_x $center_y $trunk_net]
+lappend hand_nets $trunk_net $center_net
 
 # H-tree centred on the core, an arm for each half and a tap for each quadrant
 set quarter_width [expr {($core_right - $core_left) / 4}]
