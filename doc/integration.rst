@@ -393,6 +393,10 @@ With ``scan_en`` high, the chains shift at each rising edge of ``core_clk`` at u
 100 MHz, and every clock gate inside is open.
 In functional operation ``scan_en`` must be held at 0, and ``scan_in`` is ignored.
 The SRAMs are not in the chains, and the block contains no memory test.
+The base layers also hold spare cells for metal-only fixes, and every instance and net
+of them is named ``spare_*``.
+Their SDFHx1 flops are clocked but in no chain, with D, SI and SE tied low and QN
+unconnected.
 
 The chains are stitched by location, in a serpentine over vertical strips of the core
 from west to east, and chain 0 covers the west of the core and chain 7 the east.

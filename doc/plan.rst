@@ -634,6 +634,121 @@ South               ``core_clk`` (under the projection array), ``core_rst_n``, `
 Trial placement, the congestion map and the timing of the weight, activation and scale
 paths decide the final positions.
 
+Spare cells
+-----------
+
+The base layers will be frozen at the next release, so a later functional fix must be
+possible in metal alone.
+For that the placement stage adds groups of spare cells, each with the same 18 LVT cells.
+
+=================  ======  ==============================================================
+Cell               Count   Use in a fix
+=================  ======  ==============================================================
+INVx2              3       inversion of an enable or a condition, a delay pair
+NAND2x1, NOR2x1    2 each  an added term, or an inverter with one input moved
+AOI21x1, OAI21x1   1 each  a term added to an existing condition
+AOI22x1, OAI22x1   1 each  two conditions merged
+AO22x1             1       a 2:1 multiplexer with one inverter for the select
+XOR2x1             1       a compare bit, or an inverter that a tie can switch off
+SDFHx1             2       a state bit or a pipeline stage
+TIELOx1, TIEHIx1   2, 1    the ties of the group
+=================  ======  ==============================================================
+
+The mix follows the control logic, where fixes are most likely: the sequencer's slot
+and phase decisions, the header and beat counts of the input stream, the pooling and
+gate control, and the output packing with its credits.
+Such a fix adds a term to an enable, inverts a polarity, or adds a state bit, so the
+group holds small gates and two flops.
+ASAP7 has no multiplexer cell, so an AO22 and an inverter stand in for one.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` runs in the placement stage after detailed placement, once the scan
+chains are stitched, so the spare flops stay out of the chains.
+A group is placed at every cell of a 5 x 5 grid over the core that holds at least a
+quarter of the mean number of logic cells, which leaves out cells taken mostly by
+macros.
+Each of the four control units gets four more groups.
+A unit's cells are found by their instance names (``u_sequencer``, ``u_stream_in``,
+``u_pool_gate``, and ``u_output_packer`` with ``u_stream_out``), cut into four equal
+shares along the long side of their bounding box, and each share gets a group at the
+cell nearest its centroid.
+The cells of a group are put down around that point and legalized, and then fixed
+(FIRM), so that the later stages leave them where the map puts them.
+The stage writes the map (``results/spare_map.tsv``: group, instance, cell, x and y in um)
+and a report of utilization and of groups by unit (``reports/3_spares.rpt``).
+
+The build of commit 192e1c1 (``make final views NUM_CORES=4``) placed 702 spare cells in
+39 groups, 23 on the grid and 16 by the units.
+They take 86.4 um2, and utilization at placement rose from 58.38% to 58.67%.
+A unit's region below is the box that holds the middle 80% of its cells in each
+direction, and a group counts where its anchor lies.
+
+==============  ======  ==========================  ======  ======================
+Unit            Cells   Region (um)                 Groups  Groups per 1,000 um2
+==============  ======  ==========================  ======  ======================
+Sequencer       319     10.7,106.5 to 69.3,160.8    10      3.1
+Input stream    766     7.7,109.2 to 62.1,137.6     5       3.2
+Pool and gate   3,062   16.0,50.1 to 116.7,102.5    10      1.9
+Output stream   655     4.1,80.1 to 13.4,175.1      6       6.8
+Whole core      54,748  153.0 x 199.0 core          39      1.3
+==============  ======  ==========================  ======  ======================
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every input is tied through a tie cell of its group to the value that does not control
+its gate, so that a fix can use part of a gate.
+NAND inputs are tied high, so a NAND2 with one input moved to a signal is an inverter,
+and all other inputs are tied low.
+A tie cell drives at most 18 inputs.
+Every output drives a net of its own with no load, which a fix reconnects.
+Every instance and net name starts with ``spare_``: a cell is
+``spare_GROUP_CELL_N`` (``spare_sequencer_2_NAND2x1_1``), a tie net
+``spare_GROUP_low_N`` or ``spare_GROUP_high_N``, and an output net is the instance name
+with the pin name added.
+The spare cells are dont_touch, so timing repair never uses, resizes or removes them.
+
+Spare flops and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first tied the spare flops' clock pins low.
+The layout tool's ``check_setup`` then counts each of them as an unclocked register, and
+the placement stage, which requires that check to be clean, stops on them.
+The sign-off's constraint check, run early on the same placed layout with the clock pins
+tied, did not object, so the choice is ours and not the sign-off's.
+We keep the flow's check as it is, and the spare flops take the clock like any register.
+Their clock pins are joined to ``core_clk`` before the clock tree, and the tree builder
+hangs each of them on the nearest leaf net of its quadrant, with D, SI and SE tied low.
+They get dont_touch only once the tree is built, because the tree builder stops on a
+dont_touch sink.
+A fix that uses a spare flop thus finds its clock already there and changes no clock
+wire.
+
+The 78 spare flops add 0.46 fF of clock pin each, and the tree builder counts them when
+it balances the leaves.
+A fix that needs a flop on a gated branch moves its clock pin to the nearest leaf net
+behind that gate.
+That adds about 1 fF to the net (the pin and a few um of wire).
+The leaf drivers are BUFx6f, BUFx8 and BUFx12, which at SS take 0.9, 0.7 and 0.5 ps
+more for each fF, so the sinks of that leaf arrive under 1 ps later and those of the
+leaf that the flop leaves under 1 ps earlier.
+That is small against the tree's skew bound of 20 ps, and the fix's own sign-off run
+measures it.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only fix is a change script in ``eco/`` that ``flow/7_metal_eco.tcl`` applies to a
+copy of ``results/6_final.odb`` (``make eco-trial`` runs the trial change).
+The script may only move pins from net to net (``eco_connect``), and the stage stops if a
+cell was added, removed, moved or resized.
+It destroys the wires of every net whose pins changed, routes them again inside an
+incremental global route, and writes the DEF, netlist and GDS into a folder of its own.
+A sign-off configuration of its own compares the result with the routed DEF, keeping the
+base layers, the pins and the outline.
+
 Clocking
 --------
 

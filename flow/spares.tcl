@@ -98,8 +98,9 @@ for {set row 0} {$row < $spare_grid_rows} {incr row} {
 # NAND inputs are tied high and all other inputs low, each at the value that does not
 # control its gate, so that an ECO can take part of a gate (a NAND2 with one input moved
 # is an inverter). Outputs drive a net of their own with no load, which the ECO reconnects.
-# Spare flops take the clock like any register, because a tied clock pin is an unclocked
-# register to the timer, which the constraint check refuses.
+# Spare flops take the clock like any register. With the clock pin tied, the layout tool's
+# check_setup counts them as unclocked registers and stops the stage, and a fix that uses
+# one would have to wire its clock.
 set tie_high [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
 set tie_low [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
 set clock_net [[$block findBTerm core_clk] getNet]
