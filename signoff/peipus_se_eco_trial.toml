@@ -10,8 +10,7 @@ gds = "build/peipus_se/eco_trial/7_metal_eco.gds"
 [frozen]
 start = "build/peipus_se/eco_trial/start.def"
 keep = ["base_layers", "pins", "outline"]
-except = ["spare*"]
-reason = "a metal-only change reconnects spare cells and moves no cell, so the base layers, the pins and the outline of the routed block must stay as they were; spare cells may change their connections"
+reason = "a metal-only change reconnects spare cells and moves no cell, so the base layers, the pins and the outline of the routed block must stay as they were"
 
 [[mode]]
 name = "func"
