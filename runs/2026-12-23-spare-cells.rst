@@ -44,6 +44,12 @@ margin, by raising the hold uncertainty at their clock pins for its hold repair 
 (commit 192e1c1). That took 359 more cells (841 against 482 new, moved or resized), and
 the flow's worst hold into an SRAM rose from 17.9 to 26.8 ps.
 
+That change was made on a branch of the layout work and did not enter the main line.
+There the cause was removed instead: the trunk is drawn at the default width, and the ECO
+repairs on the sign-off's own extraction, so that the flow and the sign-off read the same
+SRAM clock arrival (record of the hold margin in the table of runs). The figures of this
+record are those of the spare build of 192e1c1.
+
 Tied clock pins
 ---------------
 
