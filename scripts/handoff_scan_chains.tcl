@@ -99,11 +99,16 @@ foreach chain [lsort -integer [dict keys $stitched]] {
     incr traced_count [llength $flops]
 }
 
-# Every scan flop of the netlist on some chain
-set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]]
+# Every scan flop of the netlist on some chain, but the spare flops, which stay out of the chains
+set scan_flops 0
+set spare_flops 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    if {[string match spare_* [get_full_name $cell]]} { incr spare_flops } else { incr scan_flops }
+}
 if {$scan_flops != $traced_count} {
     error "handoff_scan_chains: $scan_flops scan flops in the netlist, $traced_count on the chains"
 }
+puts "handoff_scan_chains: $traced_count flops on the chains, $spare_flops spare flops outside them"
 
 # Order of the flops
 set table [open $output_dir/scan_chains.tsv w]
