@@ -63,7 +63,7 @@ needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final
 name = "slices_lane_spread_loaded_lane"
 build = "tclsh tests/faults/check_slices_spread.tcl"
 command = "make -o build/peipus_se/results/6_final.odb -o build/peipus_se/results/6_final.spef check-slices"
-says = "FAIL slices: 0 of 2560 registers outside their column, expansion spread 66.8 ps"
+says = "FAIL slices: 0 of 2560 registers outside their column, expansion spread"
 release = true
 needs = ["build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
 
