@@ -46,7 +46,7 @@ $(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.spef 
 $(eval $(call stage_inputs,6_final,$(RESULTS)/6_eco.odb $(LAYOUT_SETTINGS) flow/6_final.tcl flow/gds_merge.py))
 $(eval $(call stage_inputs,6_final_spef,$(RESULTS)/6_final.odb flow/settings.tcl flow/extract.tcl))
 $(eval $(call stage_inputs,6_report,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) flow/6_report.tcl))
-$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) flow/views.tcl))
+$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) $(SDC_SCAN_SHIFT) flow/views.tcl))
 
 # Synthesis
 # It reads a copy of the RTL, which the equivalence check reads too, so that both see the same text.
@@ -87,13 +87,15 @@ $(RESULTS)/6_report.done: $(RESULTS)/6_report.inputs | $(LOGS)
 	@! grep -E '$(unmatched_constraint_pattern)' $(LOGS)/6_report.log
 	@touch $@
 
-# Hand-off views, one session for each corner
+# Hand-off views, one session for each mode and corner
 views: $(RESULTS)/views.done
 
 $(RESULTS)/views.done: $(RESULTS)/views.inputs | $(LOGS)
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(call layout_command,views) > $(LOGS)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	for mode in func scan_shift; do \
+	    for corner in slow typical fast; do \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call layout_command,views) > $(LOGS)/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	touch $@
 

@@ -10,15 +10,17 @@ PYTHON_EXE ?= python3
 handoff_environment = FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(abspath $(LOGS)) \
     REPORTS=$(abspath $(REPORTS)) FLOW_SDC=$(abspath $(SDC_FUNC)) NUM_CORES=$(NUM_CORES)
 
+# The functional views keep the names of release 1.0; the others carry their mode.
+view_name = $(DESIGN_TOP)$(if $(filter func,$(1)),,_$(1))_$(2)
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(call view_name,$(mode),$(corner)).lib))
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib) \
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF_LIBERTY) \
     $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
     $(HANDOFF)/slices.tcl $(HANDOFF)/slice_map.tcl $(HANDOFF)/scan_chains.tsv $(HANDOFF)/scan_chains.txt
 
-.PHONY: handoff handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc
+.PHONY: handoff handoff-parasitics handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) handoff-parasitics
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(RESULTS) > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
 
@@ -61,6 +63,31 @@ $(HANDOFF)/scan_chains.tsv: $(HANDOFF)/$(DESIGN_TOP).v $(RESULTS)/scan_chains.ts
 
 $(HANDOFF)/scan_chains.txt: $(HANDOFF)/scan_chains.tsv ;
 
+# Sign-off parasitics for the Liberty read-back
+# A whole sign-off run empties its folder when it starts, so the read-back works on a copy that
+# make handoff takes, with the SHA-256 of each file in its log. A copy is rewritten only when its
+# content differs, so that the block's reference is timed again only then.
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN_TOP)/parasitics
+PARASITICS_COPY = $(HANDOFF_CHECK)/signoff_parasitics
+SIGNOFF_CORNER_slow = SS
+SIGNOFF_CORNER_typical = TT
+SIGNOFF_CORNER_fast = FF
+
+handoff-parasitics: | $(HANDOFF_CHECK)
+	@mkdir -p $(PARASITICS_COPY)
+	@for corner in $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_CORNER_$(corner))); do \
+	    source=$(SIGNOFF_PARASITICS)/$$corner.spef; \
+	    if [ ! -f $$source ]; then echo "handoff: no sign-off parasitics $$source, run the sign-off first"; exit 1; fi; \
+	    cmp -s $$source $(PARASITICS_COPY)/$$corner.spef || cp $$source $(PARASITICS_COPY)/$$corner.spef || exit 1; \
+	done
+	@{ echo "Copied from $(SIGNOFF_PARASITICS)"; cd $(PARASITICS_COPY) && sha256sum *.spef; } > $(PARASITICS_COPY)/copy.log
+	@cat $(PARASITICS_COPY)/copy.log
+
+# Only make handoff writes the copy.
+$(PARASITICS_COPY)/%.spef:
+	@echo "FAIL liberty: no copy of the sign-off parasitics $@ (make handoff takes it from $(SIGNOFF_PARASITICS))"
+	@exit 1
+
 # Read-back checks
 # Each check prints one PASS or FAIL line into its log. $(call verdict,COMMAND,LOG) shows the log without the
 # kit's Liberty notes and sets status=1 unless the check exited 0 with a PASS line.
@@ -82,35 +109,40 @@ handoff-check-lef: | $(HANDOFF_CHECK)
 	$(call verdict,$(call lef_check,$(HANDOFF)/$(DESIGN_TOP).lef,$(HANDOFF)/$(DESIGN_TOP).gds),$(HANDOFF_CHECK)/lef_gds.log); \
 	exit $$status
 
-# The Liberty check compares with the routed block's own port slacks under the project's constraints.
-$(HANDOFF_CHECK)/block_port_slacks_%.tsv: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(SDC_FUNC) \
-        scripts/readback_port_slacks.tcl | $(HANDOFF_CHECK)
-	@echo "port slacks of the block at $*, log in $(HANDOFF_CHECK)/block_port_slacks_$*.log"
-	@$(handoff_environment) CHECK_CORNER=$* CHECK_OUTPUT=$(abspath $@) openroad -exit -no_init -threads $(NUM_CORES) \
-	    scripts/readback_port_slacks.tcl > $(HANDOFF_CHECK)/block_port_slacks_$*.log 2>&1 \
-	    || { tail -5 $(HANDOFF_CHECK)/block_port_slacks_$*.log; exit 1; }
+# The Liberty check compares with the routed block's own port slacks under the same mode's constraints,
+# timed on the sign-off's parasitics: $(HANDOFF_CHECK)/block_port_slacks_MODE_CORNER.tsv
+define block_reference
+$(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).tsv: $(RESULTS)/6_final.def $(PARASITICS_COPY)/$(SIGNOFF_CORNER_$(2)).spef \
+        $(SDC_FUNC) $(SDC_SCAN_SHIFT) scripts/readback_port_slacks.tcl | $(HANDOFF_CHECK)
+	@echo "port slacks of the block in $(1) at $(2), log in $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).log"
+	@$(handoff_environment) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_PARASITICS=$(abspath $(PARASITICS_COPY)) \
+	    CHECK_OUTPUT=$$(abspath $$@) openroad -exit -no_init -threads $(NUM_CORES) scripts/readback_port_slacks.tcl \
+	    > $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call block_reference,$(mode),$(corner)))))
 
-# $(call liberty_check,CORNER,LIBERTY,SDC)
-liberty_check = $(handoff_environment) CHECK_CORNER=$(1) CHECK_LIBERTY=$(abspath $(2)) CHECK_SDC=$(abspath $(3)) \
-    CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN_TOP).v) CHECK_REFERENCE=$(abspath $(HANDOFF_CHECK))/block_port_slacks_$(1).tsv \
-    CHECK_WORK=$(abspath $(HANDOFF_CHECK))/$(basename $(notdir $(2))) sta -no_init -no_splash -exit scripts/readback_liberty.tcl
+# $(call liberty_check,MODE,CORNER): the block's reference first, then the view in its one-instance top
+liberty_check = $(MAKE) --no-print-directory $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).tsv && \
+    $(handoff_environment) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(abspath $(HANDOFF)/$(call view_name,$(1),$(2)).lib) \
+    CHECK_SDC=$(abspath $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc) CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN_TOP).v) \
+    CHECK_REFERENCE=$(abspath $(HANDOFF_CHECK))/block_port_slacks_$(1)_$(2).tsv \
+    CHECK_WORK=$(abspath $(HANDOFF_CHECK))/$(call view_name,$(1),$(2)) sta -no_init -no_splash -exit scripts/readback_liberty.tcl
 
-handoff-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/block_port_slacks_$(corner).tsv)
+handoff-check-liberty: | $(HANDOFF_CHECK)
 	@status=0; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    $(call verdict,$(call liberty_check,$$corner,$(HANDOFF)/$(DESIGN_TOP)_$$corner.lib,$(HANDOFF)/$(DESIGN_TOP)_func_$$corner.sdc),$(HANDOFF_CHECK)/liberty_$$corner.log); \
-	done; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call verdict,$(call liberty_check,$(mode),$(corner)),$(HANDOFF_CHECK)/liberty_$(mode)_$(corner).log);)) \
 	exit $$status
 
-# $(call sdc_check,CORNER,SDC)
-sdc_check = $(handoff_environment) CHECK_CORNER=$(1) CHECK_SDC=$(abspath $(2)) CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN_TOP).v) \
-    sta -no_init -no_splash -exit scripts/readback_sdc.tcl
+# $(call sdc_check,MODE,CORNER,SDC)
+sdc_check = $(handoff_environment) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(abspath $(3)) \
+    CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN_TOP).v) sta -no_init -no_splash -exit scripts/readback_sdc.tcl
 
 handoff-check-sdc: | $(HANDOFF_CHECK)
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        $(call verdict,$(call sdc_check,$$corner,$(HANDOFF)/$(DESIGN_TOP)_$${mode}_$$corner.sdc),$(HANDOFF_CHECK)/sdc_$${mode}_$$corner.log); \
+	        $(call verdict,$(call sdc_check,$$mode,$$corner,$(HANDOFF)/$(DESIGN_TOP)_$${mode}_$$corner.sdc),$(HANDOFF_CHECK)/sdc_$${mode}_$$corner.log); \
 	    done; \
 	done; \
 	exit $$status

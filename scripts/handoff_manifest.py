@@ -41,9 +41,25 @@ def stale_inputs(results):
     return sorted(differing)
 
 
+def handoff_set(top):
+    """Every file of the hand-off set; the functional Liberty views keep the names of release 1.0."""
+    names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.spef"]
+    for corner in CORNERS:
+        names.append(f"{top}_{corner}.lib")
+        names.append(f"{top}_scan_shift_{corner}.lib")
+        names += [f"{top}_{mode}_{corner}.sdc" for mode in MODES]
+    return names + ["slices.tcl", "slice_map.tcl", "scan_chains.tsv", "scan_chains.txt"]
+
+
+MODES = ["func", "scan_shift"]
+CORNERS = ["slow", "typical", "fast"]
+
 if len(sys.argv) != 3:
     sys.exit("usage: handoff_manifest.py HANDOFF_FOLDER RESULTS_FOLDER")
 folder, results = sys.argv[1:]
+missing = [name for name in handoff_set("peipus_se") if not os.path.isfile(os.path.join(folder, name))]
+if missing:
+    sys.exit(f"handoff_manifest: missing from {folder}: {', '.join(missing)}")
 
 commit = git("rev-parse", "HEAD").strip()
 status = git("status", "--porcelain").splitlines()
@@ -69,8 +85,16 @@ else:
     print("Build inputs that differ from this checkout: none")
 print()
 print(f"{'bytes':>12}  {'sha256':64}  file")
+expected = set(handoff_set("peipus_se"))
+others = []
 for name in sorted(os.listdir(folder)):
     path = os.path.join(folder, name)
     if name.startswith("manifest") or not os.path.isfile(path):
         continue
+    if name not in expected:
+        others.append(name)
+        continue
     print(f"{os.path.getsize(path):>12}  {sha256(path)}  {name}")
+if others:
+    print()
+    print(f"Not part of the hand-off set: {', '.join(others)}")

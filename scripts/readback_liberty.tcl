@@ -1,15 +1,22 @@
-# Liberty view of one corner in a one-instance top, against the routed block's own port slacks
+# Liberty view of one mode and corner in a one-instance top, against the routed block's own port slacks
+# on the sign-off's parasitics
 
-# The model gives each input pin one capacitance where the block's own timing drives the routed input net,
-# so inputs differ most (scan_in and s_axis_tlast by up to 4 ps), and every other port by 1.6 ps or less.
-set tolerance 5.0
+# A view may read a port no kinder than the block by 5 ps, and no harsher by 10 ps. The abstract
+# model cannot remove clock reconvergence pessimism, so it reads hold and setup at some ports
+# several ps harsher than the block. The aim is 3 ps either way, and the ports beyond it are counted.
+set kinder_limit 5.0
+set harsher_limit 10.0
+set slack_target 3.0
+set beyond_target 0
 
 proc fail {message} {
-    puts "FAIL liberty $::corner: $message"
+    puts "FAIL liberty $::label: $message"
     exit 1
 }
 
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "?"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "?"}]
+set label "$mode $corner"
 if {[catch {
     source [file join [file dirname [info script]] .. flow settings.tcl]
     set liberty $::env(CHECK_LIBERTY)
@@ -115,7 +122,7 @@ while {[gets $source line] >= 0} {
 close $source
 
 # Compare
-set details [open $work/port_slacks_$corner.tsv w]
+set details [open $work/port_slacks.tsv w]
 puts $details "port\tcheck\tmodel\tblock\tdifference"
 set problems {}
 set untimed {}
@@ -149,8 +156,10 @@ foreach {bit direction} $bits {
         if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
             dict set worst $check [list $difference $bit $have $want]
         }
-        if {abs($difference) > $tolerance} {
-            lappend problems [format "%s %s slack %.1f ps in the model, %.1f ps in the block" $bit $check $have $want]
+        if {abs($difference) > $slack_target} { incr beyond_target }
+        if {$difference > $kinder_limit || -$difference > $harsher_limit} {
+            lappend problems [format "%s %s slack %.1f ps in the model, %.1f ps in the block, %+.1f ps apart" \
+                $bit $check $have $want $difference]
         }
     }
 }
@@ -167,7 +176,7 @@ if {$unconstrained ne ""} { lappend problems "check_setup: [lindex [split $uncon
 dict for {check entry} $worst {
     lassign $entry difference bit have want
     if {$bit ne ""} {
-        puts [format "Largest %s difference at %s: %+.2f ps at %s (model %.2f, block %.2f)" $check $corner $difference $bit $have $want]
+        puts [format "Largest %s difference in %s: %+.2f ps at %s (model %.2f, block %.2f)" $check $label $difference $bit $have $want]
     }
 }
 if {[llength $untimed]} {
@@ -175,7 +184,9 @@ if {[llength $untimed]} {
 }
 foreach problem [lrange $problems 0 19] { puts "  $problem" }
 if {[llength $problems] || !$compared} {
-    puts [format "FAIL liberty %s: %d problems, %d slacks compared within %.1f ps" $corner [llength $problems] $compared $tolerance]
+    puts [format "FAIL liberty %s: %d problems, %d slacks compared, no kinder than %.1f ps and no harsher than %.1f ps" \
+        $label [llength $problems] $compared $kinder_limit $harsher_limit]
     exit 1
 }
-puts [format "PASS liberty %s: %d port slacks agree with the block within %.1f ps" $corner $compared $tolerance]
+puts [format "PASS liberty %s: %d port slacks agree with the block on the sign-off's parasitics, no kinder than %.1f ps and no harsher than %.1f ps, %d more than %.1f ps apart" \
+    $label $compared $kinder_limit $harsher_limit $beyond_target $slack_target]

@@ -1,16 +1,39 @@
-# Port slacks of the routed block under the project's func constraints, the reference for the Liberty check
+# Port slacks of the routed block on the sign-off's parasitics, the reference for the Liberty check
+
+set label "[expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "?"}] [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "?"}]"
 
 proc fail {message} {
-    puts "FAIL liberty: block reference: $message"
+    puts "FAIL liberty $::label: block reference: $message"
     exit 1
 }
 
 if {[catch {
     source [file join [file dirname [info script]] .. flow settings.tcl]
+    set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
     set output $::env(CHECK_OUTPUT)
     set libs [dict get [dict create slow $slow_libs typical [concat [corner_libs TT $vt_flavours] $macro_libs] fast $fast_libs] $corner]
+    set spef [file join $::env(CHECK_PARASITICS) [dict get {slow SS typical TT fast FF} $corner].spef]
+    set mode_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+} message]} {
+    fail "cannot run: $message"
+}
+if {![file isfile $spef]} { fail "no copy of the sign-off parasitics at $spef" }
 
+# Constraints of the mode
+# In scan_shift, scan_en is left free as in the delivered constraints and the views.
+set source [open $mode_sdc]
+set text [read $source]
+close $source
+set check_sdc [file rootname $output].sdc
+set target [open $check_sdc w]
+foreach line [split $text \n] {
+    if {$mode eq "scan_shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]} $line]} continue
+    puts $target $line
+}
+close $target
+
+if {[catch {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     foreach lib $libs { read_liberty $lib }
@@ -18,10 +41,10 @@ if {[catch {
 
     # The parasitics come first, so that the reference register is chosen on the routed clock tree,
     # and again after the constraints, whose port loads are timed wrongly until then.
-    read_spef $results_dir/6_final.spef
+    read_spef $spef
     set ::clock_tree_built 1
-    read_sdc $sdc_func
-    read_spef $results_dir/6_final.spef
+    read_sdc $check_sdc
+    read_spef $spef
 } message]} {
     fail "cannot run: $message"
 }
@@ -50,5 +73,5 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     puts $table [join $row \t]
 }
 close $table
-if {!$timed} { fail "no port has a timed path at $corner" }
-puts "block reference at $corner: $timed port slacks in $output"
+if {!$timed} { fail "no port has a timed path" }
+puts "block reference $label: $timed port slacks on [file tail $spef] in $output"

@@ -9,12 +9,17 @@ proc fail {message} {
 
 if {[catch {
     source [file join [file dirname [info script]] .. flow settings.tcl]
+    set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
     set netlist $::env(CHECK_NETLIST)
     set sdc_file $::env(CHECK_SDC)
     set libs [dict get [dict create slow $slow_libs typical [concat [corner_libs TT $vt_flavours] $macro_libs] fast $fast_libs] $corner]
     set source [open $sdc_file]
     set text [read $source]
+    close $source
+    set project_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+    set source [open $project_sdc]
+    set project_text [read $source]
     close $source
 } message]} {
     fail "cannot run: $message"
@@ -25,6 +30,26 @@ set commands [regexp -all -line {^\s*[a-z_]+\M} $text]
 if {!$commands} { fail "no command in $sdc_file" }
 if {[regexp -line {^\s*source\M.*$} $text found]} { fail "it sources another file: $found" }
 if {[regexp -line {(?:^|[\s\{"\[])(/[A-Za-z0-9_.-]+/\S*)} $text -> path]} { fail "it names the path $path" }
+
+# Design rules of the mode's constraints, each with its value
+proc design_rules {text} {
+    set rules {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(set_max_transition|set_max_fanout)\s+(?:(-clock_path|-data_path)\s+)?([0-9.]+)\s} $line -> command option value]} {
+            dict set rules [string trim "$command $option"] $value
+        }
+    }
+    return $rules
+}
+set wanted [design_rules $project_text]
+if {![dict size $wanted]} { fail "cannot run: no set_max_transition or set_max_fanout in [file tail $project_sdc]" }
+set delivered [design_rules $text]
+dict for {rule value} $wanted {
+    if {![dict exists $delivered $rule]} { fail "the design rule '$rule $value' of [file tail $project_sdc] is missing" }
+    if {abs([dict get $delivered $rule] - $value) > 1e-6} {
+        fail "the design rule '$rule' is [dict get $delivered $rule] here and $value in [file tail $project_sdc]"
+    }
+}
 
 if {[catch {
     foreach lib $libs { read_liberty $lib }
@@ -60,5 +85,5 @@ if {[llength $unchecked]} {
     fail "every constraint matched, but check_setup reports: [string trim [lindex $unchecked 0]]"
 }
 
-puts [format "PASS sdc %s: %d commands read with %s at %s, none unmatched, check_setup clean" \
-    $label $commands [file tail $netlist] $corner]
+puts [format "PASS sdc %s: %d commands read with %s at %s, none unmatched, check_setup clean, design rules %s" \
+    $label $commands [file tail $netlist] $corner [join [dict keys $wanted] {, }]]

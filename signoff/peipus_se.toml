@@ -110,7 +110,7 @@ build = "tclsh tests/faults/handoff_liberty_arc.tcl build/peipus_se/handoff/peip
 command = "make handoff-check-liberty"
 says = "irq_clear has no setup arc"
 release = true
-needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se_typical.lib", "build/peipus_se/handoff/peipus_se_fast.lib", "build/peipus_se/handoff/peipus_se_scan_shift_slow.lib", "build/peipus_se/handoff/peipus_se_scan_shift_typical.lib", "build/peipus_se/handoff/peipus_se_scan_shift_fast.lib", "build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se_func_typical.sdc", "build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_slow.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_typical.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_fast.sdc", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/handoff_check/signoff_parasitics/SS.spef", "build/peipus_se/handoff_check/signoff_parasitics/TT.spef", "build/peipus_se/handoff_check/signoff_parasitics/FF.spef"]
 
 [[fault]]
 name = "handoff_liberty_delay_slow"
@@ -118,7 +118,7 @@ build = "tclsh tests/faults/handoff_liberty_delay.tcl build/peipus_se/handoff/pe
 command = "make handoff-check-liberty"
 says = "done setup slack"
 release = true
-needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/results/6_final.spef"]
+needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se_typical.lib", "build/peipus_se/handoff/peipus_se_fast.lib", "build/peipus_se/handoff/peipus_se_scan_shift_slow.lib", "build/peipus_se/handoff/peipus_se_scan_shift_typical.lib", "build/peipus_se/handoff/peipus_se_scan_shift_fast.lib", "build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se_func_typical.sdc", "build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_slow.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_typical.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_fast.sdc", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/handoff_check/signoff_parasitics/SS.spef", "build/peipus_se/handoff_check/signoff_parasitics/TT.spef", "build/peipus_se/handoff_check/signoff_parasitics/FF.spef"]
 
 [[fault]]
 name = "handoff_sdc_unknown_port"
@@ -135,3 +135,11 @@ command = "make handoff-check-sdc"
 says = "it sources another file"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se.v"]
+
+[[fault]]
+name = "handoff_sdc_fanout_missing"
+build = "tclsh tests/faults/handoff_sdc_rule.tcl build/peipus_se/handoff/peipus_se_func_slow.sdc build/peipus_se/handoff/peipus_se_func_slow.sdc"
+command = "make handoff-check-sdc"
+says = "the design rule 'set_max_fanout 24' of peipus_se_func.sdc is missing"
+release = true
+needs = ["build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se.v"]

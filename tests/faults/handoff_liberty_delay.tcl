@@ -1,7 +1,7 @@
-# Deliberate test fault for handoff-check: the clock-to-output delay of done is 10 ps too long in a Liberty view
+# Deliberate test fault for handoff-check: the clock-to-output delay of done is 10 ps too short in a Liberty view, which reads the port kinder than the block
 
 lassign $argv liberty damaged
-set added 10.0
+set added -10.0
 
 set source [open $liberty]
 set lines [split [string trimright [read $source] \n] \n]
