@@ -17,7 +17,9 @@ The ten SRAM macros stand in columns in the middle and east of the core, the exp
 projection arrays sit in front of their weight memories with their 16 slice columns each,
 and the streams enter on the west edge.
 
-The measured figures in these notes come from the closing run, ``make signoff`` with
+The sections Views, Clock and Port timing give figures of release 1.1 (commit 17f294f, its
+run record in the table of runs). The other measured figures in these notes come from the
+closing run of release 1.0, ``make signoff`` with
 ``--record`` in a clean clone of commit 1f82a23, which builds the layout, runs the sign-off
 command and then the project's own checks, and from ``make handoff`` and
 ``make handoff-check`` on the same build.
@@ -44,8 +46,12 @@ File                                Contents
 ``_typical.lib``, ``_fast.lib``     25 C) and FF (0.77 V, 0 C), mode ``func``, each written in a
                                     session of its own, with the clock tree as minimum and maximum
                                     clock tree path arcs on ``core_clk``
+``peipus_se_scan_shift_slow.lib``,  The same for mode ``scan_shift``, with ``scan_en`` left free as
+``_typical.lib``, ``_fast.lib``     in the delivered ``scan_shift`` constraints
 ``peipus_se.v``                     The routed, scan-inserted netlist, with the eight chains stitched
-``peipus_se.spef``                  Parasitics extracted from the routed layout by the flow
+``peipus_se.spef``                  Parasitics of the routed layout, extracted as the sign-off
+                                    extracts them (OpenRCX with the kit's rules), from which the
+                                    timing models are written
 ``peipus_se_MODE_CORNER.sdc``       Stand-alone constraints for ``func`` and ``scan_shift`` at each
                                     corner (section Port timing)
 ``slices.tcl``, ``slice_map.tcl``   The script that places the lane registers in bit-ordered
@@ -57,7 +63,9 @@ File                                Contents
 
 ``make handoff-check`` reads the set back with small scripts of the project, each of which
 has been seen to fail on a planted fault.
-On the closing run all passed:
+``make handoff`` first copies the sign-off's own SPEF of each corner into the read-back's
+folder, and the Liberty read-back times the block on those.
+On the run of release 1.1 all passed:
 
 ================================  ==================================================================
 Check                             Result
@@ -65,15 +73,27 @@ Check                             Result
 Abstract LEF against the GDS      Same outline (157.356 x 203.310 um), all 284 signal pins with
                                   their layer and position as pin shapes with their labels, VDD
                                   and VSS on M8 and M9
-Liberty in a one-instance top     At SS, TT and FF, every port has its arcs and checks, and 564
-                                  port slacks under the delivered ``func`` SDC agree with the
-                                  block's own within 5 ps
+Liberty in a one-instance top     Both modes at SS, TT and FF: every port has its arcs and checks,
+                                  and each view's port slacks under the delivered SDC lie no kinder
+                                  than 5 ps and no harsher than 10 ps from the block's own on the
+                                  sign-off's parasitics (at most 9.5 ps harsher and 3.7 ps kinder)
 Netlist with each delivered SDC   Both modes at every corner: no constraint that matches
-                                  nothing, and ``check_setup`` clean
+                                  nothing, ``check_setup`` clean, and the design rules present
 ================================  ==================================================================
 
-There is no Liberty view of mode ``scan_shift``.
-The figures of the read-back are in the record of release 1.0 in the table of runs.
+The aim for the Liberty views is 3 ps either way, and a few ports miss it.
+The timing model cannot carry clock reconvergence pessimism removal, so it reads hold at some
+input ports several ps harsher than the block itself.
+On release 1.1, 6 of 564 port slacks per view lie more than 3 ps apart at SS and TT and 2
+at FF, the largest at ``s_axis_tdata[25]``, whose hold slack at TT reads 49.0 ps in the view
+and 58.4 ps in the block.
+The one port that a view reads kinder than the block by more than 3 ps is ``scan_in[7]``,
+hold at SS, 68.4 ps in the view against 64.7 ps.
+The figures of the read-back are in the record of release 1.1 in the table of runs.
+
+The delivered SDC of each mode states the block's design rules, to which the layout was
+repaired: a maximum transition of 250 ps on data and 100 ps on the clock, and a maximum
+fanout of 24.
 
 Pins
 ----
@@ -114,38 +134,35 @@ Clock
 ``core_clk`` enters on the south edge and reaches all flops and SRAM clock pins within the
 specification's 350 ps at every corner.
 The table gives the insertion delay as the project's insertion check
-(``make check-insertion``) reports it on the closing run.
-The check reads the flow's parasitics and takes each clock pin midway between its early
-and late arrival, which leaves out the derates for on-chip variation.
+(``make check-insertion``) reports it on the run of release 1.1.
+The check reads the delivered SPEF, which is the sign-off's extraction of the same layout,
+and takes each clock pin midway between its early and late arrival, which leaves out the
+derates for on-chip variation.
 
 ======  ===================  =====================  ==============  ==========================
 Corner  Latest clock pin     Register arrivals      Register mean   Port registers, farthest
                                                                     from the mean
 ======  ===================  =====================  ==============  ==========================
-SS      300.1 ps             254.2 to 288.5 ps      271.3 ps        17.1 ps (850 registers)
-TT      224.2 ps             191.2 to 215.7 ps      203.1 ps        11.0 ps
-FF      180.3 ps             155.3 to 176.8 ps      164.4 ps        10.8 ps
+SS      323.4 ps             284.8 to 323.4 ps      315.8 ps        4.9 ps (850 registers)
+TT      245.9 ps             223.3 to 245.9 ps      239.9 ps        6.3 ps
+FF      201.3 ps             186.2 to 201.3 ps      195.8 ps        9.6 ps
 ======  ===================  =====================  ==============  ==========================
 
-At every corner the latest pin is the clock pin of ``u_weights_depthwise``, and at SS and TT
-the nine pins after it are SRAM clock pins too.
-The register arrivals and their mean cover all 13,513 flops.
+The register arrivals and their mean cover all registers, the 78 spare flops included.
 
-The sign-off command extracts its own parasitics, and on them the clock arrives later.
-With the sign-off's SPEF of the same run in place of the flow's, the same check gives the
-latest pin at 333.8 ps at SS, 263.1 ps at TT and 221.6 ps at FF, and the sign-off's mean
-register arrival is 292.7, 228.2 and 191.8 ps.
-Nearly all of the difference lies in the clock trunk.
-Its wires carry a rule of five times the minimum width on M5 to M7.
-The trunk net from the clock root extracts at 4.3 kohm in the sign-off's SPEF and at
-1.9 kohm in the flow's.
-With the platform's resistance per length, the net's wires in the DEF (149 um on M7, 82 um
-on M6 and 16 um below) come to 3.2 kohm at the minimum width and 0.9 kohm at the rule's
-width, before vias, so the sign-off's figure is near that of minimum-width wires.
-The kit's extraction rules list a resistance for the minimum width of each layer only.
-Of six other nets that were compared, five agree within 2% in resistance, and the short
-net from the ``core_clk`` pin reads 198 ohm there against 147 ohm in the flow.
-The integrator should plan with the later figures where the margin matters.
+Release 1.0 drew the clock trunk 0.16 um wide on M6 and M7, as measured in its GDS.
+The kit's extraction rules give one width for each layer, and the sign-off's extraction
+reads every wire at that width.
+It read the trunk net from the clock root at 4.3 kohm, where the layout tool's own
+extraction, which follows the drawn width, read 1.9 kohm, and the clock arrived 21 to
+27 ps later in the sign-off than in the views of release 1.0.
+Release 1.1 draws the trunk at the default width (0.032 um on M6 and M7, with double
+spacing) and repeats it with a second BUFx24 in the middle band.
+Both extractions now read the trunk nets alike (clock_root_clk within 1%), and the views
+are written from the sign-off's own extraction, so the integrator sees the sign-off's
+clock arrivals.
+A wire drawn wider than the default on M2 to M7 would again be read at the default width
+there, and the block has none.
 
 Ports are timed from the mean clock arrival at the block's registers, and not from the
 clock pin.
@@ -187,61 +204,44 @@ Delivered constraints
 The project's SDC finds the register nearest the mean arrival and names its clock pin as
 the reference of every port delay.
 The delivered SDC names no reference pin and no file of this machine.
-``scripts/handoff_sdc.tcl`` reads the routed layout with the flow's SPEF at one corner,
+``scripts/handoff_sdc.tcl`` reads the routed layout with the delivered SPEF at one corner,
 writes the resolved constraints out, and replaces the reference pin by its arrival.
 The timer takes the late arrival at a reference pin for ``-max`` delays and the early one
 for ``-min`` delays, so the late arrival is added to every ``-max`` input delay and taken
 from every ``-max`` output delay, and the early arrival likewise for ``-min``.
 Each mode therefore has one file per corner, and every delay counts from the clock edge at
 the ``core_clk`` pin.
-The table gives the figures of ``make handoff`` on the closing run, in ps.
+The table gives the figures of ``make handoff`` on the run of release 1.1, in ps.
 
 ======  ==================================================  =====  =====  ======  ======  ============  =======
 Corner  Reference register                                  Early  Late   In max  In min  Out max       Out min
 ======  ==================================================  =====  =====  ======  ======  ============  =======
-SS      ``u_expansion_requantizer.product_11_q[17]``        252.8  289.9  649.9   252.8   110.1, 160.1  -252.8
-TT      ``u_line_buffer.second_q[0][35]``                   188.2  218.0  578.0   188.2   182.0, 232.0  -188.2
-FF      ``u_stream_out.head_data_q[93]``                    153.5  175.4  535.4   153.5   224.6, 274.6  -153.5
+SS      ``u_line_buffer.second_q[4][29]``                   290.5  341.0  701.0   290.5   59.0, 109.0   -290.5
+TT      ``u_expansion_array.lane[3].u_lane.product_q[6]``   222.1  257.8  617.8   222.1   142.2, 192.2  -222.1
+FF      ``u_sequencer.drain_slot[3]``                       182.9  208.8  568.8   182.9   191.2, 241.2  -182.9
 ======  ==================================================  =====  =====  ======  ======  ============  =======
 
 These are the ``func`` files.
 The second output figure is that of ``done`` and ``irq``.
-So at SS an input must arrive at most 649.9 ps after the clock edge at the ``core_clk``
-pin and change no earlier than 252.8 ps after it, and an output is required 110.1 ps
-before the next edge at the pin.
-Midway between its early and late arrival each reference register lies at the mean
-arrival of the flow's timing (271.3, 203.1 and 164.4 ps).
+So at SS an input must arrive at most 701.0 ps after the clock edge at the ``core_clk``
+pin and change no earlier than 290.5 ps after it, and an output is required 58.97 ps
+before the next edge at the pin (108.97 ps for ``done`` and ``irq``).
+The reference registers lie near the mean arrival on the delivered parasitics (315.8, 239.9
+and 195.8 ps), which are the sign-off's own extraction, so the delivered figures are those
+that the sign-off times.
 The ``scan_shift`` files use the same reference registers with the budget of 3,000 ps
-(at SS 3,289.9 ps in, 2,710.1 ps out) and leave ``scan_en`` free, because with it held
-at 1 the timer passes no rising edge through the clock gates and the flops behind them
-would go untimed.
-
-The delivered figures rest on the flow's SPEF, which is the one delivered.
-On the sign-off's extraction the mean arrival is 21.4 ps later at SS, 25.1 ps at TT and
-27.4 ps at FF (section Clock), and the sign-off times the ports from that.
-Timed with the sign-off's parasitics, every delivered input delay would be larger and
-every output delay smaller by as much.
+and leave ``scan_en`` free, because with it held at 1 the timer passes no rising edge
+through the clock gates and the flops behind them would go untimed.
 
 Port registers and port slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off also checks that every register on a port path lies near its mean arrival.
-It found 866 such registers in mode ``func``, and the table gives the farthest at each
-corner of the closing run, against the specification's 30 ps.
-
-======  ========  =========================================  ==========
-Corner  Farthest  Register                                   Arrival
-======  ========  =========================================  ==========
-SS      22.2 ps   ``u_stream_in.slot[0].beat_q[1]``          314.9 ps
-TT      18.1 ps   ``u_stream_in.pool_record[5]``             246.3 ps
-FF      18.7 ps   ``u_stream_in.pool_record[5]``             210.5 ps
-======  ========  =========================================  ==========
-
-The insertion check, which leaves out the scan ports and measures against the nominal mean,
-counts 850 port registers and gives the smaller spread of the Clock table.
+The sign-off also checks that every register on a port path lies near its mean arrival,
+within the specification's 30 ps. On the run of release 1.1 the farthest was 9.6 ps (sign-off figure ``port_skew_ns``), and the insertion check, which leaves out the
+scan ports, counts 850 port registers within 4.9, 6.3 and 9.6 ps of the mean at SS, TT and FF.
 
 The slack at the ports in mode ``func`` was read from the sign-off's timing tables of the
-closing run, setup at SS and hold at FF.
+run of release 1.1, setup at SS and hold at FF.
 For an output it is the worst slack at its pins.
 For an input it is the worst slack of the endpoints whose worst path starts at that input,
 and a blank cell means that no endpoint has its worst path from that input.
@@ -249,32 +249,28 @@ and a blank cell means that no endpoint has its worst path from that input.
 =================  =====  ===============  ==============
 Port               Dir    Setup slack, SS  Hold slack, FF
 =================  =====  ===============  ==============
-``s_axis_tdata``   in     +106.7 ps        +4.0 ps
-``s_axis_tvalid``  in     +62.8 ps         +10.9 ps
-``s_axis_tlast``   in                      +16.2 ps
-``m_axis_tready``  in     +266.1 ps        +14.1 ps
-``core_rst_n``     in     +305.2 ps        +11.7 ps
-``irq_clear``      in                      +14.7 ps
-``scan_in``        in     +204.8 ps        +13.4 ps
-``s_axis_tready``  out    +240.5 ps        +90.6 ps
-``m_axis_tdata``   out    +223.0 ps        +70.2 ps
-``m_axis_tvalid``  out    +223.5 ps        +97.1 ps
-``m_axis_tlast``   out    +249.6 ps        +90.3 ps
-``done``           out    +208.9 ps        +86.6 ps
-``irq``            out    +210.1 ps        +85.2 ps
-``scan_out``       out    +180.4 ps        +80.0 ps
+``s_axis_tdata``   in     +79.4 ps         +20.8 ps
+``s_axis_tvalid``  in     +51.0 ps         +30.3 ps
+``s_axis_tlast``   in     +134.6 ps        +30.3 ps
+``m_axis_tready``  in     +130.5 ps        +31.9 ps
+``core_rst_n``     in     +273.0 ps        +27.5 ps
+``irq_clear``      in                      +24.8 ps
+``scan_in``        in     +263.6 ps        +20.5 ps
+``s_axis_tready``  out    +298.2 ps        +63.7 ps
+``m_axis_tdata``   out    +239.8 ps        +43.9 ps
+``m_axis_tvalid``  out    +296.6 ps        +62.2 ps
+``m_axis_tlast``   out    +324.6 ps        +54.0 ps
+``done``           out    +288.8 ps        +47.7 ps
+``irq``            out    +283.1 ps        +50.7 ps
+``scan_out``       out    +181.4 ps        +67.4 ps
 =================  =====  ===============  ==============
 
-Note that the input hold margin is small.
-``s_axis_tdata[22]`` has +4.0 ps at FF against a minimum input delay of 0, with the 10 ps
-hold uncertainty counted.
-The delivered Liberty views and SDC rest on the flow's parasitics, on which the same port
-has +15.7 ps at FF (+31.6 ps at SS), so they read input hold about 12 ps better than the
-sign-off does.
-The core should be timed against the sign-off's figure here.
-The stream data must not change before the clock edge reaches the block's registers.
-The worst hold slack of the block, +3.9 ps at FF, is inside it, from
-``u_stream_in.slot[0].beat_q[80]`` to the write data of ``u_weights_depthwise``.
+The input hold margin meets the 8 ps that flat timing at the NPU top needs.
+The worst input is ``scan_in[5]`` at +20.5 ps at FF, and the worst stream input
+``s_axis_tdata[73]`` at +20.8 ps, against a minimum input delay of 0 with the 10 ps hold
+uncertainty counted.
+The worst hold slack of the block, +13.2 ps at FF in both modes, is inside it, from
+``u_stream_in.slot[0].beat_q[16]`` to the write data of ``u_weights_gate_expand``.
 
 Power
 -----

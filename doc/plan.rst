@@ -755,7 +755,8 @@ Clocking
 The block has one clock, ``core_clk``.
 Its pin is on the south edge under the projection array.
 A BUFx24 at the pin drives a trunk north to the middle band, at the default width with
-double spacing on M5, M6 and M7, and the trunk feeds an H-tree centred on the core at (76, 99).
+double spacing on M5, M6 and M7, where a second BUFx24 repeats it and drives an H-tree
+centred on the core at (76, 99).
 Release 1.0 drew the trunk 0.16 um wide on M6 and M7.
 The kit's extraction rules hold one width for each layer, and the sign-off's extraction
 reads every wire at that width, so it timed the wide trunk at 4.3 kohm where the drawn
@@ -795,9 +796,9 @@ The specification caps insertion delay at 350 ps to every flop and SRAM clock pi
 every corner.
 We planned 120 ps for the trunk, 50 ps for the gates and 100 ps for the leaves at SS,
 270 ps in all.
-The routed tree reaches its latest pin, an SRAM clock pin, at 300 ps at SS, 224 ps at TT
-and 180 ps at FF, which leaves 50 ps at SS (record of the insertion delay in the table of
-runs).
+On the sign-off's parasitics the routed tree of release 1.1 reaches its latest pin at 323.4
+ps at SS, 245.9 ps at TT and 201.3 ps at FF, which leaves 26.6 ps at SS (record of release
+1.1 in the table of runs).
 The figures at the SRAM clock pins rest on the macros' typical-only models and are
 estimates.
 

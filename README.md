@@ -15,39 +15,39 @@ the ten SRAM macros outlined and named, the placed cells coloured by unit, and t
 
 ## Targets and results
 
-Figures come from release 1.0: `make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone
-of commit afabb24 with an empty `build/`, which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record`
-and then `make checks`. The closing run of commit 1f82a23, with the same flow, gave the same figures
-(record: `runs/2026-12-23-release-1.0.rst`).
+Figures come from release 1.1: `make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone
+of commit 17f294f with an empty `build/`, which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record`
+and then `make checks`, followed on the same build by `make handoff`, `make handoff-check` and the release run
+(record: `runs/2026-12-23-release-1.1.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
-The scale-path row alone comes from `make check-scale-latency` with the check of commit 90871a8, on the same
-frozen RTL. That check measures every scale of each sampled read and reports the worst, where release 1.0's took the
-earliest change of a whole word and gave 5 cycles (plan, section Scale path).
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Clock period, mode `func` | 893 ps | met, setup slack +36.3 ps at SS | sign-off `slack` |
-| Hold at SS and FF | 0 | +15.3 ps SS, +3.9 ps FF (input ports +4.0 ps FF) | sign-off `slack` |
-| Scan shift, mode `scan_shift` | 10 ns | met, +6.53 ns | sign-off `slack` |
-| Port budgets, port registers from the mean arrival | 30 ps | 22.2 ps | sign-off `clocks` |
-| Insertion delay to every flop and SRAM clock pin | 350 ps | 300.1 ps SS, 224.2 TT, 180.3 FF | `make check-insertion` |
-| SLVT share of cells | 32% | 0.4% | `make check-vt-mix` |
-| Static IR drop per rail | 2% | 1.87% (13.1 mV) | sign-off `ir` |
-| Power at the workload, TT | none | 95.9 mW, 65.8 mW of it in the SRAMs (estimate) | sign-off `power` |
+| Clock period, mode `func` | 893 ps | met, setup slack +50.3 ps at SS | sign-off `slack` |
+| Hold at SS and FF, both modes, inside and at every port | +8 ps (margin for flat timing at the top) | +31.1 ps SS, +13.2 ps FF; input ports +20.5 ps FF | sign-off `slack` |
+| Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | sign-off `slack` |
+| Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps | sign-off `clocks` |
+| Insertion delay to every flop and SRAM clock pin, on the sign-off's parasitics | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | `make check-insertion` |
+| SLVT share of cells | 32% | 0.3% | `make check-vt-mix` |
+| Static IR drop per rail | 2% | 1.86% (13.0 mV) | sign-off `ir` |
+| Power at the workload, TT | none | 97.0 mW (estimate, SRAM views typical only) | sign-off `power` |
 | Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
 | Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles, at the third scale of a word (the first takes 5) | `make check-scale-latency`, RTL assertion (first scale) |
 | Slice registers inside their slice | all | 2,560 of 2,560 | `make check-slices` |
-| Accumulate-path slack spread across lanes | 25 ps | 12.6 ps expansion, 13.2 ps projection | `make check-slices` |
-| Starting utilization | 54% | 54.0% | `make check-floorplan` |
+| Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | `make check-slices` |
+| Starting utilization | 54% | 54.2% of this synthesis in the outline fixed at RTL freeze | `make check-floorplan` |
 | Outline | 1.3:1, long side west | 153.0 x 199.0 um core | `make check-floorplan` |
 | Die area | at most 32,000 um2 | 31,992 um2 (157.356 x 203.310 um) | sign-off goal `die_area_um2` |
-| Cells | about 49,000 planned, 98,000 ceiling | 51,971 synthesized, 69,381 placed with taps and fill | sign-off `size`, `placement` |
+| Cells | about 49,000 planned, 98,000 ceiling | 52,700 synthesized, 70,300 placed with taps, fill and 702 spare cells | sign-off `size`, `placement` |
 | Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | sign-off `routing` |
-| DRC and LVS | clean | 0 and clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | 0 violations in 139 distinct 10 um windows of 336, over the sign-off's own draw and two more (`--seed 1`, `--seed 2`); LVS clean | sign-off `drc`, `lvs` |
 | Scan chains | full scan | 8 chains, 13,513 flops, flush passes | `make scan-flush`, `make check-floorplan` |
 | Control outputs known after reset (four-state) | none unknown | pass | `make -f tools/sim.mk reset-check` |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.6% and 98.4%, 26 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
-| Own checks seen to fail on a bad input | every own check | 13 of 13 faults caught | sign-off `faults` |
+| Spare cells for metal-only fixes | about 1% of the cells | 702 in 39 groups (1.0% of placed cells), utilization 58.63% without and 58.92% with them | `reports/3_spares.rpt` of the build |
+| Liberty views against the sign-off's port slacks | within 3 ps | no view kinder than 5 ps or harsher than 10 ps; 2 to 6 of 564 port slacks more than 3 ps apart (not met, see Status) | `make handoff-check` |
+| Outline and pin shapes as release 1.0 | unchanged | unchanged (abstract LEFs compared) | release record |
+| Own checks seen to fail on a bad input | every own check | 13 of 14 caught; `insertion_slow_clock_trunk` could not be planted (see Status) | sign-off `faults` |
 
 The hold figure at FF is at the write data of `u_weights_depthwise`, whose timing view is typical only.
 The insertion check reads the flow's parasitics. On the sign-off's own extraction of the same layout the latest
@@ -56,28 +56,40 @@ the resistance of a minimum-width wire (section Clock of the integration notes).
 
 ## Status
 
-**Release 1.0 is commit afabb24, and the block is signed off.**
-From a clean clone of it with an empty `build/`, `make signoff` gave
+| Release | Commit | Verdicts |
+|---|---|---|
+| 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
+| 1.1 | 17f294f | SIGNOFF PASS (29 checks), release run FAIL: 13 of 14 faults caught, one fault's build could not run |
+
+**Release 1.1 is commit 17f294f, and it is not yet signed off for release.** From a clean clone of it with an empty `build/`, `make signoff` gave
 `SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` with every own check passing,
-and `signoff run signoff/peipus_se.toml --release` then gave
-`SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with all 13 faults caught.
-`make handoff` and `make handoff-check` on the same build passed; the manifest is in the release record. `signoff/pending` is empty.
+`make handoff` and `make handoff-check` passed, and `signoff run signoff/peipus_se.toml --release` gave
+`SIGNOFF FAIL peipus_se (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels`.
+The fault `insertion_slow_clock_trunk` could not be planted: its script looks for the resistors of `clock_root_clk`
+in the layout's SPEF by the layout tool's net naming, and the SPEF is now the sign-off's extraction, which names nets
+through its name map. Its build stopped with `no resistor of clock_root_clk found`, which the sign-off rightly counts as
+no catch. The script must be mended and the release run repeated; every other fault was caught.
+The later commits change only documents and `runs/`. Release 1.0 stays buildable from its commit.
 
-Closed: specification and review table (`doc/`), reference model and cases, full RTL at 16 lanes (frozen), testbench,
-constraints by mode, synthesis, floorplan, power grid, placement with slices and scan, clock tree, routing, ECO stage
-with the lane spread levelled on the slice check's timing, GDS, hand-off views and their read-back, every check of the
-sign-off command, every own check, and a planted fault for each own check and each read-back check.
+Closed in release 1.1: hold of at least 8 ps at SS and FF in both modes, inside the block and at every port,
+with the ECO repairing on the sign-off's own extraction; a clock trunk at the default width, which both extractions
+read alike, and timing views and the SPEF written from the sign-off's extraction; the SRAMs' setup and hold
+requirements derated by 10%; the outline and every pin shape kept from release 1.0; 702 spare cells in 39 groups and
+a metal-only ECO stage, tried once (`runs/2026-12-23-metal-eco-trial.rst`); design rules in each mode's SDC;
+scan-shift Liberty views; DRC coverage stated; the scale-latency check reporting its worst read.
 
-Open: nothing on `signoff/pending`. Known weaknesses, each written down where it is measured:
+Open, and written down where it is measured:
+the release run fails on the fault `insertion_slow_clock_trunk` (above);
+the Liberty views miss the aim of 3 ps against the sign-off's own port slacks at a few ports (2 to 6 of 564 slacks
+per view, at most 9.5 ps harsher and 3.7 ps kinder), because the timing model cannot remove clock reconvergence
+pessimism, so the read-back holds them to 5 ps kinder and 10 ps harsher (integration notes, section Views);
+this item cannot stand on `signoff/pending`, whose locked copy takes only rows of the sign-off command's own tool faults;
 the SRAM views are typical only, so SRAM paths, power and IR drop are estimates;
 six mutants survive and change no output (listed in `tb/README.rst`);
-the delivered constraints and timing views rest on the flow's extraction, on which the mean clock arrival is
-21 to 27 ps earlier than on the sign-off's and input hold at FF reads +15.7 ps where the sign-off gives +4.0 ps
-(integration notes, sections Clock and Port timing);
-there is no Liberty view of mode `scan_shift`.
+the sign-off's DRC reads windows, and 139 of the 336 were read in the three draws of release 1.1;
+dynamic IR drop and flat timing at the NPU top were not run.
 
-The RTL is frozen at commit 83e3fc4: its synthesis gives 51,971 cells, and at 54% starting utilization
-a core of 153.0 x 199.0 um in a die of 157.4 x 203.3 um. Any later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 83e3fc4. Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
