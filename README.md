@@ -104,7 +104,7 @@ the flow through placement, the equivalence check of the placed netlist against 
 `make signoff` rebuilds everything from RTL to GDS and the hand-off views, then runs the whole sign-off and the project's own checks
 (`SIGNOFF_FLAGS="--record"` passes options to the sign-off command).
 `make final views` builds the layout and the views alone, into `build/peipus_se/`.
-`make handoff` collects the hand-off set with its manifest into `build/peipus_se/handoff/`, and `make handoff-check`
+`make handoff` collects the hand-off set with its manifest into `build/peipus_se/handoff/`, and takes a copy of the sign-off's parasitics, so it runs after `make signoff` (or set `SIGNOFF_PARASITICS` to another sign-off folder), and `make handoff-check`
 reads it back: the abstract LEF against the GDS, the Liberty views in a one-instance top against the block's own port
 slacks, and the netlist with each delivered SDC. `signoff run signoff/peipus_se.toml --release` then judges the release
 bars and plants every fault in `signoff/peipus_se.toml`, those that need the routed build and the hand-off set included. The integration notes (`doc/integration.rst`) describe the hand-off set.
