@@ -4,6 +4,7 @@ set spef build/peipus_se/results/6_final.spef
 set net clock_root_clk
 set factor 4.0
 
+# A resistor line may end in a space, as the extraction writes it.
 # The copy goes to a new file that replaces the old one, so a build folder of links is not written through.
 set source [open $spef]
 set target [open $spef.damaged w]
@@ -19,7 +20,7 @@ while {[gets $source line] >= 0} {
         set section resistors
     } elseif {$section ne "" && [string match "\*END*" $line]} {
         set section ""
-    } elseif {$section eq "resistors" && [regexp {^(\d+ \S+ \S+) (\S+)$} $line -> head ohms]} {
+    } elseif {$section eq "resistors" && [regexp {^(\d+ \S+ \S+) (\S+)\s*$} $line -> head ohms]} {
         set line "$head [expr {$ohms * $factor}]"
         incr scaled
     }
