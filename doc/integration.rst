@@ -17,15 +17,12 @@ The ten SRAM macros stand in columns in the middle and east of the core, the exp
 projection arrays sit in front of their weight memories with their 16 slice columns each,
 and the streams enter on the west edge.
 
-The sections Views, Clock and Port timing give figures of release 1.1 (commit 17f294f, its
-run record in the table of runs). The other measured figures in these notes come from the
-closing run of release 1.0, ``make signoff`` with
-``--record`` in a clean clone of commit 1f82a23, which builds the layout, runs the sign-off
-command and then the project's own checks, and from ``make handoff`` and
-``make handoff-check`` on the same build.
-Release 1.0 (commit afabb24) was built and judged the same way from a clean clone and gave
-the same figures, and its hand-off set differs from that of the closing run only in the
-time stamps inside the GDS.
+The measured figures in these notes come from the run of release 1.1: ``make signoff``
+with ``--record`` in a clean clone of commit 768e2ac, which builds the layout, runs the
+sign-off command and then the project's own checks, and ``make handoff`` and
+``make handoff-check`` on the same build (its record is in the table of runs).
+A first build of commit 17f294f gave the same DEF, netlist, SPEF, views and abstract, and a
+GDS that KLayout's layout comparison finds identical, so its figures are the same.
 Each table says which report it was read from.
 
 Views
@@ -101,7 +98,7 @@ Pins
 Signal pins are 24 nm wide and reach 84 nm into the die, on M4 on the west edge and on M5
 on the south edge.
 The table gives their centres, in um from the lower-left corner of the die, as read from
-the routed DEF of the closing run.
+the routed DEF of release 1.1.
 
 ==================  ==============================================  ===========  ========================
 Interface           Ports                                           Edge, layer  Position (um)
@@ -277,8 +274,9 @@ Power
 
 The block's supply pins are its VDD and VSS straps on M8 and M9, 1.6 um wide and 21.6 um
 apart for each net.
-The positions below were read from the routed DEF of the closing run, as strap centres in
-um from the lower-left corner of the die.
+The positions below were read from the routed DEF of release 1.0, as strap centres in
+um from the lower-left corner of the die; the abstract of release 1.1 has the same supply
+pins, line for line.
 
 =====  =====  ==========  ==================================  =========================
 Layer  Net    Direction   Centres                             Length
@@ -296,18 +294,18 @@ No other net of the core may be routed on M8 or M9 over the block.
 The sign-off's power check ran on the workload test (14 x 14 pixels, ``cin`` 16, ``cexp`` 64,
 ``cout`` 16) at TT in mode ``func``, 24.1 us at 893 ps.
 Its activity comes from a simulation without cell delays, which leaves out glitch power.
-The figures come from the closing run.
+The figures come from the run of release 1.1.
 
 ============================  ===========  ========
 Group                         Power        Share
 ============================  ===========  ========
-SRAM macros                   65.8 mW      69%
-Registers                     15.7 mW      16%
+SRAM macros                   65.8 mW      68%
+Registers                     15.8 mW      16%
 Combinational logic           8.3 mW       9%
-Clock network                 6.1 mW       6%
-Block                         95.9 mW
+Clock network                 7.2 mW       7%
+Block                         97.0 mW
 Of the block, leakage         1.4 mW
-Energy of the workload        2,309 nJ
+Energy of the workload        2,334 nJ
 ============================  ===========  ========
 
 The SRAM figure adds the specification's SRAM power (3.0 mW for each 256x128, 1.5 mW for
@@ -322,8 +320,8 @@ the power above, gives these drops on the same run.
 =====  ===============  ===========================================
 Rail   Drop             Worst point
 =====  ===============  ===========================================
-VDD    1.87% (13.1 mV)  ``u_line_buffer_0`` at (93.53, 183.26) um
-VSS    1.63% (11.4 mV)  ``u_line_buffer_2`` at (93.53, 113.76) um
+VDD    1.86% (13.0 mV)  ``u_line_buffer_0`` at (93.53, 183.26) um
+VSS    1.62% (11.3 mV)  ``u_line_buffer_2`` at (93.53, 113.76) um
 =====  ===============  ===========================================
 
 The drop in the core's grid up to the block's pins adds to these, so the two budgets must
@@ -399,7 +397,7 @@ from west to east, and chain 0 covers the west of the core and chain 7 the east.
 The hand-off's ``scan_chains.tsv`` lists the flops of each chain in shift order, as traced
 in the delivered netlist, with the polarity of each.
 The table below was read from the hand-off's ``scan_chains.txt`` and from the routed DEF
-of the closing run.
+of release 1.1.
 
 =====  =====  =============  ==============  ==============================
 Chain  Flops  ``scan_in``    ``scan_out``    Bit at ``scan_out``
@@ -425,8 +423,8 @@ The value loaded into a flop is the bit shifted in, inverted once for each flop 
 in the chain.
 Shift patterns must therefore come from the scan-inserted netlist and the chain table.
 
-In mode ``scan_shift`` the sign-off gives a setup slack of +6.53 ns at SS and the same hold
-slack as in mode ``func`` (+3.9 ps at FF), on the closing run.
+In mode ``scan_shift`` the sign-off gives a setup slack of +6.52 ns at SS and the same hold
+slacks as in mode ``func`` (+31.1 ps at SS, +13.2 ps at FF), on the run of release 1.1.
 The project's scan flush simulation of the routed netlist (``make scan-flush``) passes all
 eight chains on this build.
 
@@ -436,10 +434,10 @@ SRAM models
 The SRAM macros come with abstract views and a typical timing and power view only.
 The figures that rest on them are estimates:
 
-* paths from and to the SRAMs, including the block's worst setup path at SS (+36.3 ps,
-  from the read data of ``u_pool_scale``) and its worst hold path at FF (+3.9 ps, to the
-  write data of ``u_weights_depthwise``), for which the SDC doubles the cell derate to
-  10%,
+* paths from and to the SRAMs, including the block's worst hold path at FF (+13.2 ps, to
+  the write data of ``u_weights_gate_expand``); the SDC doubles the cell derate on the
+  SRAMs' delays to 10% and derates their setup and hold requirements by 10% (the block's
+  worst setup path at SS, +50.3 ps, lies inside a projection lane),
 * the clock arrival at the SRAM clock pins, the latest pins of the tree at every corner,
   which load the tree with the pin capacitance of the typical view,
 * the arcs of the block's Liberty views that pass through an SRAM,
@@ -450,12 +448,11 @@ The figures that rest on them are estimates:
 Status
 ------
 
-On the closing run (commit 1f82a23) and on release 1.0 (commit afabb24) the sign-off
-command gives
+On release 1.1 (commit 768e2ac) the sign-off command gives
 ``SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``,
 every own check of the project passes, and the release run gives
-``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``.
-The block is signed off.
+``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with all 14 faults caught.
+Release 1.0 (commit afabb24) had the same verdicts, with 29 and 30 checks passed.
 
 ===========================================  ======================================
 Item                                         Status
@@ -468,6 +465,7 @@ Strap pitch and offsets on M8 and M9         measured (section Power)
 Static IR drop                               measured, an estimate (section Power)
 Length and polarity of each scan chain       measured (section Scan)
 Die size and pin positions                   measured (section Pins)
-Liberty view of mode ``scan_shift``          not delivered
+Liberty view of mode ``scan_shift``          delivered and read back (section Views)
+Liberty port slacks within 3 ps of the block  not met at 2 to 6 of 564 per view (section Views)
 Dynamic IR drop                              not analysed
 ===========================================  ======================================

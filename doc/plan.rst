@@ -599,7 +599,7 @@ reduce memories, and x 143.6 to 152 for y 0 to 84, east of the gate expand memor
 ``u_line_buffer_3`` first stood below the other three at y 63.6, facing east.
 There the lower 20 um of its pin side faced the west side of ``u_weights_reduce`` with no
 rows in between.
-We moved it above ``u_pool_scale``, facing west, and moved ``u_pool_scale`` to x 110.1
+It stands above ``u_pool_scale``, facing west, and ``u_pool_scale`` stands at x 110.1
 so that the channel in front of both is 15 um wide.
 The column below ``u_line_buffer_2`` is then blocked up to y 84, and the open rows from
 y 84 upwards join the middle band.
@@ -713,7 +713,7 @@ The spare cells are dont_touch, so timing repair never uses, resizes or removes 
 Spare flops and the clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We first tied the spare flops' clock pins low.
+In a first build the spare flops' clock pins were tied low.
 The layout tool's ``check_setup`` then counts each of them as an unclocked register, and
 the placement stage, which requires that check to be clean, stops on them.
 The sign-off's constraint check, run early on the same placed layout with the clock pins
@@ -794,7 +794,7 @@ clock gates.
 
 The specification caps insertion delay at 350 ps to every flop and SRAM clock pin, at
 every corner.
-We planned 120 ps for the trunk, 50 ps for the gates and 100 ps for the leaves at SS,
+The plan gives 120 ps to the trunk, 50 ps to the gates and 100 ps to the leaves at SS,
 270 ps in all.
 On the sign-off's parasitics the routed tree of release 1.1 reaches its latest pin at 323.4
 ps at SS, 245.9 ps at TT and 201.3 ps at FF, which leaves 26.6 ps at SS (record of release
@@ -958,9 +958,14 @@ and the mutant check catches 26 of 30 mutants over all modules and 18 of 20 in c
 logic.
 The six survivors change no output and are listed in the testbench documentation.
 The workload takes 26,421 cycles (``FIGURE block_cycles``) against the target of 27,000.
-On the layout of commit 1f82a23, built from a clean clone, the sign-off command gives
-SIGNOFF PASS, and every own check of the project passes.
-Release 1.0 is commit afabb24, which passes the same way and also passes the release run.
-The lane slack spread is 12.6 ps in the expansion array and 13.2 ps in the projection
-array, against 25 ps, since the ECO stage judges the lanes on the slice check's own timing.
+Release 1.0 is commit afabb24: built from a clean clone, it gives SIGNOFF PASS, every own
+check of the project passes, and it passes the release run.
+Release 1.1 is commit 768e2ac, built and judged the same way: SIGNOFF PASS with 29 checks,
+every own check and read-back passing, and the release run passing with all 14 faults
+caught (record of release 1.1).
+On it the lane slack spread is 21.4 ps in the expansion array and 12.7 ps in the
+projection array, against 25 ps, hold is +31.1 ps at SS and +13.2 ps at FF, and setup at
+SS is +50.3 ps.
+The Liberty views miss the aim of 3 ps against the block's own port slacks at 2 to 6 of
+564 ports per view (Peipus-SE integration notes, section Views).
 The table of runs has the details.

@@ -33,7 +33,7 @@ File                               Contents
 Stand-alone constraints
 -----------------------
 
-Our SDC counts the port budgets from the mean clock arrival at the registers. It sources
+The project's SDC counts the port budgets from the mean clock arrival at the registers. It sources
 the sign-off command's SDC procedures, which pick the register whose clock pin lies nearest
 the mean and name it in every port delay as a reference pin. An integrator has no such
 file, so the delivered files carry plain numbers that count from the clock port
@@ -59,7 +59,7 @@ and replaces each reference pin by its arrival. The late arrival is added to eve
 ``-max`` input delay and taken from every ``-max`` output delay, and the early arrival
 likewise for ``-min``. The arrivals differ by corner, so each mode gets one file per
 corner. The SPEF must be read before the SDC, so that the reference register is picked on
-the routed clock tree. In our first try the SDC came first, and the procedures picked
+the routed clock tree. In a first try the SDC came first, and the procedures picked
 ``u_pool_gate.active_q[0]`` at SS, whose midpoint lay 3.4 ps from the mean (7.2 ps at FF).
 
 ======  ==============================================  =====  =====  =====  ======  ======  ============  =======
@@ -143,7 +143,7 @@ reads the delivered ``func`` SDC of the corner, and compares the worst setup and
 at every port bit with the routed block's own (DEF and SPEF with the project's SDC, one
 OpenSTA session per corner). The model's clock-to-output arcs carry no derate, so the
 SDC's derates must act on the instance as they do on the block's cells. With them, outputs
-agree within 0.8 ps. With the derates taken off the instance (our first try), every output
+agree within 0.8 ps. With the derates taken off the instance (a first try), every output
 came out about 23 ps better in the model. The tolerance is 5 ps, 0.6% of the period. The
 model gives each input pin one capacitance where the block drives the routed input net,
 and the inputs differ most: all twelve port bits that differ by more than 1.6 ps at SS are

@@ -2,7 +2,7 @@ Insertion delay at the slow corner
 ==================================
 
 The first whole sign-off left the latest clock pin at 355.2 ps at SS, 5.2 ps over the
-350 ps limit, at ``u_line_buffer.fresh_q[75]``. We traced that pin's clock on the routed
+350 ps limit, at ``u_line_buffer.fresh_q[75]``. That pin's clock was traced on the routed
 database (``6_final.def`` and ``6_final.spef``, SS, midway between the early and the late
 arrival, as the insertion check takes it):
 
@@ -92,7 +92,7 @@ their clocks. Every lane's worst accumulate path launches at about 300 ps and ca
 about 256 ps (late and early arrival), and the clock's only share is the reconvergence
 credit, 31, 37 or 44 ps by the level of the expansion tree where launch and capture meet.
 Without that difference the spread would be 25.7 ps. Lane 8 is the best lane in every
-build we looked at (123 to 127 ps). The layout tool's timer reads the same layout at 17.9
+build read (123 to 127 ps). The layout tool's timer reads the same layout at 17.9
 ps (lane 8 at 112.9 ps), because it times the OA33x2 and OA331x1 cells on lane 8's path
 about 5 ps slower each than the check's timer, so the ECO's lane rule, which acts above
 20 ps by the layout tool's timer, does not act. Across the builds of this work the spread

@@ -5,13 +5,13 @@ The slice check failed on the routed build of commit 69457cf: the worst accumula
 setup slack of the expansion array's 16 lanes spread over 25.2 ps at SS, against the
 specification's 25 ps. Across the builds of the insertion-delay work the spread had stayed
 between 23.1 and 25.2 ps with no lane logic changed, and lane 8 was always the best lane,
-so we looked for a cause before changing anything.
+so a cause was sought before anything was changed.
 
 Cause
 -----
 
 The layout tool read the same routed layout at 17.9 ps, and its ECO lane rule, which acts
-above 20 ps, did nothing. We ran the slice check's own script in both timers on the same
+above 20 ps, did nothing. The slice check's own script was run in both timers on the same
 files (``6_final.def``, ``6_final.spef``, the same Liberty set and constraints) and reported
 lane 8's worst path in each. The paths were identical, cell for cell, and so were every
 load and slew, but two arcs differed:
@@ -87,6 +87,6 @@ Projection spread              15.1 ps         13.2 ps
 =============================  ==============  ==============
 
 Hold at FF is still set by ``s_axis_tdata[22]`` into ``u_stream_in.slot[0].beat_q[22]``
-at +3.9 ps, above the +2 ps at which we would add port-input hold repair. The other
+at +3.9 ps, above the +2 ps at which port-input hold repair would be added. The other
 sign-off checks, the insertion check and the hand-off views were not run on this layout;
 the closing run covers them.

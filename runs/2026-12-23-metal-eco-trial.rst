@@ -1,7 +1,7 @@
 Metal-only ECO trial
 ====================
 
-We tried the metal-only ECO stage once on the routed block of commit 192e1c1, which has
+The metal-only ECO stage was tried once on the routed block of commit 192e1c1, which has
 the spare cells. The change puts a pair of spare inverters into one net, so the function
 stays the same. The trial does not ship, and the release is built without it.
 
@@ -49,7 +49,7 @@ The first sign-off run had ``except = ["spare*"]`` under ``[frozen]`` and failed
            fail listed: 1 frozen.except names that match no change: spare*
 
 The base layers showed no change at all, because the trial only moves pins. An
-exception that matches nothing is refused, so we took it out. The configuration then
+exception that matches nothing is refused, so it was taken out. The configuration then
 holds the spare cells to the base layers too.
 
 Verdict

@@ -142,7 +142,7 @@ the record of the lane spread, so the build repeated exactly on the new machine.
 Own checks on the sign-off's parasitics
 ---------------------------------------
 
-The insertion and slice checks read the flow's SPEF. We ran both by hand on the same
+The insertion and slice checks read the flow's SPEF. Both were also run by hand on the same
 build with the sign-off's own SPEF of each corner (``CHECK_SPEF``):
 
 .. code-block:: text

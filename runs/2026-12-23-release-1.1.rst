@@ -6,7 +6,7 @@ the NPU top, timing views that agree with the sign-off, spare cells for metal-on
 design rules in the constraints, scan-shift timing views, and figures that say what was
 measured. The RTL is the frozen one of 83e3fc4.
 
-The closing run built the block from a clean clone of commit 17f294f with an empty
+The closing run built the block from a clean clone of commit 768e2ac with an empty
 ``build/`` (a link to a new folder under ``/var/cache``), and ran on that one routed
 database, at eight threads:
 
@@ -15,9 +15,11 @@ database, at eight threads:
    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"
    make handoff NUM_CORES=8
    make handoff-check NUM_CORES=8
-   signoff run signoff/peipus_se.toml --release -j 8 --out build/signoff_release
+   signoff run signoff/peipus_se.toml --release -j 8
 
-``make signoff`` took 21 minutes, ``make handoff`` 6.5, ``make handoff-check`` 7 and the release run 16.5.
+``make signoff`` took 21.5 minutes, ``make handoff`` 6.5, ``make handoff-check`` 8.5 and the release run 23. The release run wrote into
+``build/signoff``, the sign-off's default folder, after ``make handoff`` had copied the
+sign-off's parasitics from it.
 
 Verdicts
 --------
@@ -25,13 +27,21 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-   SIGNOFF FAIL peipus_se (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The release run failed on one fault. ``insertion_slow_clock_trunk`` could not be planted:
-its script searches the layout's SPEF for the resistors of ``clock_root_clk`` by the layout
-tool's naming, and that SPEF is now the sign-off's extraction, which names nets through its
-name map (``no resistor of clock_root_clk found``). The script must be mended and the
-release run repeated. The other 13 faults were caught.
+The release run caught all 14 faults (``faults``: 14 of 14 items passed), the trunk fault
+``insertion_slow_clock_trunk`` among them, and every own check and read-back passed.
+
+A first closing run, on commit 17f294f, gave the same first verdict and failed the release
+run on one fault: ``insertion_slow_clock_trunk`` could not be planted, since its script read
+the resistor lines of ``clock_root_clk`` without the space that the sign-off's extraction
+writes at their end (``no resistor of clock_root_clk found``). The sign-off rightly counted
+that as no catch. Commit 768e2ac mends that script and changes nothing else. Its build gave
+the same DEF, netlist, views, abstract and SPEF (the date line aside) as that of 17f294f,
+and a GDS that KLayout's layout comparison finds identical, and the sign-off's figures of
+the two runs are equal but for the RTL simulation time. On the layout of 17f294f the mended
+fault scaled the 7 resistors of ``clock_root_clk`` by four and the insertion check failed at
+SS with 376.7 ps against 350.
 
 Hold margin
 -----------
@@ -123,10 +133,12 @@ the functional views.
 DRC coverage
 ------------
 
-The sign-off's own draw and draws with ``--seed 1`` and ``--seed 2`` each read 68 of the
-336 windows of 10 um, and found no violation (stock markers aside). Identified by the
-extent of their V0 and V1 shapes, the three draws covered 139 distinct windows. Draws 3 and 4
-were started and had not ended when this record was written.
+The sign-off's own draw and draws with ``--seed 1`` to ``--seed 4`` (each
+``signoff run signoff/peipus_se.toml --only drc --seed N -j 3`` with its own ``--out``, on the
+build of 17f294f, whose GDS equals that of 768e2ac) each read 68 of the 336 windows of
+10 um, and found no violation (stock markers aside). Identified by the extent of their V0
+and V1 shapes in each window's GDS, the five draws covered 178 distinct windows; the other
+158 windows were not checked by the deck.
 
 Scale latency
 -------------
@@ -149,16 +161,15 @@ Manifest
 
    Peipus-SE (peipus_se) hand-off views
    
-   Commit: 17f294f58378989242decabadfb4cd2865ef489a
-   Working tree: uncommitted changes, 1 tracked files changed, 0 untracked
-     changed    runs/signoff.csv
+   Commit: 768e2acaaab7fe357b8b8162730f7a2c8af20ca0
+   Working tree: clean
    Build: build/peipus_se/results
    Build inputs that differ from this checkout: none
-   
+
           bytes  sha256                                                            file
-       82747250  46d48b9613773b5b7621fddbbed6120825c1cb6b555e28feeecf3e8f28c78b5c  peipus_se.gds
+       82747250  253524ba8a64e1b6b71df90ee6e129dc79c7d7333a5d90fbcdf9cef6d6532268  peipus_se.gds
           46965  c8d14a0b165586397b97b5cf271a08673a037855af1aa4eb5f79a935bb050616  peipus_se.lef
-       96365167  53326e3c2d1c7a2b15fefa0ded9ba27ab83cfc97172417a6799a8f1e7bf71677  peipus_se.spef
+       96365167  55dd71d8123fb7586e1a37bc0ba5cd85e348bd97f90ef45129c17594c5b16ac6  peipus_se.spef
         8842824  8ebe860c696331d34926c3b4c4b2449c8af127cf908ea40cdcdaab2c16a7e811  peipus_se.v
          768296  92679fd41c7033d075013b2d5a5f443067c040b9580a83acaf28fc13c84777d8  peipus_se_fast.lib
           90198  a45027a78c7c4b161092f6c7e122901e5a3148c1122ad9333a31937fe779778b  peipus_se_func_fast.sdc

@@ -10,7 +10,7 @@ it measured the first scale of a word and skipped a read that it could not obser
 Cause
 -----
 
-We printed the pooling and gate unit's lane pipeline for both reads. A scale word feeds
+The pooling and gate unit's lane pipeline was printed for both reads. A scale word feeds
 three channels (two in words 4 and 5) in consecutive cycles from the scale word register,
 so its scales reach ``operand_q`` after 5, 6 and 7 cycles. A zero depthwise output gives
 a zero operand with any scale, and a small one can give the same rounded operand for a

@@ -3,8 +3,8 @@ Spare cells in the base layers
 
 The placement stage now adds 39 groups of 18 LVT spare cells (702 cells, 86.4 um2), so
 that a fix after the base layers are frozen can be made in metal alone (plan, section
-Spare cells). We built the block with them from commit 192e1c1 (``make final views
-NUM_CORES=4``, 1.5 minutes) and ran the sign-off checks that the layout can change:
+Spare cells). The block was built with them from commit 192e1c1 (``make final views
+NUM_CORES=4``, 1.5 minutes), followed by the sign-off checks that the layout can change:
 
 .. code-block:: sh
 
@@ -53,7 +53,7 @@ record are those of the spare build of 192e1c1.
 Tied clock pins
 ---------------
 
-We first tied the spare flops' clock pins low. The layout tool's ``check_setup`` then
+In a first build the spare flops' clock pins were tied low. The layout tool's ``check_setup`` then
 reported ``There are 66 unclocked register/latch pins`` (a test with 33 groups), which
 stops the placement stage. The spare flops are therefore clocked like any register. An
 early sign-off run on the placed layout with the 78 clock pins tied again

@@ -11,12 +11,12 @@ The block is one flat ASAP7 macro with ten SRAMs, clocked by `core_clk` at 893 p
 
 The picture is the floorplan of the routed block (153.0 x 199.0 um core, west edge on the left):
 the ten SRAM macros outlined and named, the placed cells coloured by unit, and the 16 slice columns of the expansion and projection arrays.
-`make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of release 1.0.
+`make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of release 1.1 (commit 768e2ac).
 
 ## Targets and results
 
 Figures come from release 1.1: `make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone
-of commit 17f294f with an empty `build/`, which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record`
+of commit 768e2ac with an empty `build/`, which builds RTL to GDS and the views, runs `signoff run signoff/peipus_se.toml --record`
 and then `make checks`, followed on the same build by `make handoff`, `make handoff-check` and the release run
 (record: `runs/2026-12-23-release-1.1.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
@@ -40,36 +40,33 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | Die area | at most 32,000 um2 | 31,992 um2 (157.356 x 203.310 um) | sign-off goal `die_area_um2` |
 | Cells | about 49,000 planned, 98,000 ceiling | 52,700 synthesized, 70,300 placed with taps, fill and 702 spare cells | sign-off `size`, `placement` |
 | Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | sign-off `routing` |
-| DRC and LVS | clean | 0 violations in 139 distinct 10 um windows of 336, over the sign-off's own draw and two more (`--seed 1`, `--seed 2`); LVS clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | 0 violations in 178 distinct 10 um windows of 336, over the sign-off's own draw and four more (`--seed 1` to `--seed 4`, run on the first build of 17f294f, whose GDS KLayout finds identical); the other 158 windows were not checked; LVS clean | sign-off `drc`, `lvs` |
 | Scan chains | full scan | 8 chains, 13,513 flops, flush passes | `make scan-flush`, `make check-floorplan` |
 | Control outputs known after reset (four-state) | none unknown | pass | `make -f tools/sim.mk reset-check` |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.6% and 98.4%, 26 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
 | Spare cells for metal-only fixes | about 1% of the cells | 702 in 39 groups (1.0% of placed cells), utilization 58.63% without and 58.92% with them | `reports/3_spares.rpt` of the build |
 | Liberty views against the sign-off's port slacks | within 3 ps | no view kinder than 5 ps or harsher than 10 ps; 2 to 6 of 564 port slacks more than 3 ps apart (not met, see Status) | `make handoff-check` |
 | Outline and pin shapes as release 1.0 | unchanged | unchanged (abstract LEFs compared) | release record |
-| Own checks seen to fail on a bad input | every own check | 13 of 14 caught; `insertion_slow_clock_trunk` could not be planted (see Status) | sign-off `faults` |
+| Own checks seen to fail on a bad input | every own check | 14 of 14 caught | sign-off `faults` (release run) |
 
-The hold figure at FF is at the write data of `u_weights_depthwise`, whose timing view is typical only.
-The insertion check reads the flow's parasitics. On the sign-off's own extraction of the same layout the latest
-clock pin is at 333.8 ps SS, 263.1 ps TT and 221.6 ps FF, because that extraction gives the wide clock trunk
-the resistance of a minimum-width wire (section Clock of the integration notes).
+The hold figure at FF is at the write data of `u_weights_gate_expand`, whose timing view is typical only.
+The insertion check reads the SPEF of the layout, which is the sign-off's own extraction, written by the flow
+the same way (section Clock of the integration notes).
 
 ## Status
 
 | Release | Commit | Verdicts |
 |---|---|---|
 | 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
-| 1.1 | 17f294f | SIGNOFF PASS (29 checks), release run FAIL: 13 of 14 faults caught, one fault's build could not run |
+| 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 
-**Release 1.1 is commit 17f294f, and it is not yet signed off for release.** From a clean clone of it with an empty `build/`, `make signoff` gave
+**Release 1.1 is commit 768e2ac, and it is signed off.** From a clean clone of it with an empty `build/`, `make signoff` gave
 `SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record` with every own check passing,
 `make handoff` and `make handoff-check` passed, and `signoff run signoff/peipus_se.toml --release` gave
-`SIGNOFF FAIL peipus_se (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels`.
-The fault `insertion_slow_clock_trunk` could not be planted: its script looks for the resistors of `clock_root_clk`
-in the layout's SPEF by the layout tool's net naming, and the SPEF is now the sign-off's extraction, which names nets
-through its name map. Its build stopped with `no resistor of clock_root_clk found`, which the sign-off rightly counts as
-no catch. The script must be mended and the release run repeated; every other fault was caught.
-The later commits change only documents and `runs/`. Release 1.0 stays buildable from its commit.
+`SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with all 14 faults caught.
+A first release run on commit 17f294f failed on the fault `insertion_slow_clock_trunk`, whose script could not read the
+resistor lines of the sign-off's extraction; 768e2ac mends that script alone and builds the same layout (run record).
+Later commits change only documents and `runs/`. Release 1.0 stays buildable from its commit.
 
 Closed in release 1.1: hold of at least 8 ps at SS and FF in both modes, inside the block and at every port,
 with the ECO repairing on the sign-off's own extraction; a clock trunk at the default width, which both extractions
@@ -79,15 +76,20 @@ a metal-only ECO stage, tried once (`runs/2026-12-23-metal-eco-trial.rst`); desi
 scan-shift Liberty views; DRC coverage stated; the scale-latency check reporting its worst read.
 
 Open, and written down where it is measured:
-the release run fails on the fault `insertion_slow_clock_trunk` (above);
 the Liberty views miss the aim of 3 ps against the sign-off's own port slacks at a few ports (2 to 6 of 564 slacks
 per view, at most 9.5 ps harsher and 3.7 ps kinder), because the timing model cannot remove clock reconvergence
 pessimism, so the read-back holds them to 5 ps kinder and 10 ps harsher (integration notes, section Views);
 this item cannot stand on `signoff/pending`, whose locked copy takes only rows of the sign-off command's own tool faults;
+the spare cells have no `[[allow]]` entry in the sign-off configuration, since `structure` flags nothing on them and an
+entry would waive nothing; the metal-only ECO trial ran on the spare-cell build before the last trunk and hold changes,
+not on the release layout, and its configuration has no `except = ["spare*"]`, which the sign-off refuses where it
+matches no change;
 the SRAM views are typical only, so SRAM paths, power and IR drop are estimates;
 six mutants survive and change no output (listed in `tb/README.rst`);
-the sign-off's DRC reads windows, and 139 of the 336 were read in the three draws of release 1.1;
-dynamic IR drop and flat timing at the NPU top were not run.
+the sign-off's DRC reads windows, and 178 of the 336 were read in the five draws on this layout, so 158 were not checked;
+dynamic IR drop and flat timing at the NPU top were not run;
+a scan of the tree for repeated code finds repeats mainly in the frozen RTL (the lane modules and SRAM wrappers) and in
+the opening lines shared by the layout stage scripts and the check scripts, which were left as they are.
 
 The RTL is frozen at commit 83e3fc4. Any later RTL change needs a reason from a report, a review or a failing test.
 
