@@ -1,7 +1,7 @@
 Metal-only ECO trial
 ====================
 
-The metal-only ECO stage was tried once on the routed block of commit 192e1c1, which has
+The metal-only ECO stage was tried on the routed block of commit 192e1c1, which has
 the spare cells. The change puts a pair of spare inverters into one net, so the function
 stays the same. The trial does not ship, and the release is built without it.
 
@@ -77,6 +77,38 @@ cells_moved        0
 nets_rerouted      4
 =================  =====
 
+Second trial, on the release-1.1 layout
+---------------------------------------
+
+The same commands ran again on the routed block of release 1.1, the build of the release
+run of commit 768e2ac, with its own ``--out``. The trial script picked another net on that
+layout:
+
+.. code-block:: text
+
+   metal eco: before the change, worst setup slack 43.1 ps, hold 13.1 ps
+   trial: net _044879_ into _085057_/B, setup slack 409.0 ps, hold slack 105.5 ps, group grid_4_0 at 0.3 um
+   metal eco: spare_grid_4_0_INVx2_0/A from spare_grid_4_0_low_0 to _044879_
+   metal eco: spare_grid_4_0_INVx2_1/A from spare_grid_4_0_low_0 to spare_grid_4_0_INVx2_0_Y
+   metal eco: _085057_/B from _044879_ to spare_grid_4_0_INVx2_1_Y
+   metal eco: 4 nets to route again: _044879_ spare_grid_4_0_low_0 spare_grid_4_0_INVx2_0_Y spare_grid_4_0_INVx2_1_Y
+   metal eco: 0 violations left by the router
+   metal eco: after the change, worst setup slack 43.1 ps, hold 13.1 ps
+
+The slacks are the flow's, on the flow's timing of the copy.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 161 s
+   PASS  lvs          7 of 7 items passed, 214 s
+   PASS  routing      6 of 6 items passed, 377 s
+   PASS  drc          3 of 3 items passed, 891 s
+   SIGNOFF PARTIAL peipus_se_eco_trial (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+``base_layers``, ``pins`` and ``outline`` each gave ``0 changes``; cells added, removed,
+resized and moved 0 each, 4 nets rerouted, 0 router and 0 DRC violations. The release
+ships without the change.
+
 Not checked
 -----------
 
@@ -84,5 +116,5 @@ The trial was not timed by the sign-off, and it was not run through equivalence,
 simulation, the bench or the own checks. The routed figures above are the flow's. DRC ran
 on the sign-off's usual 68 of 336 windows, and these may not cover the changed nets.
 Because the base layers were kept whole, the trial's sign-off has no ``except`` entry,
-so any change to a spare cell's placement would fail it. Only one change was tried:
+so any change to a spare cell's placement would fail it. Only one kind of change was tried, once on each layout:
 no spare flop, no gate that uses its ties, and no change near a macro.

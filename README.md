@@ -72,7 +72,7 @@ Closed in release 1.1: hold of at least 8 ps at SS and FF in both modes, inside 
 with the ECO repairing on the sign-off's own extraction; a clock trunk at the default width, which both extractions
 read alike, and timing views and the SPEF written from the sign-off's extraction; the SRAMs' setup and hold
 requirements derated by 10%; the outline and every pin shape kept from release 1.0; 702 spare cells in 39 groups and
-a metal-only ECO stage, tried once (`runs/2026-12-23-metal-eco-trial.rst`); design rules in each mode's SDC;
+a metal-only ECO stage, tried on the spare-cell build and on the release layout (`runs/2026-12-23-metal-eco-trial.rst`); design rules in each mode's SDC;
 scan-shift Liberty views; DRC coverage stated; the scale-latency check reporting its worst read.
 
 Open, and written down where it is measured:
@@ -81,9 +81,9 @@ per view, at most 9.5 ps harsher and 3.7 ps kinder), because the timing model ca
 pessimism, so the read-back holds them to 5 ps kinder and 10 ps harsher (integration notes, section Views);
 this item cannot stand on `signoff/pending`, whose locked copy takes only rows of the sign-off command's own tool faults;
 the spare cells have no `[[allow]]` entry in the sign-off configuration, since `structure` flags nothing on them and an
-entry would waive nothing; the metal-only ECO trial ran on the spare-cell build before the last trunk and hold changes,
-not on the release layout, and its configuration has no `except = ["spare*"]`, which the sign-off refuses where it
-matches no change;
+entry would waive nothing; the metal-only ECO trial's configuration has no `except = ["spare*"]`, which the sign-off refuses where it
+matches no change, and the trial was judged by frozen, routing, DRC and LVS only (SIGNOFF PARTIAL, 4 passed, on the
+spare-cell build and again on the release-1.1 layout);
 the SRAM views are typical only, so SRAM paths, power and IR drop are estimates;
 six mutants survive and change no output (listed in `tb/README.rst`);
 the sign-off's DRC reads windows, and 178 of the 336 were read in the five draws on this layout, so 158 were not checked;
