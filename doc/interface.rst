@@ -25,7 +25,7 @@ Port               Dir   Bits   Function
 ``m_axis_tlast``   out   1      Last beat of an output packet
 ``m_axis_tready``  in    1      The host takes the output beat
 ``done``           out   1      One-cycle pulse when the status beat of a job is accepted
-``irq``            out   1      Set with ``done`` when the job had an error, cleared by ``irq_clear``
+``irq``            out   1      Set with ``done`` when the job had an error or asked for it, cleared by ``irq_clear``
 ``irq_clear``      in    1      Clears ``irq``; a set in the same cycle wins
 ``scan_en``        in    1      Scan shift enable, 0 in mode ``func``
 ``scan_in``        in    8      Scan chain inputs
@@ -79,6 +79,7 @@ Bits       Field                 Range
 55:48      ``strips``            Column strips per pass, 1 to 255
 64         ``relu_expansion``    ReLU after the expansion requantizer
 65         ``relu_depthwise``    ReLU after the depthwise requantizer
+66         ``irq_on_done``       Set ``irq`` at the end of the job, from release 1.2
 76:72      ``pool_shift``        Shift S of the pooled-sum mean
 95:80      ``pool_multiplier``   Multiplier M of the pooled-sum mean
 =========  ====================  ===============================================
@@ -215,8 +216,23 @@ Bits       Field
 All other bits are 0.
 A job without an error has a status beat of 8'h5E in bits 127:120 and zeros elsewhere.
 ``done`` is high for the one cycle after the edge that takes the status beat.
-``irq`` is set at that same edge if bit 7 is set, and stays set until ``irq_clear`` is
-high at an edge while no new set comes.
+``irq`` is set at that same edge if bit 7 is set or the job's ``irq_on_done`` is 1, and
+stays set until ``irq_clear`` is high at an edge while no new set comes.
+Before release 1.2 ``irq`` was set only by bit 7, and with ``irq_on_done`` at 0 the block
+behaves as release 1.1 did.
+
+The job's ``irq_on_done`` is the descriptor bit of the last ``JOB`` packet accepted before
+that status beat is taken.
+Three properties of the input side make one register enough:
+
+- The next ``JOB`` header, an order-error ``JOB`` included, is held with ``s_axis_tready``
+  low until the running job's status beat has been taken, and its descriptor beat comes at
+  least five edges after that, so the running job's bit is still in place when its status
+  beat is taken.
+- Every aborted job has bit 7 set, so its ``irq`` does not depend on the bit.
+- After a reset no status beat without an error can be taken before a descriptor has been
+  accepted, because a job with no error needs its ``JOB`` packet and every strip.
+
 
 Output packets
 --------------
