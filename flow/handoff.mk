@@ -20,6 +20,15 @@ HANDOFF_FILES = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HAND
 
 .PHONY: handoff handoff-parasitics handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc
 
+# Release 1.2 ships the ECO's database, so these targets run on it, with the sign-off parasitics
+# of the ECO's configuration. HANDOFF_DATABASE=block hands off the routed block itself.
+HANDOFF_DATABASE ?= eco
+ifeq ($(HANDOFF_DATABASE),eco)
+handoff handoff-parasitics handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc:
+	@$(eco_make) HANDOFF_DATABASE=block SIGNOFF_PARASITICS=build/signoff/$(DESIGN_TOP)_eco/parasitics \
+	    HANDOFF_BASE_LEF=$(RESULTS)/$(DESIGN_TOP).lef $@
+else
+
 handoff: $(HANDOFF_FILES) handoff-parasitics
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(RESULTS) > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
@@ -104,9 +113,16 @@ handoff-check:
 
 lef_check = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/readback_lef_gds.py $(abspath $(1)) $(abspath $(2))
 
+# With HANDOFF_BASE_LEF, the abstract must also equal that release's line for line.
+HANDOFF_BASE_LEF ?=
+lef_base_check = if cmp -s $(HANDOFF_BASE_LEF) $(HANDOFF)/$(DESIGN_TOP).lef; then \
+    echo "PASS lef: equal to $(HANDOFF_BASE_LEF) line for line"; \
+    else echo "FAIL lef: differs from $(HANDOFF_BASE_LEF)"; diff $(HANDOFF_BASE_LEF) $(HANDOFF)/$(DESIGN_TOP).lef | head -20; exit 1; fi
+
 handoff-check-lef: | $(HANDOFF_CHECK)
 	@status=0; \
 	$(call verdict,$(call lef_check,$(HANDOFF)/$(DESIGN_TOP).lef,$(HANDOFF)/$(DESIGN_TOP).gds),$(HANDOFF_CHECK)/lef_gds.log); \
+	$(if $(HANDOFF_BASE_LEF),$(call verdict,$(lef_base_check),$(HANDOFF_CHECK)/lef_base.log);) \
 	exit $$status
 
 # The Liberty check compares with the routed block's own port slacks under the same mode's constraints,
@@ -146,3 +162,4 @@ handoff-check-sdc: | $(HANDOFF_CHECK)
 	    done; \
 	done; \
 	exit $$status
+endif

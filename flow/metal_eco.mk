@@ -38,3 +38,60 @@ $(ECO_SOURCE)/applied: $(RESULTS)/eco_source.inputs
 	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@sha256sum $(ECO_PATCHES) > $@
+
+# Release 1.2: synthesis of the patched copy, the reference netlist of the ECO's equivalence
+ECO_SYNTH_BUILD = $(BUILD)/eco_synth
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-synth eco eco-checks eco-check-floorplan
+
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory BUILD=$(ECO_SYNTH_BUILD) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+# Release 1.2: the change on a copy of release 1.1's routed database
+# The results folder has the block's file names, so that extraction, timing, views, hand-off
+# and the own checks run on it as on the block, with BUILD pointing at it. make is told that
+# its 6_final.odb is given, so that it never rebuilds that from a synthesis of its own.
+ECO_BUILD = $(BUILD)/eco
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_STAGE = $(ECO_BUILD)/stage
+ECO_SCRIPT = eco/irq_on_done.tcl
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/scan_chains.tsv $(RESULTS)/spare_map.tsv \
+    $(RESULTS)/1_synth.v $(RESULTS)/slices.tsv $(RESULTS)/slice_registers.tsv \
+    flow/7_metal_eco.tcl $(ECO_SCRIPT) flow/settings.tcl flow/gds_merge.py $(SDC_FUNC)
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/eco.inputs: $(ECO_INPUTS) FORCE
+	@mkdir -p $(ECO_RESULTS)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/eco.inputs
+	@echo "metal ECO of release 1.2, log in $(ECO_STAGE)/7_metal_eco.log"
+	@rm -rf $(ECO_STAGE) && mkdir -p $(ECO_STAGE)
+	@cp $(RESULTS)/6_final.odb $(ECO_STAGE)/start.odb
+	@cp $(RESULTS)/6_final.def $(ECO_STAGE)/start.def
+	@ECO_DIR=$(abspath $(ECO_STAGE)) ECO_CHANGE=$(abspath $(ECO_SCRIPT)) $(call layout_command,7_metal_eco) \
+	    > $(ECO_STAGE)/7_metal_eco.log 2>&1 || { tail -20 $(ECO_STAGE)/7_metal_eco.log; exit 1; }
+	@for kind in def v gds; do cp $(ECO_STAGE)/7_metal_eco.$$kind $(ECO_RESULTS)/6_final.$$kind; done
+	@cp $(ECO_STAGE)/scan_chains.tsv $(ECO_STAGE)/spare_use.tsv $(ECO_RESULTS)/
+	@cp $(RESULTS)/1_synth.v $(RESULTS)/slices.tsv $(RESULTS)/slice_registers.tsv $(ECO_RESULTS)/
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if (FNR > 1) use[$$2] = $$6; next } \
+	    FNR == 1 { print $$0, "use"; next } { print $$0, ($$2 in use) ? use[$$2] : "free" }' \
+	    $(ECO_STAGE)/spare_use.tsv $(RESULTS)/spare_map.tsv > $(ECO_RESULTS)/spare_map.tsv
+	@cp $(ECO_STAGE)/7_metal_eco.odb $@
+
+# Extraction, final timing and views of the ECO's database
+eco: $(ECO_RESULTS)/6_final.odb
+	@$(eco_make) $(ECO_RESULTS)/6_final.spef report views
+
+# The project's own checks on the ECO's database, which is what ships
+eco-checks: eco
+	status=0; \
+	$(eco_make) DESIGN_JSON=eco/design.json checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	exit $$status
+
+eco-check-floorplan:
+	FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(ECO_RESULTS)) DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
+	    openroad -exit -no_init scripts/check_floorplan.tcl

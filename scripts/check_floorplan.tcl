@@ -277,18 +277,26 @@ foreach port [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level > $highest_level} {
-            lappend wrong "[$net getName] wired on [[$shape getTechLayer] getName]"
+# Signal wiring, read from the DEF's NETS section, which a placed DEF leaves empty
+set source [open $::env(DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $source line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+    } elseif {$in_nets} {
+        regexp {^\s*- (\S+)} $line -> net_name
+        foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $line] {
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL" || [$layer getRoutingLevel] > $highest_level} {
+                lappend wrong "$net_name wired on $layer_name"
+            }
         }
     }
 }
+close $source
 foreach supply {VDD VSS} {
     set net [$block findNet $supply]
     set top 0
@@ -366,10 +374,21 @@ proc port_behind {net} {
     return ""
 }
 
-# Spare flops stay out of the chains
+# Free spare flops stay out of the chains
+# A spare flop whose D input a change has taken off its tie cell is a functional flop, and must
+# be on a chain like any other.
+proc free_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![free_spare $inst]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -394,8 +413,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             break
         }
         set flop [[lindex $next 0 0] getInst]
-        if {[string match spare_* [$flop getName]]} {
-            lappend chain_faults "chain $chain takes the spare flop [$flop getName]"
+        if {[free_spare $flop]} {
+            lappend chain_faults "chain $chain takes the free spare flop [$flop getName]"
             break
         }
         dict incr scan_flops [$flop getName]

@@ -21,7 +21,7 @@ cd $root
 # Sources from the design description
 package require json
 if {[catch {
-    set source [open design.json]
+    set source [open [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]]
     set design [json::json2dict [read $source]]
     close $source
     set sources [concat [dict get $design files] [dict get $design bench files] scripts/scale_latency_tb.sv]

@@ -99,16 +99,22 @@ foreach chain [lsort -integer [dict keys $stitched]] {
     incr traced_count [llength $flops]
 }
 
-# Every scan flop of the netlist on some chain, but the spare flops, which stay out of the chains
+# Every scan flop of the netlist on some chain, but the free spare flops, whose D input is still
+# on a tie cell. A spare flop that a change has put to use counts like any other.
 set scan_flops 0
 set spare_flops 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-    if {[string match spare_* [get_full_name $cell]]} { incr spare_flops } else { incr scan_flops }
+    set free 0
+    if {[string match spare_* [get_full_name $cell]]} {
+        set tie [get_pins -quiet -of_objects [get_nets -of_objects [cell_pin $cell D]] -filter "direction == output"]
+        set free [expr {[llength $tie] == 1 && [string match TIE* [get_property [get_cells -of_objects $tie] ref_name]]}]
+    }
+    if {$free} { incr spare_flops } else { incr scan_flops }
 }
 if {$scan_flops != $traced_count} {
     error "handoff_scan_chains: $scan_flops scan flops in the netlist, $traced_count on the chains"
 }
-puts "handoff_scan_chains: $traced_count flops on the chains, $spare_flops spare flops outside them"
+puts "handoff_scan_chains: $traced_count flops on the chains, $spare_flops free spare flops outside them"
 
 # Order of the flops
 set table [open $output_dir/scan_chains.tsv w]

@@ -1,6 +1,6 @@
 # Deliberate test bug for check-floorplan: u_weights_reduce placed unmirrored in the placed DEF
 
-set def build/peipus_se/results/3_place.def
+set def [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results/3_place.def"}]
 
 # The copy goes to a new file that replaces the old one, so a build folder of links is not written through.
 set source [open $def]

@@ -1,6 +1,8 @@
 # Deliberate test bug for check-insertion: the clock trunk gets four times its resistance in the routed SPEF
 
-set spef build/peipus_se/results/6_final.spef
+set results [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results"}]
+
+set spef $results/6_final.spef
 set net clock_root_clk
 set factor 4.0
 

@@ -1,6 +1,8 @@
 # Deliberate test bug for check-slices: a register of expansion lane 5 moved into lane 6's column
 
-set def build/peipus_se/results/6_final.def
+set results [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results"}]
+
+set def $results/6_final.def
 set register {u_expansion_array.lane\[5\].u_lane.accumulator_q\[7\]$_DFFE_PP_}
 set shift 3500
 

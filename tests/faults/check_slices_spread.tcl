@@ -1,7 +1,9 @@
 # Deliberate test bug for check-slices: the data nets of expansion lane 3's accumulator carry forty times their capacitance
 
-set def build/peipus_se/results/6_final.def
-set spef build/peipus_se/results/6_final.spef
+set results [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results"}]
+
+set def $results/6_final.def
+set spef $results/6_final.spef
 set register_pattern {^u_expansion_array\.lane\\\[3\\\]\.u_lane\.accumulator_q\\\[\d+\\\]\$_DFFE_PP_$}
 set factor 40.0
 

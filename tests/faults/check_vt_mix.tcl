@@ -1,6 +1,8 @@
 # Deliberate test bug for check-vt-mix: every LVT buffer and inverter of the routed DEF made SLVT
 
-set def build/peipus_se/results/6_final.def
+set results [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results"}]
+
+set def $results/6_final.def
 
 # The copy goes to a new file that replaces the old one, so a build folder of links is not written through.
 set source [open $def]

@@ -1,7 +1,9 @@
 # Deliberate test bug for scan-flush: chain 3 skips its flop 100 in the routed netlist
 
-set netlist build/peipus_se/results/6_final.v
-set chain_table build/peipus_se/results/scan_chains.tsv
+set results [expr {$argc ? [lindex $argv 0] : "build/peipus_se/results"}]
+
+set netlist $results/6_final.v
+set chain_table $results/scan_chains.tsv
 set chain 3
 set skipped 100
 
