@@ -119,15 +119,22 @@ model-test:
 
 ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage
 	$(MAKE) ci-flow
 
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.
+# Release 1.1's block is signed off first, then the release 1.2 ECO on its database, which ships.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 signoff: final report views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco || exit 1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Picture of the routed block for the README

@@ -95,3 +95,18 @@ eco-checks: eco
 eco-check-floorplan:
 	FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(ECO_RESULTS)) DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Timing of the paths that the change made, in each mode at SS and FF
+eco-paths: | $(ECO_BUILD)/reports
+	status=0; \
+	for mode in func scan_shift; do \
+	    for corner in slow fast; do \
+	        $(check_environment) RESULTS=$(abspath $(ECO_RESULTS)) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            openroad -exit -no_init -threads $(NUM_CORES) scripts/eco_paths.tcl > $(ECO_BUILD)/reports/eco_paths_$${mode}_$$corner.rpt 2>&1 || status=1; \
+	        grep '^eco_paths:' $(ECO_BUILD)/reports/eco_paths_$${mode}_$$corner.rpt || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+$(ECO_BUILD)/reports:
+	mkdir -p $@
