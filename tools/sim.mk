@@ -2,6 +2,7 @@
 
 BENCH_BUILD ?= build/tb
 RESET_CHECK_SEED ?= 1
+DESIGN_JSON ?= design.json
 
 # Four-state reset check: registers start unknown, and no control output may stay
 # unknown once the minimum reset has ended. Poppy's exit status alone is not enough,
@@ -9,8 +10,8 @@ RESET_CHECK_SEED ?= 1
 .PHONY: reset-check
 reset-check:
 	mkdir -p $(BENCH_BUILD)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_BUILD)/reset_check.f
-	python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' > $(BENCH_BUILD)/reset_check.period
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_BUILD)/reset_check.f
+	python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])' > $(BENCH_BUILD)/reset_check.period
 	poppy sim -f $(BENCH_BUILD)/reset_check.f --top peipus_se_tb --seed $(RESET_CHECK_SEED) \
 	  +test=reset_known +period_ns=$$(cat $(BENCH_BUILD)/reset_check.period) > $(BENCH_BUILD)/reset_check.log 2>&1; \
 	  status=$$?; \
