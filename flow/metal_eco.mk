@@ -38,3 +38,13 @@ $(ECO_SOURCE)/applied: $(RESULTS)/eco_source.inputs
 	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@sha256sum $(ECO_PATCHES) > $@
+
+# Mutants of the release 1.2 change, each built in its own copy of the change's sources
+# The target fails unless the change's testbench catches every one of them.
+ECO_MUTANTS ?= $(wildcard tests/eco_mutants/*.patch)
+
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_SOURCE)/applied
+	@rm -rf $(BUILD)/eco_mutants && mkdir -p $(BUILD)/eco_mutants
+	@sh scripts/eco_mutants.sh eco/design.json $(BUILD)/eco_mutants $(ECO_MUTANTS)
