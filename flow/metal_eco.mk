@@ -110,3 +110,13 @@ eco-paths: | $(ECO_BUILD)/reports
 
 $(ECO_BUILD)/reports:
 	mkdir -p $@
+
+# Mutants of the release 1.2 change, each built in its own copy of the change's sources
+# The target fails unless the change's testbench catches every one of them.
+ECO_MUTANTS ?= $(wildcard tests/eco_mutants/*.patch)
+
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_SOURCE)/applied
+	@rm -rf $(BUILD)/eco_mutants && mkdir -p $(BUILD)/eco_mutants
+	@sh scripts/eco_mutants.sh eco/design.json $(BUILD)/eco_mutants $(ECO_MUTANTS)
