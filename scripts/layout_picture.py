@@ -24,6 +24,33 @@ for path in (def_path, slice_map, lef_dir):
     if not os.path.exists(path):
         raise RuntimeError("picture: %s not found" % path)
 
+# Spare cells used by a metal-only change
+# A list that is given but cannot be read stops the picture, so that it never goes out without the change.
+used_path = arguments.get("used")
+used = {}
+if used_path is not None:
+    if not os.path.isfile(used_path):
+        raise RuntimeError("picture: used list %s not found" % used_path)
+    with open(used_path) as source:
+        records = [line.rstrip("\r\n").split("\t") for line in source if line.strip()]
+    if not records:
+        raise RuntimeError("picture: used list %s is empty" % used_path)
+    header = [word.strip() for word in records[0]]
+    if "instance" not in header or "use" not in header:
+        raise RuntimeError("picture: used list %s needs the columns instance and use" % used_path)
+    instance_column, use_column = header.index("instance"), header.index("use")
+    for number, row in enumerate(records[1:], 2):
+        if len(row) <= max(instance_column, use_column):
+            raise RuntimeError("picture: %s row %d is short of columns" % (used_path, number))
+        instance, use = row[instance_column].strip(), row[use_column].strip()
+        if not instance or not use:
+            raise RuntimeError("picture: %s row %d lacks an instance or a use" % (used_path, number))
+        if instance in used:
+            raise RuntimeError("picture: %s lists %s twice" % (used_path, instance))
+        used[instance] = use
+    if not used:
+        raise RuntimeError("picture: used list %s names no cells" % used_path)
+
 # Units and colours
 units = [
     ("stream", "Stream interface", 0x56b4e9, ["u_stream_in", "u_stream_out"]),
@@ -160,10 +187,31 @@ core = (min(row[0] for row in rows), min(row[1] for row in rows),
         max(row[2] for row in rows), max(row[3] for row in rows))
 print("picture: %d cells, %d nets from %s" % (len(cells), len(nets), def_path))
 
+# Spare groups, by the names that the spare script gives its cells
+spare_name = re.compile(r"spare_(.+)_(?:tie_(?:high|low)|[A-Z][A-Za-z0-9]*x\d+)_\d+$")
+spare_groups = collections.defaultdict(list)
+for index, (name, master, box) in enumerate(cells):
+    match = spare_name.match(name)
+    if match:
+        spare_groups[match.group(1)].append(index)
+if not spare_groups:
+    raise RuntimeError("picture: %s has no spare cells" % def_path)
+spare_cells = set(index for members in spare_groups.values() for index in members)
+print("picture: %d spare cells in %d groups" % (len(spare_cells), len(spare_groups)))
+
+cell_index = {name: index for index, (name, _, _) in enumerate(cells)}
+missing = sorted(name for name in used if name not in cell_index)
+if missing:
+    raise RuntimeError("picture: %s names cells that %s lacks: %s" % (used_path, def_path, " ".join(missing)))
+not_spare = sorted(name for name in used if cell_index[name] not in spare_cells)
+if not_spare:
+    raise RuntimeError("picture: %s names cells that are not spares: %s" % (used_path, " ".join(not_spare)))
+for name in sorted(used):
+    print("picture: used spare %s (%s), %s" % (name, cells[cell_index[name]][1], used[name]))
+
 # Unit of every cell
 # Synthesis flattened the block, so most logic cells carry only a number. Such a cell takes the unit of the
 # cells that it drives, found backwards from the named registers, or else the unit of most of its neighbours.
-index_of = {name: index for index, (name, _, _) in enumerate(cells)}
 label = [category_of(name, master) for name, master, _ in cells]
 macros = [index for index, (name, master, _) in enumerate(cells) if master.startswith("fake")]
 if len(macros) != 10:
@@ -173,7 +221,7 @@ for index in macros:
 sinks = collections.defaultdict(list)
 neighbours = collections.defaultdict(list)
 for members in nets:
-    members = [(index_of[name], pin) for name, pin in members if name in index_of]
+    members = [(cell_index[name], pin) for name, pin in members if name in cell_index]
     drivers = [index for index, pin in members if pin in outputs[cells[index][1]]]
     loads = [index for index, pin in members if pin not in outputs[cells[index][1]]]
     for driver in drivers:
@@ -266,6 +314,8 @@ style("slice", None, 0x000000, 1, 1)
 style("core", None, 0x808080, 1, 1)
 style("die", None, 0x000000, 1, 1)
 style("pin", 0x000000)
+style("spare", None, 0x000000, 1, 1)
+style("used", 0xff00ff, 0x000000, 0, 1)
 style("text", 0x000000)
 
 
@@ -358,6 +408,18 @@ for x0, y0, x1, y1 in pins:
     else:
         add_box("pin", x0 - 0.3, die[3] - 2 * pixel, x1 + 0.3, die[3])
 
+# Spare groups and used spares
+# A group is only a few pixels across and a cell is under one, so the group's box is widened by a pixel
+# on each side and a used cell gets a square of seven pixels on its centre.
+for members in spare_groups.values():
+    boxes = [cells[index][2] for index in members]
+    add_box("spare", min(box[0] for box in boxes) - pixel, min(box[1] for box in boxes) - pixel,
+            max(box[2] for box in boxes) + pixel, max(box[3] for box in boxes) + pixel)
+for name in used:
+    box = cells[cell_index[name]][2]
+    x_centre, y_centre = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    add_box("used", x_centre - 3.5 * pixel, y_centre - 3.5 * pixel, x_centre + 3.5 * pixel, y_centre + 3.5 * pixel)
+
 # Legend
 x = die[2] + 8.0
 y = die[3] - 4.0
@@ -365,6 +427,9 @@ swatch = 4.0
 legend_right = x
 entries = [(key, name) for key, name, _, _ in units] + [(key, name) for key, name, _ in neutrals]
 entries += [("macro", "SRAM macro"), ("blockage", "Blockage"), ("slice", "Slice column"), ("pin", "Signal pins")]
+entries += [("spare", "Spare cells")]
+if used:
+    entries += [("used", "Spare cells used by\nthe release 1.2 change")]
 for key, name in entries:
     if key == "pin":
         add_box(key, x, y - swatch / 2 - 0.4, x + swatch, y - swatch / 2 + 0.4)
@@ -372,9 +437,10 @@ for key, name in entries:
         add_box(key, x, y - swatch, x + swatch, y)
     if key == "slice":
         add_box(key, x, y - swatch, x + swatch / 2, y)
-    right = add_text(name, x + swatch + 2.0, y - swatch, 4.4)
-    legend_right = max(legend_right, right + 4.0)
-    y -= 6.6
+    for line_text in name.split("\n"):
+        right = add_text(line_text, x + swatch + 2.0, y - swatch, 4.4)
+        legend_right = max(legend_right, right + 4.0)
+        y -= 6.6
 
 # Drawing
 margin = 10 * pixel
