@@ -131,8 +131,13 @@ signoff: final report views
 	exit $$status
 
 # Picture of the routed block for the README
+# PICTURE_USED can name a tab-separated list of the spare cells that a metal-only change connected
+# (columns instance and use), which are then marked. The picture fails if the list is missing or empty,
+# or names a cell that is not a spare of the DEF.
+PICTURE_USED ?=
 picture: $(RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png \
+	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED))
 
 clean:
 	rm -rf $(BUILD)
