@@ -46,7 +46,7 @@ $(eval $(call stage_inputs,6_eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.spef 
 $(eval $(call stage_inputs,6_final,$(RESULTS)/6_eco.odb $(LAYOUT_SETTINGS) flow/6_final.tcl flow/gds_merge.py))
 $(eval $(call stage_inputs,6_final_spef,$(RESULTS)/6_final.odb flow/settings.tcl flow/extract.tcl))
 $(eval $(call stage_inputs,6_report,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) flow/6_report.tcl))
-$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) $(SDC_SCAN_SHIFT) flow/views.tcl))
+$(eval $(call stage_inputs,views,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(LAYOUT_SETTINGS) $(SDC_SCAN_SHIFT) flow/views.tcl $(wildcard tools/hooks/views.tcl)))
 
 # Synthesis
 # It reads a copy of the RTL, which the equivalence check reads too, so that both see the same text.

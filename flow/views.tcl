@@ -15,6 +15,10 @@ set view_libs [dict create \
 foreach lib [dict get $view_libs $corner] { read_liberty $lib }
 read_db $results_dir/6_final.odb
 
+# Timer settings of the layout tool's own, so that the views time gates as the sign-off does
+set hook [file join [file dirname [info script]] .. tools hooks views.tcl]
+if {[file exists $hook]} { source $hook }
+
 # Constraints without the driving cells
 # A driving cell on the clock port would be counted into every arc of the model.
 # In scan_shift, scan_en is left free as in the delivered constraints: held at 1, it passes no
