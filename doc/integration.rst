@@ -79,14 +79,21 @@ Netlist with each delivered SDC   Both modes at every corner: no constraint that
 ================================  ==================================================================
 
 The aim for the Liberty views is 3 ps either way, and a few ports miss it.
-The timing model cannot carry clock reconvergence pessimism removal, so it reads hold at some
-input ports several ps harsher than the block itself.
-On release 1.1, 6 of 564 port slacks per view lie more than 3 ps apart at SS and TT and 2
-at FF, the largest at ``s_axis_tdata[25]``, whose hold slack at TT reads 49.0 ps in the view
-and 58.4 ps in the block.
-The one port that a view reads kinder than the block by more than 3 ps is ``scan_in[7]``,
-hold at SS, 68.4 ps in the view against 64.7 ps.
-The figures of the read-back are in the record of release 1.1 in the table of runs.
+Release 1.1 wrote its views with the layout tool's joint switching of gate inputs that
+share a net, which shortens their early delays and which the sign-off's timer does not
+use, so those views read hold up to 9.5 ps harsher than the block (``s_axis_tdata[25]`` at
+TT, through an AO32x1 whose A2 and A3 share one net).
+The views now time such inputs one at a time, and on the release-1.1 build every other
+port then lies within 2 ps of the block, except four scan inputs.
+
+``scan_in[1]``, ``[3]``, ``[6]`` and ``[7]`` have long nets inside the block (9.7 fF at
+``scan_in[7]``).
+A pin of the model holds its net as one capacitance, so a driver in the top sees none of
+the net's resistance, and the data arrive 2.5 to 4 ps later than in the block.
+Setup then reads up to 4.2 ps harsher and hold up to 3.7 ps kinder (``scan_in[7]`` at SS,
+68.4 ps in the view against 64.7 ps in the block).
+An integrator should therefore keep 4 ps of hold margin at these four ports.
+The figures are in the record of the Liberty read-back in the table of runs.
 
 The delivered SDC of each mode states the block's design rules, to which the layout was
 repaired: a maximum transition of 250 ps on data and 100 ps on the clock, and a maximum
@@ -454,18 +461,18 @@ every own check of the project passes, and the release run gives
 ``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with all 14 faults caught.
 Release 1.0 (commit afabb24) had the same verdicts, with 29 and 30 checks passed.
 
-===========================================  ======================================
-Item                                         Status
-===========================================  ======================================
-Insertion delay at each corner               measured (section Clock)
-Port register spread and port slack          measured (section Port timing)
-Port delays from the clock pin               delivered per corner (section Port timing)
-Block power at the workload                  measured, an estimate (section Power)
-Strap pitch and offsets on M8 and M9         measured (section Power)
-Static IR drop                               measured, an estimate (section Power)
-Length and polarity of each scan chain       measured (section Scan)
-Die size and pin positions                   measured (section Pins)
-Liberty view of mode ``scan_shift``          delivered and read back (section Views)
-Liberty port slacks within 3 ps of the block  not met at 2 to 6 of 564 per view (section Views)
-Dynamic IR drop                              not analysed
-===========================================  ======================================
+============================================  ==============================================
+Item                                          Status
+============================================  ==============================================
+Insertion delay at each corner                measured (section Clock)
+Port register spread and port slack           measured (section Port timing)
+Port delays from the clock pin                delivered per corner (section Port timing)
+Block power at the workload                   measured, an estimate (section Power)
+Strap pitch and offsets on M8 and M9          measured (section Power)
+Static IR drop                                measured, an estimate (section Power)
+Length and polarity of each scan chain        measured (section Scan)
+Die size and pin positions                    measured (section Pins)
+Liberty view of mode ``scan_shift``           delivered and read back (section Views)
+Liberty port slacks within 3 ps of the block  not met at 1 to 5 of 564 per view (section Views)
+Dynamic IR drop                               not analysed
+============================================  ==============================================

@@ -23,4 +23,5 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-23-spare-cells.rst          2026-12-23  sign-off   \+34   0      \+9    0         0      18,976
 2026-12-23-metal-eco-trial.rst      2026-12-23  ECO                             0         0
 2026-12-23-release-1.1.rst          2026-12-23  sign-off   \+50   0      \+13   0         0
+2026-12-23-liberty-cause.rst        2026-12-23  hand-off
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========

@@ -1,9 +1,10 @@
 # Liberty view of one mode and corner in a one-instance top, against the routed block's own port slacks
 # on the sign-off's parasitics
 
-# A view may read a port no kinder than the block by 5 ps, and no harsher by 10 ps. The abstract
-# model cannot remove clock reconvergence pessimism, so it reads hold and setup at some ports
-# several ps harsher than the block. The aim is 3 ps either way, and the ports beyond it are counted.
+# A view may read a port no kinder than the block by 5 ps, and no harsher by 10 ps. A model pin
+# holds its input net as one capacitance, so the top's driving cell sees none of the net's
+# resistance, and a port with a long net (scan_in[7]) arrives up to 4 ps later than in the block,
+# kinder for hold and harsher for setup. The aim is 3 ps either way, and the ports beyond it are counted.
 set kinder_limit 5.0
 set harsher_limit 10.0
 set slack_target 3.0

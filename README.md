@@ -76,9 +76,9 @@ a metal-only ECO stage, tried on the spare-cell build and on the release layout 
 scan-shift Liberty views; DRC coverage stated; the scale-latency check reporting its worst read.
 
 Open, and written down where it is measured:
-the Liberty views miss the aim of 3 ps against the sign-off's own port slacks at a few ports (2 to 6 of 564 slacks
-per view, at most 9.5 ps harsher and 3.7 ps kinder), because the timing model cannot remove clock reconvergence
-pessimism, so the read-back holds them to 5 ps kinder and 10 ps harsher (integration notes, section Views);
+the Liberty views miss the aim of 3 ps against the sign-off's own port slacks at four scan inputs with long nets
+(1 to 5 of 564 slacks per view on the release-1.1 build, at most 4.2 ps harsher and 3.7 ps kinder), because a model pin
+holds its net as one capacitance, so the read-back holds them to 5 ps kinder and 10 ps harsher (integration notes, section Views);
 this item cannot stand on `signoff/pending`, whose locked copy takes only rows of the sign-off command's own tool faults;
 the spare cells have no `[[allow]]` entry in the sign-off configuration, since `structure` flags nothing on them and an
 entry would waive nothing; the metal-only ECO trial's configuration has no `except = ["spare*"]`, which the sign-off refuses where it
