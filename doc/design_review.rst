@@ -219,3 +219,70 @@ as it is placed.
        The blockage at x 86.7 to 95.1 extends up to y 84.
      - Floorplan check script (pin sides, keep-outs, orientation) and the congestion
        map of the first placement
+
+Change review of release 1.2
+----------------------------
+
+Release 1.2 lets a job ask for ``irq`` at its end (descriptor bit 66, ``irq_on_done``),
+as a metal-only change of release 1.1 built from spare cells.
+The change request was reviewed against the interface document and the input and output
+stream RTL, and the request as built already carries the fixes below.
+Testbench runs of this section are those of the patched testbench, whose new run
+``+test=irq`` holds the seven cases of the change (called cases 1 to 7 here, in the order
+of the interface document's rules: bit at 1, bit at 0, a job with an error, a clear at
+the same edge, two jobs back to back, an order error, and a reset in mid-job).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - C1
+     - Loading the new register on ``state_q == STATE_JOB_BODY && accept`` puts one more
+       load and one or two spare stages on ``s_axis_tvalid``, the input with the least
+       setup slack (+51.0 ps at SS).
+     - serious
+     - The register loads in every cycle of ``STATE_JOB_BODY``, from registers alone.
+       The input side is ready in every cycle of that state and leaves it only at the
+       accepting edge or at reset, so the register ends with the accepted beat's bit.
+     - The ECO's sign-off timing, with setup and hold at the register quoted in the ECO's
+       run record, and cases 1, 5 and 6
+   * - C2
+     - A spare flop outside the chains ends full scan, and both the hand-off chain table
+       and the floorplan check skipped every ``spare_*`` flop by name, so neither would
+       show it.
+     - serious
+     - The spare scan flop is stitched into the nearest chain in metal, with that chain's
+       scan enable and scan input, and its ``QN`` drives the next scan input like every
+       other flop's.
+       The chain checks skip only a spare flop whose ``D`` is still on a tie cell.
+     - Scan flush of all eight chains of the ECO's netlist, the hand-off chain table
+       (13,514 flops) and the floorplan check on the ECO's database
+   * - C3
+     - An order-error ``JOB`` was thought able to load its descriptor before the aborted
+       job's status beat is taken.
+       In the RTL such a ``JOB`` is held like any other until that beat is taken.
+     - minor
+     - The interface document states that the order-error ``JOB`` is held.
+     - Case 6 checks that ``s_axis_tready`` stays low until the aborted job's status
+       beat is taken
+   * - C4
+     - A test written as "``irq`` rises at the edge after the status beat is taken"
+       expects ``irq`` one edge after ``done``, while both are registered at the edge
+       that takes the beat.
+     - minor
+     - ``irq`` is set at the edge that takes the status beat, the edge at which ``done``
+       goes high.
+     - Cases 1 and 4
+   * - C5
+     - The testbench set its expected ``irq`` from bit 7 alone, so an error-free job
+       with the new bit set would fail there.
+     - minor
+     - The testbench keeps bit 66 of each descriptor that it sends and expects ``irq``
+       with bit 7 or that bit set.
+     - Cases 1 to 7, and six mutants of the new logic (``make eco-mutants``), each
+       killed by ``+test=irq``

@@ -749,6 +749,66 @@ incremental global route, and writes the DEF, netlist and GDS into a folder of i
 A sign-off configuration of its own compares the result with the routed DEF, keeping the
 base layers, the pins and the outline.
 
+Release 1.2: interrupt at the end of every job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the descriptor field ``irq_on_done`` (bit 66), which sets ``irq`` at the
+edge that takes the job's status beat, as a metal-only change of release 1.1.
+The frozen RTL and the scripts that build release 1.1 stay as they are.
+``eco/irq_on_done.patch`` holds the RTL change and ``eco/irq_on_done_bench.patch`` the
+testbench, model and case change, and ``make eco-source`` applies both to a copy in
+``build/peipus_se/eco_source``.
+``make eco-synth`` synthesizes that copy, which gives the reference netlist of the
+change's equivalence check, and ``eco/design.json`` describes the patched design to the
+sign-off.
+
+In the RTL, ``stream_in`` loads the register ``irq_on_done`` from ``s_axis_tdata[66]`` in
+every cycle of ``STATE_JOB_BODY``, and ``stream_out`` sets ``irq`` on
+``status_taken && (head_data_q[7] || irq_on_done)``.
+The enable leaves out ``accept`` on purpose, because ``s_axis_tvalid`` has the least setup
+slack of any input and a load enable with ``accept`` would add a load and gates to it.
+The input side is ready in every cycle of ``STATE_JOB_BODY`` and leaves that state only at
+the edge that accepts the descriptor beat, or at reset, so the register ends with the
+accepted beat's bit.
+
+One register is enough, for three reasons:
+
+- The next ``JOB`` header is held with ``s_axis_tready`` low until the running job's status
+  beat has been taken, because ``header_go`` is low in ``JOB_FINISHED`` and waits for
+  ``status_outstanding_q`` to clear in ``JOB_NONE``.
+  An order-error ``JOB`` is held the same way, since ``header_go`` is low for a ``JOB`` in
+  ``JOB_ABORTED``.
+  Once the beat is taken, ``ready_q`` rises one edge later, the header is accepted at the
+  next edge, and ``STATE_DECODE`` and ``STATE_CHECK`` come before ``STATE_JOB_BODY``, so
+  the register can load the next descriptor's bit at the fifth edge after the status beat
+  at the earliest.
+  The patched testbench's order-error case checks that ``s_axis_tready`` stays low.
+- Every aborted job has bit 7 of its status beat set, so its ``irq`` is set whatever the
+  register holds.
+- After a reset a status beat without an error needs a whole job, with its ``JOB`` packet,
+  so a descriptor has been accepted before it, and the register holds that descriptor's
+  bit.
+  The register has no reset, like the other descriptor registers.
+
+The change script ``eco/irq_on_done.tcl`` builds this from spare cells on a copy of release
+1.1's routed database (``make eco``).
+The register is the spare SDFHx1 of the ``stream_in`` group nearest the input buffer of
+``s_axis_tdata[66]``, and its load mux and state decode use that group's gates:
+``NOR2(~s0, ~s1)`` and ``NAND2(~s2, ~s3)`` decode ``STATE_JOB_BODY`` (4'b0011) with an
+inverter, a second NAND2 and an inverter give both polarities of the enable, and an AOI22
+with the inverted input bit and the register's ``QN`` is the mux.
+The OR is a NAND2 of the two flops' ``QN`` outputs, in the spare group nearest the gate of
+the ``irq`` set term, and it replaces only that gate's input from ``head_data_q[7]``, so
+the path from ``m_axis_tready`` through ``status_taken`` is untouched.
+The register's clock arrives about 28 ps after the reference register of the input
+delays at FF, so three spare inverter pairs delay the port path for hold.
+The register joins the chain of the nearest stitched flop, just ahead of it, with that
+flop's scan enable and scan input, and its ``QN`` drives that flop's scan input.
+The stage writes the new chain table and ``spare_use.tsv``, and the spare map of the ECO's
+results gains a column with the use of each spare.
+The ECO's database keeps the block's file names in ``build/peipus_se/eco/results``, so the
+extraction, views, hand-off and the project's own checks run on it unchanged.
+
 Clocking
 --------
 

@@ -13,12 +13,12 @@ synth = "build/peipus_se/eco_synth/results/1_synth.v"
 def = "build/peipus_se/eco/results/6_final.def"
 gds = "build/peipus_se/eco/results/6_final.gds"
 
-# Release 1.1's base layers are frozen, and so are the metal and via layers that the change
-# does not need.
+# Release 1.1's base layers are frozen, and so are the layers that the change's routing
+# leaves alone: V0 and V7 to V9 with M8 and M9.
 [frozen]
 start = "build/peipus_se/results/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M8", "V8", "M9", "V9"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.1's masks below the change stay as they are: the change reconnects spare cells in metal, moves and resizes no cell, and leaves the pins, ports and clock tree alone"
 
 [[mode]]
