@@ -121,6 +121,7 @@ ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage
+	$(MAKE) eco-mutants
 	$(MAKE) ci-flow
 
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.

@@ -96,17 +96,27 @@ eco-check-floorplan:
 	FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(ECO_RESULTS)) DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Timing of the paths that the change made, in each mode at SS and FF
+# Timing of the paths that the change made, in each mode at SS and FF, on the ECO's database
+# (eco-paths) and at irq on release 1.1's block (eco-paths-before)
+define paths_report
+status=0; \
+for mode in func scan_shift; do \
+    for corner in slow fast; do \
+        $(check_environment) RESULTS=$(abspath $(1)) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+            openroad -exit -no_init -threads $(NUM_CORES) scripts/eco_paths.tcl > $(ECO_BUILD)/reports/$(2)_$${mode}_$$corner.rpt 2>&1 || status=1; \
+        grep '^eco_paths:' $(ECO_BUILD)/reports/$(2)_$${mode}_$$corner.rpt || status=1; \
+    done; \
+done; \
+exit $$status
+endef
+
+.PHONY: eco-paths eco-paths-before
+
 eco-paths: | $(ECO_BUILD)/reports
-	status=0; \
-	for mode in func scan_shift; do \
-	    for corner in slow fast; do \
-	        $(check_environment) RESULTS=$(abspath $(ECO_RESULTS)) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	            openroad -exit -no_init -threads $(NUM_CORES) scripts/eco_paths.tcl > $(ECO_BUILD)/reports/eco_paths_$${mode}_$$corner.rpt 2>&1 || status=1; \
-	        grep '^eco_paths:' $(ECO_BUILD)/reports/eco_paths_$${mode}_$$corner.rpt || status=1; \
-	    done; \
-	done; \
-	exit $$status
+	@$(call paths_report,$(ECO_RESULTS),eco_paths)
+
+eco-paths-before: | $(ECO_BUILD)/reports
+	@$(call paths_report,$(RESULTS),block_paths)
 
 $(ECO_BUILD)/reports:
 	mkdir -p $@

@@ -15,35 +15,40 @@ read_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
 read_spef $results_dir/6_final.spef
 
 # The register, and the flop behind it on its chain
-set source [open $results_dir/spare_use.tsv]
-gets $source
+# On the routed block before the change there is no such register, and only irq is reported.
 set register ""
-while {[gets $source line] >= 0} {
-    lassign [split $line \t] group instance master x y use
-    if {[string match "register *" $use]} { set register $instance }
-}
-close $source
-if {$register eq ""} { error "eco_paths: spare_use.tsv names no register" }
-set source [open $results_dir/scan_chains.tsv]
-gets $source
-set previous ""
 set scan_next ""
-while {[gets $source line] >= 0} {
-    lassign [split $line \t] chain position instance
-    if {$previous eq $register} { set scan_next $instance }
-    set previous $instance
+if {[file exists $results_dir/spare_use.tsv]} {
+    set source [open $results_dir/spare_use.tsv]
+    gets $source
+    set register ""
+    while {[gets $source line] >= 0} {
+        lassign [split $line \t] group instance master x y use
+        if {[string match "register *" $use]} { set register $instance }
+    }
+    close $source
+    if {$register eq ""} { error "eco_paths: spare_use.tsv names no register" }
+    set source [open $results_dir/scan_chains.tsv]
+    gets $source
+    set previous ""
+    set scan_next ""
+    while {[gets $source line] >= 0} {
+        lassign [split $line \t] chain position instance
+        if {$previous eq $register} { set scan_next $instance }
+        set previous $instance
+    }
+    close $source
+    if {$scan_next eq ""} { error "eco_paths: the chain table has no flop behind $register" }
 }
-close $source
-if {$scan_next eq ""} { error "eco_paths: the chain table has no flop behind $register" }
 
 puts "eco_paths: $mode $corner, register $register, next on its chain $scan_next"
 set irq_d [get_pins -of_objects [get_cells {u_stream_out.irq$_DFFE_PP_}] -filter "lib_pin_name == D"]
-foreach {label from pins} [list \
-        "register D" {} [get_pins $register/D] \
-        "register SI" {} [get_pins $register/SI] \
-        "chain successor SI" {} [get_pins $scan_next/SI] \
-        "irq D" {} $irq_d \
-        "register to irq D" [get_cells $register] $irq_d] {
+set paths_of_interest [list "irq D" {} $irq_d]
+if {$register ne ""} {
+    lappend paths_of_interest "register D" {} [get_pins $register/D] "register SI" {} [get_pins $register/SI] \
+        "chain successor SI" {} [get_pins $scan_next/SI] "register to irq D" [get_cells $register] $irq_d
+}
+foreach {label from pins} $paths_of_interest {
     set from_option [expr {[llength $from] ? [list -from $from] : {}}]
     foreach path {max min} {
         set check [dict get {max setup min hold} $path]
