@@ -142,9 +142,10 @@ signoff: final report views
 # PICTURE_USED can name a tab-separated list of the spare cells that a metal-only change connected
 # (columns instance and use), which are then marked. The picture fails if the list is missing or empty,
 # or names a cell that is not a spare of the DEF.
-PICTURE_USED ?=
-picture: $(RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd def=$(RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png \
+# The picture shows the database that ships, the release 1.2 ECO's, with the spares that it used.
+PICTURE_USED ?= $(ECO_RESULTS)/spare_use.tsv
+picture: $(ECO_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png \
 	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED))
 
 clean:

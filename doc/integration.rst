@@ -352,7 +352,8 @@ In short:
 * Each pass-2 strip gives one output packet, and each job ends with one status beat
   (tag 8'h5E in bits 127:120, error flags in bits 7:0).
   ``done`` pulses when the status beat is taken, and ``irq`` is set as well if the job
-  had an error, until ``irq_clear``.
+  had an error or its descriptor has ``irq_on_done`` (bit 66) at 1, until ``irq_clear``.
+  A driver that waits for every job by interrupt sets that bit in each ``JOB``.
 * The throughput target holds only while ``m_axis_tready`` stays high and the input
   never runs dry.
   Back-pressure stalls the block and loses nothing.
@@ -378,7 +379,7 @@ Output             In reset        First cycle after reset
 ``m_axis_tlast``   low             low until the first output beat
 ``m_axis_tdata``   not reset       valid only with ``m_axis_tvalid``
 ``done``           low             low until a status beat is taken
-``irq``            low             low until a job ends with an error
+``irq``            low             low until a job ends with an error or with ``irq_on_done``
 =================  ==============  ===========================================
 
 ``m_axis_tdata`` has no reset and is unknown after power-up until the first beat is
@@ -396,21 +397,23 @@ In functional operation ``scan_en`` must be held at 0, and ``scan_in`` is ignore
 The SRAMs are not in the chains, and the block contains no memory test.
 The base layers also hold spare cells for metal-only fixes, and every instance and net
 of them is named ``spare_*``.
-Their SDFHx1 flops are clocked but in no chain, with D, SI and SE tied low and QN
+Their free SDFHx1 flops are clocked but in no chain, with D, SI and SE tied low and QN
 unconnected.
+Release 1.2 uses one of them, ``spare_stream_in_0_SDFHx1_0``, as the register
+``irq_on_done``, and it sits on chain 0 like any other flop (section Release 1.2).
 
 The chains are stitched by location, in a serpentine over vertical strips of the core
 from west to east, and chain 0 covers the west of the core and chain 7 the east.
 The hand-off's ``scan_chains.tsv`` lists the flops of each chain in shift order, as traced
 in the delivered netlist, with the polarity of each.
 The table below was read from the hand-off's ``scan_chains.txt`` and from the routed DEF
-of release 1.1.
+of release 1.2.
 
 =====  =====  =============  ==============  ==============================
 Chain  Flops  ``scan_in``    ``scan_out``    Bit at ``scan_out``
               pin x (um)     pin x (um)
 =====  =====  =============  ==============  ==============================
-0      1,689  4.236          33.804          inverted
+0      1,690  4.236          33.804          true
 1      1,689  4.332          33.612          inverted
 2      1,689  4.428          33.420          inverted
 3      1,689  4.524          33.324          inverted
@@ -420,12 +423,12 @@ Chain  Flops  ``scan_in``    ``scan_out``    Bit at ``scan_out``
 7      1,690  4.908          33.228          true
 =====  =====  =============  ==============  ==============================
 
-The chains hold 13,513 flops in all.
+The chains hold 13,514 flops in all, with the register that release 1.2 added on chain 0.
 Every one of them is an SDFH scan flop whose only output, QN, feeds the next scan input,
 so each flop inverts the bit that it passes on.
 The buffers and inverters between the flops invert in pairs and change nothing.
 A bit at ``scan_in[i]`` thus leaves ``scan_out[i]`` after as many edges as the chain has
-flops, inverted on the chains of 1,689 flops and true on chain 7.
+flops, inverted on the chains of 1,689 flops and true on chains 0 and 7.
 The value loaded into a flop is the bit shifted in, inverted once for each flop ahead of it
 in the chain.
 Shift patterns must therefore come from the scan-inserted netlist and the chain table.
@@ -434,6 +437,47 @@ In mode ``scan_shift`` the sign-off gives a setup slack of +6.52 ns at SS and th
 slacks as in mode ``func`` (+31.1 ps at SS, +13.2 ps at FF), on the run of release 1.1.
 The project's scan flush simulation of the routed netlist (``make scan-flush``) passes all
 eight chains on this build.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the function in metal only, on the base layers of release 1.1.
+A ``JOB`` descriptor with bit 66 (``irq_on_done``) at 1 sets ``irq`` at the edge that takes
+that job's status beat, the edge at which ``done`` goes high, also when the job had no
+error.
+With the bit at 0 the block behaves as release 1.1, and ``irq_clear``, the set winning over
+a clear in the same cycle, reset and the status beat are unchanged (Peipus-SE interface,
+section Errors and the status beat).
+
+The change uses 15 of the 702 spare cells, listed in the hand-off's spare map
+(``spare_map.tsv``, column ``use``):
+
+=================  ===============================================  ==========================================
+Group              Cells                                            Use
+=================  ===============================================  ==========================================
+``stream_in_0``    SDFHx1_0                                         the register ``irq_on_done``, on chain 0
+``stream_in_0``    NOR2x1_0, NAND2x1_0, INVx2_0, NAND2x1_1, INVx2_1  ``STATE_JOB_BODY`` and its complement
+``stream_in_0``    INVx2_2, AOI22x1_0                               input bit inverted, load or hold mux
+``stream_out_2``   INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
+``grid_3_0``       INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
+``sequencer_0``    INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
+``grid_1_0``       NAND2x1_0                                        ``head_data_q[7]`` or ``irq_on_done``
+=================  ===============================================  ==========================================
+
+No cell was added, removed, moved or resized, and 32 nets were routed again.
+The change's routing touches the layers M1 to M7 and the vias V1 to V6, which are new
+masks, and leaves V0, V7, M8, V8, M9 and V9 as they were.
+Pins, ports, outline and the clock tree are unchanged, and the abstract LEF equals release
+1.1's line for line.
+Chain 0 grows from 1,689 to 1,690 flops, so its bit at ``scan_out[0]`` is now true (section
+Scan).
+The new register is a port register of ``s_axis_tdata[66]``, whose hold at FF is +15.5 ps in
+mode ``func`` and +13.0 ps in ``scan_shift``, and setup +296.6 ps at SS.
+The ``irq`` register's worst paths are unchanged (setup +212.2 ps at SS from
+``m_axis_tready``, hold +24.8 ps at FF from ``irq_clear``), and the new path from
+``irq_on_done`` to it has +542.0 ps of setup at SS.
+These figures are from ``make eco-paths`` on the release 1.2 build (``reports/eco_paths_*``),
+on the sign-off's parasitics.
 
 SRAM models
 -----------
