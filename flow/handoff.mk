@@ -16,7 +16,8 @@ HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF_LIBERTY) \
     $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
-    $(HANDOFF)/slices.tcl $(HANDOFF)/slice_map.tcl $(HANDOFF)/scan_chains.tsv $(HANDOFF)/scan_chains.txt
+    $(HANDOFF)/slices.tcl $(HANDOFF)/slice_map.tcl $(HANDOFF)/scan_chains.tsv $(HANDOFF)/scan_chains.txt \
+    $(HANDOFF)/spare_map.tsv
 
 .PHONY: handoff handoff-parasitics handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc
 
@@ -53,6 +54,10 @@ $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(RESULTS)/$(DESIGN_TOP)_%.lib | $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/slices.tcl $(HANDOFF)/slice_map.tcl: $(HANDOFF)/%: flow/% | $(HANDOFF)
+	cp $< $@
+
+# Spare cells, with the use of each on the ECO's database
+$(HANDOFF)/spare_map.tsv: $(RESULTS)/spare_map.tsv | $(HANDOFF)
 	cp $< $@
 
 # Stand-alone constraints, one file for each mode and corner (stem MODE_CORNER)

@@ -48,7 +48,7 @@ def handoff_set(top):
         names.append(f"{top}_{corner}.lib")
         names.append(f"{top}_scan_shift_{corner}.lib")
         names += [f"{top}_{mode}_{corner}.sdc" for mode in MODES]
-    return names + ["slices.tcl", "slice_map.tcl", "scan_chains.tsv", "scan_chains.txt"]
+    return names + ["slices.tcl", "slice_map.tcl", "scan_chains.tsv", "scan_chains.txt", "spare_map.tsv"]
 
 
 MODES = ["func", "scan_shift"]
