@@ -99,7 +99,7 @@ says = "irq is x"
 [[fault]]
 name = "handoff_lef_pin_moved"
 build = "tclsh tests/faults/handoff_lef_pin.tcl build/peipus_se/handoff/peipus_se.lef build/peipus_se/handoff/peipus_se.lef"
-command = "make handoff-check-lef"
+command = "make handoff-check-lef HANDOFF_DATABASE=block"
 says = "no pin shape of that size there in the GDS"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se.lef", "build/peipus_se/handoff/peipus_se.gds"]
@@ -107,7 +107,7 @@ needs = ["build/peipus_se/handoff/peipus_se.lef", "build/peipus_se/handoff/peipu
 [[fault]]
 name = "handoff_liberty_arc_missing"
 build = "tclsh tests/faults/handoff_liberty_arc.tcl build/peipus_se/handoff/peipus_se_slow.lib build/peipus_se/handoff/peipus_se_slow.lib"
-command = "make handoff-check-liberty"
+command = "make handoff-check-liberty HANDOFF_DATABASE=block"
 says = "irq_clear has no setup arc"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se_typical.lib", "build/peipus_se/handoff/peipus_se_fast.lib", "build/peipus_se/handoff/peipus_se_scan_shift_slow.lib", "build/peipus_se/handoff/peipus_se_scan_shift_typical.lib", "build/peipus_se/handoff/peipus_se_scan_shift_fast.lib", "build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se_func_typical.sdc", "build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_slow.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_typical.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_fast.sdc", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/handoff_check/signoff_parasitics/SS.spef", "build/peipus_se/handoff_check/signoff_parasitics/TT.spef", "build/peipus_se/handoff_check/signoff_parasitics/FF.spef"]
@@ -115,7 +115,7 @@ needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/
 [[fault]]
 name = "handoff_liberty_delay_slow"
 build = "tclsh tests/faults/handoff_liberty_delay.tcl build/peipus_se/handoff/peipus_se_slow.lib build/peipus_se/handoff/peipus_se_slow.lib"
-command = "make handoff-check-liberty"
+command = "make handoff-check-liberty HANDOFF_DATABASE=block"
 says = "done setup slack"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/peipus_se_typical.lib", "build/peipus_se/handoff/peipus_se_fast.lib", "build/peipus_se/handoff/peipus_se_scan_shift_slow.lib", "build/peipus_se/handoff/peipus_se_scan_shift_typical.lib", "build/peipus_se/handoff/peipus_se_scan_shift_fast.lib", "build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se_func_typical.sdc", "build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_slow.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_typical.sdc", "build/peipus_se/handoff/peipus_se_scan_shift_fast.sdc", "build/peipus_se/handoff/peipus_se.v", "build/peipus_se/results/6_final.def", "build/peipus_se/handoff_check/signoff_parasitics/SS.spef", "build/peipus_se/handoff_check/signoff_parasitics/TT.spef", "build/peipus_se/handoff_check/signoff_parasitics/FF.spef"]
@@ -123,7 +123,7 @@ needs = ["build/peipus_se/handoff/peipus_se_slow.lib", "build/peipus_se/handoff/
 [[fault]]
 name = "handoff_sdc_unknown_port"
 build = "tclsh tests/faults/handoff_sdc_port.tcl build/peipus_se/handoff/peipus_se_func_slow.sdc build/peipus_se/handoff/peipus_se_func_slow.sdc"
-command = "make handoff-check-sdc"
+command = "make handoff-check-sdc HANDOFF_DATABASE=block"
 says = "port 'irq_clr' not found"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se.v"]
@@ -131,7 +131,7 @@ needs = ["build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/han
 [[fault]]
 name = "handoff_sdc_sources_helper"
 build = "tclsh tests/faults/handoff_sdc_source.tcl build/peipus_se/handoff/peipus_se_func_fast.sdc build/peipus_se/handoff/peipus_se_func_fast.sdc"
-command = "make handoff-check-sdc"
+command = "make handoff-check-sdc HANDOFF_DATABASE=block"
 says = "it sources another file"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/handoff/peipus_se.v"]
@@ -139,7 +139,7 @@ needs = ["build/peipus_se/handoff/peipus_se_func_fast.sdc", "build/peipus_se/han
 [[fault]]
 name = "handoff_sdc_fanout_missing"
 build = "tclsh tests/faults/handoff_sdc_rule.tcl build/peipus_se/handoff/peipus_se_func_slow.sdc build/peipus_se/handoff/peipus_se_func_slow.sdc"
-command = "make handoff-check-sdc"
+command = "make handoff-check-sdc HANDOFF_DATABASE=block"
 says = "the design rule 'set_max_fanout 24' of peipus_se_func.sdc is missing"
 release = true
 needs = ["build/peipus_se/handoff/peipus_se_func_slow.sdc", "build/peipus_se/handoff/peipus_se.v"]
