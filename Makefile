@@ -68,6 +68,13 @@ $(RESULTS)/%.odb: $(RESULTS)/%.inputs | $(LOGS) $(REPORTS)
 	@$(call layout_command,$*) > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 	@! grep -E '$(unmatched_constraint_pattern)' $(LOGS)/$*.log
 
+# A database given from elsewhere, such as the ECO's, is never rebuilt from a synthesis of its
+# own folder. make does not pass -o to the makes that a recipe starts, so the variable does this.
+ifdef GIVEN_DATABASE
+$(RESULTS)/6_final.odb:
+	@test -f $@ || { echo "no database $@"; exit 1; }
+endif
+
 # Parasitics of a routed stage, from its DEF
 # The same extraction as the sign-off's (OpenRCX with the kit's rules on a database read from
 # the DEF), so that repair, reports and views time what the sign-off times.

@@ -50,8 +50,8 @@ eco-synth: eco-source
 
 # Release 1.2: the change on a copy of release 1.1's routed database
 # The results folder has the block's file names, so that extraction, timing, views, hand-off
-# and the own checks run on it as on the block, with BUILD pointing at it. make is told that
-# its 6_final.odb is given, so that it never rebuilds that from a synthesis of its own.
+# and the own checks run on it as on the block, with BUILD pointing at it and GIVEN_DATABASE
+# set, so that its 6_final.odb is never rebuilt from a synthesis of its own.
 ECO_BUILD = $(BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_STAGE = $(ECO_BUILD)/stage
@@ -59,7 +59,7 @@ ECO_SCRIPT = eco/irq_on_done.tcl
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/scan_chains.tsv $(RESULTS)/spare_map.tsv \
     $(RESULTS)/1_synth.v $(RESULTS)/slices.tsv $(RESULTS)/slice_registers.tsv \
     flow/7_metal_eco.tcl $(ECO_SCRIPT) flow/settings.tcl flow/gds_merge.py $(SDC_FUNC)
-eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_RESULTS)/6_final.odb
+eco_make = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) GIVEN_DATABASE=1
 
 $(ECO_RESULTS)/eco.inputs: $(ECO_INPUTS) FORCE
 	@mkdir -p $(ECO_RESULTS)

@@ -56,7 +56,7 @@ needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results
 [[fault]]
 name = "vt_mix_slvt_buffers"
 build = "tclsh tests/faults/check_vt_mix.tcl build/peipus_se/eco/results"
-command = "make BUILD=build/peipus_se/eco -o build/peipus_se/eco/results/6_final.odb check-vt-mix"
+command = "make BUILD=build/peipus_se/eco GIVEN_DATABASE=1 -o build/peipus_se/eco/results/6_final.odb check-vt-mix"
 says = "FAIL vt_mix: SLVT"
 release = true
 needs = ["build/peipus_se/eco/results/6_final.def"]
@@ -64,7 +64,7 @@ needs = ["build/peipus_se/eco/results/6_final.def"]
 [[fault]]
 name = "slices_register_in_next_column"
 build = "tclsh tests/faults/check_slices.tcl build/peipus_se/eco/results"
-command = "make BUILD=build/peipus_se/eco -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-slices"
+command = "make BUILD=build/peipus_se/eco GIVEN_DATABASE=1 -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-slices"
 says = "outside its column: u_expansion_array.lane\\[5\\].u_lane.accumulator_q\\[7\\]"
 release = true
 needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results/6_final.spef"]
@@ -72,7 +72,7 @@ needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results
 [[fault]]
 name = "slices_lane_spread_loaded_lane"
 build = "tclsh tests/faults/check_slices_spread.tcl build/peipus_se/eco/results"
-command = "make BUILD=build/peipus_se/eco -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-slices"
+command = "make BUILD=build/peipus_se/eco GIVEN_DATABASE=1 -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-slices"
 says = "FAIL slices: 0 of 2560 registers outside their column, expansion spread"
 release = true
 needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results/6_final.spef"]
@@ -80,7 +80,7 @@ needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results
 [[fault]]
 name = "insertion_slow_clock_trunk"
 build = "tclsh tests/faults/check_insertion.tcl build/peipus_se/eco/results"
-command = "make BUILD=build/peipus_se/eco -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-insertion"
+command = "make BUILD=build/peipus_se/eco GIVEN_DATABASE=1 -o build/peipus_se/eco/results/6_final.odb -o build/peipus_se/eco/results/6_final.spef check-insertion"
 says = "FAIL insertion slow"
 release = true
 needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results/6_final.spef"]
@@ -88,7 +88,7 @@ needs = ["build/peipus_se/eco/results/6_final.def", "build/peipus_se/eco/results
 [[fault]]
 name = "scan_flush_skipped_flop"
 build = "tclsh tests/faults/scan_flush.tcl build/peipus_se/eco/results"
-command = "make BUILD=build/peipus_se/eco -o build/peipus_se/eco/results/6_final.odb scan-flush"
+command = "make BUILD=build/peipus_se/eco GIVEN_DATABASE=1 -o build/peipus_se/eco/results/6_final.odb scan-flush"
 says = "FAIL scan_flush: 1 of 8 chains wrong"
 release = true
 needs = ["build/peipus_se/eco/results/6_final.v", "build/peipus_se/eco/results/scan_chains.tsv"]
