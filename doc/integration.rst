@@ -17,12 +17,12 @@ The ten SRAM macros stand in columns in the middle and east of the core, the exp
 projection arrays sit in front of their weight memories with their 16 slice columns each,
 and the streams enter on the west edge.
 
-The measured figures in these notes come from the run of release 1.1: ``make signoff``
-with ``--record`` in a clean clone of commit 768e2ac, which builds the layout, runs the
-sign-off command and then the project's own checks, and ``make handoff`` and
+The measured figures in these notes come from the run of release 1.2: ``make signoff``
+with ``--record`` in a clean clone of commit 3e94420, which builds release 1.1's layout,
+signs it off, runs the metal-only change of release 1.2 on it and signs that off, with the
+project's own checks on the change's database, and ``make handoff`` and
 ``make handoff-check`` on the same build (its record is in the table of runs).
-A first build of commit 17f294f gave the same DEF, netlist, SPEF, views and abstract, and a
-GDS that KLayout's layout comparison finds identical, so its figures are the same.
+The hand-off set is that of the change's database.
 Each table says which report it was read from.
 
 Views
@@ -73,7 +73,7 @@ Abstract LEF against the GDS      Same outline (157.356 x 203.310 um), all 284 s
 Liberty in a one-instance top     Both modes at SS, TT and FF: every port has its arcs and checks,
                                   and each view's port slacks under the delivered SDC lie no kinder
                                   than 5 ps and no harsher than 10 ps from the block's own on the
-                                  sign-off's parasitics (at most 9.5 ps harsher and 3.7 ps kinder)
+                                  sign-off's parasitics (at most 4.2 ps harsher and 3.7 ps kinder)
 Netlist with each delivered SDC   Both modes at every corner: no constraint that matches
                                   nothing, ``check_setup`` clean, and the design rules present
 ================================  ==================================================================
@@ -83,15 +83,16 @@ Release 1.1 wrote its views with the layout tool's joint switching of gate input
 share a net, which shortens their early delays and which the sign-off's timer does not
 use, so those views read hold up to 9.5 ps harsher than the block (``s_axis_tdata[25]`` at
 TT, through an AO32x1 whose A2 and A3 share one net).
-The views now time such inputs one at a time, and on the release-1.1 build every other
-port then lies within 2 ps of the block, except four scan inputs.
+The views of release 1.2 time such inputs one at a time, and every port then lies within
+2 ps of the block, except four scan inputs.
 
 ``scan_in[1]``, ``[3]``, ``[6]`` and ``[7]`` have long nets inside the block (9.7 fF at
 ``scan_in[7]``).
 A pin of the model holds its net as one capacitance, so a driver in the top sees none of
 the net's resistance, and the data arrive 2.5 to 4 ps later than in the block.
 Setup then reads up to 4.2 ps harsher and hold up to 3.7 ps kinder (``scan_in[7]`` at SS,
-68.4 ps in the view against 64.7 ps in the block).
+69.0 ps in the view against 65.3 ps in the block), which misses the aim of 3 ps for a view
+kinder than the block.
 An integrator should therefore keep 4 ps of hold margin at these four ports.
 The figures are in the record of the Liberty read-back in the table of runs.
 
@@ -241,37 +242,37 @@ Port registers and port slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off also checks that every register on a port path lies near its mean arrival,
-within the specification's 30 ps. On the run of release 1.1 the farthest was 9.6 ps (sign-off figure ``port_skew_ns``), and the insertion check, which leaves out the
-scan ports, counts 850 port registers within 4.9, 6.3 and 9.6 ps of the mean at SS, TT and FF.
+within the specification's 30 ps. On the run of release 1.2 the farthest of 867 was 9.6 ps (sign-off figure ``port_skew_ns``), and the insertion check, which leaves out the
+scan ports, finds the port registers within 5.0, 6.3 and 9.6 ps of the mean at SS, TT and FF.
 
-The slack at the ports in mode ``func`` was read from the sign-off's timing tables of the
-run of release 1.1, setup at SS and hold at FF.
-For an output it is the worst slack at its pins.
-For an input it is the worst slack of the endpoints whose worst path starts at that input,
-and a blank cell means that no endpoint has its worst path from that input.
+The slack at the ports in mode ``func`` was read from the block reference of the Liberty
+read-back (``make handoff-check``, ``handoff_check/block_port_slacks_func_*.tsv``) of the run
+of release 1.2, on the sign-off's parasitics, setup at SS and hold at FF.
+Each row gives the worst bit of the port.
 
 =================  =====  ===============  ==============
 Port               Dir    Setup slack, SS  Hold slack, FF
 =================  =====  ===============  ==============
-``s_axis_tdata``   in     +79.4 ps         +20.8 ps
-``s_axis_tvalid``  in     +51.0 ps         +30.3 ps
-``s_axis_tlast``   in     +134.6 ps        +30.3 ps
-``m_axis_tready``  in     +130.5 ps        +31.9 ps
-``core_rst_n``     in     +273.0 ps        +27.5 ps
-``irq_clear``      in                      +24.8 ps
-``scan_in``        in     +263.6 ps        +20.5 ps
-``s_axis_tready``  out    +298.2 ps        +63.7 ps
-``m_axis_tdata``   out    +239.8 ps        +43.9 ps
-``m_axis_tvalid``  out    +296.6 ps        +62.2 ps
-``m_axis_tlast``   out    +324.6 ps        +54.0 ps
-``done``           out    +288.8 ps        +47.7 ps
-``irq``            out    +283.1 ps        +50.7 ps
-``scan_out``       out    +181.4 ps        +67.4 ps
+``s_axis_tdata``   in     +79.8 ps         +15.5 ps
+``s_axis_tvalid``  in     +50.5 ps         +30.3 ps
+``s_axis_tlast``   in     +56.4 ps         +30.3 ps
+``m_axis_tready``  in     +131.1 ps        +31.8 ps
+``core_rst_n``     in     +273.6 ps        +27.5 ps
+``irq_clear``      in     +297.0 ps        +24.8 ps
+``scan_in``        in     +264.3 ps        +20.5 ps
+``s_axis_tready``  out    +297.7 ps        +63.6 ps
+``m_axis_tdata``   out    +239.2 ps        +43.9 ps
+``m_axis_tvalid``  out    +296.0 ps        +62.1 ps
+``m_axis_tlast``   out    +324.0 ps        +54.0 ps
+``done``           out    +288.1 ps        +47.7 ps
+``irq``            out    +282.4 ps        +50.7 ps
+``scan_out``       out    +180.7 ps        +67.4 ps
 =================  =====  ===============  ==============
 
 The input hold margin meets the 8 ps that flat timing at the NPU top needs.
-The worst input is ``scan_in[5]`` at +20.5 ps at FF, and the worst stream input
-``s_axis_tdata[73]`` at +20.8 ps, against a minimum input delay of 0 with the 10 ps hold
+The worst input is ``s_axis_tdata[66]`` at +15.5 ps at FF, into the register that release 1.2
+added, behind three spare inverter pairs; before the change it was ``scan_in[5]`` at +20.5 ps,
+which is now the second worst, against a minimum input delay of 0 with the 10 ps hold
 uncertainty counted.
 The worst hold slack of the block, +13.2 ps at FF in both modes, is inside it, from
 ``u_stream_in.slot[0].beat_q[16]`` to the write data of ``u_weights_gate_expand``.
@@ -499,11 +500,15 @@ The figures that rest on them are estimates:
 Status
 ------
 
-On release 1.1 (commit 768e2ac) the sign-off command gives
-``SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``,
-every own check of the project passes, and the release run gives
-``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with all 14 faults caught.
-Release 1.0 (commit afabb24) had the same verdicts, with 29 and 30 checks passed.
+On release 1.2 (commit 3e94420) the sign-off command gives
+``SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``
+for release 1.1's database and
+``SIGNOFF PASS peipus_se_eco: 30 passed; not applicable: antenna, rebuilt, levels, record``
+for the change's, every own check of the project passes on both, and the release runs give
+``SIGNOFF PASS peipus_se_eco: 31 passed; not applicable: antenna, rebuilt, levels`` and
+``SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with all 14 faults caught
+in each.
+Releases 1.0 (commit afabb24) and 1.1 (commit 768e2ac) had the same verdicts for the block.
 
 ============================================  ==============================================
 Item                                          Status
@@ -517,6 +522,6 @@ Static IR drop                                measured, an estimate (section Pow
 Length and polarity of each scan chain        measured (section Scan)
 Die size and pin positions                    measured (section Pins)
 Liberty view of mode ``scan_shift``           delivered and read back (section Views)
-Liberty port slacks within 3 ps of the block  not met at 1 to 5 of 564 per view (section Views)
+Liberty port slacks within 3 ps of the block  not met, 3.7 ps kinder at ``scan_in[7]`` (section Views)
 Dynamic IR drop                               not analysed
 ============================================  ==============================================

@@ -24,4 +24,6 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-23-metal-eco-trial.rst      2026-12-23  ECO                             0         0
 2026-12-23-release-1.1.rst          2026-12-23  sign-off   \+50   0      \+13   0         0
 2026-12-23-liberty-cause.rst        2026-12-23  hand-off
+2026-12-23-release-1.2-eco.rst      2026-12-23  ECO        \+50   0      \+13   0         0
+2026-12-23-release-1.2.rst          2026-12-23  sign-off   \+50   0      \+13   0         0
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========

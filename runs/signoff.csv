@@ -15,3 +15,19 @@ peipus_se,setup_slack_ns,0.050338
 peipus_se,synth_cells,52700
 peipus_se,timed_endpoints,56448
 peipus_se,wire_length_um,416397
+peipus_se_eco,bench_block_cycles,26421
+peipus_se_eco,bench_job_cycles,26827
+peipus_se_eco,bench_lanes,16
+peipus_se_eco,block_cycles_at_16_lanes,26421
+peipus_se_eco,cell_area_um2,10515
+peipus_se_eco,core_area_um2,30452.6
+peipus_se_eco,die_area_um2,31992
+peipus_se_eco,excepted_endpoints,0
+peipus_se_eco,exceptions,2
+peipus_se_eco,hold_slack_ns,0.013158
+peipus_se_eco,period_ns,0.893
+peipus_se_eco,power_mw,96.9695
+peipus_se_eco,setup_slack_ns,0.050338
+peipus_se_eco,synth_cells,53141
+peipus_se_eco,timed_endpoints,56452
+peipus_se_eco,wire_length_um,416587

@@ -14,8 +14,11 @@ folders = sys.argv[1:]
 if not folders:
     sys.exit("usage: drc_windows.py DRC_FOLDER...")
 
+# A window is known exactly by the extents of its layers, since every draw cuts the same GDS;
+# the grid position that it is given above only names it.
 grid = None
 read = {}
+signatures = {}
 for folder in folders:
     paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not paths:
@@ -47,17 +50,23 @@ for folder in folders:
             sys.exit("FAIL drc_windows: %s holds no shape smaller than three windows" % path)
         best = (0, max(score, key=score.get))
         windows.add(best[1])
-    if len(windows) != len(paths):
-        sys.exit("FAIL drc_windows: %d window files in %s fall in %d windows" % (len(paths), folder, len(windows)))
+        signature = tuple(sorted((str(layout.get_info(index)), str(top.dbbox_per_layer(index)))
+                                 for index in layout.layer_indexes() if not top.bbox_per_layer(index).empty()))
+        signatures.setdefault(signature, best[1])
     read[folder] = windows
     print("%s: %d windows" % (folder, len(windows)))
 
 die, columns, rows, width, height = grid
 union = set().union(*read.values())
 print("%d distinct windows of %d (%d columns of %.3f um, %d rows of %.3f um)" % (
-    len(union), columns * rows, columns, width, rows, height))
+    len(signatures), columns * rows, columns, width, rows, height))
+if len(union) != len(signatures):
+    print("FAIL drc_windows: %d distinct windows fall on %d grid positions, so the positions below hold the unread "
+          "windows and %d that were read" % (len(signatures), len(union), len(signatures) - len(union)))
 for column in range(columns):
     for row in range(rows):
         if (column, row) not in union:
             print("unread: column %d row %d, x %.2f to %.2f um, y %.2f to %.2f um" % (
                 column, row, column * width, (column + 1) * width, row * height, (row + 1) * height))
+if len(union) != len(signatures):
+    sys.exit(1)
