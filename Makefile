@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/metal_eco.mk
+-include flow/grade.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
@@ -34,7 +35,9 @@ $(RESULTS)/$(1).inputs: $(2) FORCE | $(RESULTS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LAYOUT_SETTINGS = flow/settings.tcl $(SDC_FUNC)
+# A speed grade adds its own settings file (GRADE_SETTINGS), which release 1.2 does not have.
+GRADE_SETTINGS ?=
+LAYOUT_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS) $(SDC_FUNC)
 
 $(eval $(call stage_inputs,1_synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.mk))
 $(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) flow/2_floorplan.tcl flow/pin_placement.tcl flow/pdn.tcl flow/scan_swap.tcl))
@@ -73,6 +76,12 @@ $(RESULTS)/%.odb: $(RESULTS)/%.inputs | $(LOGS) $(REPORTS)
 ifdef GIVEN_DATABASE
 $(RESULTS)/6_final.odb:
 	@test -f $@ || { echo "no database $@"; exit 1; }
+endif
+
+# The same for its parasitics, where a check on a bad input is given them (GIVEN_PARASITICS)
+ifdef GIVEN_PARASITICS
+$(RESULTS)/6_final.spef:
+	@test -f $@ || { echo "no parasitics $@"; exit 1; }
 endif
 
 # Parasitics of a routed stage, from its DEF

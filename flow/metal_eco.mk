@@ -31,13 +31,17 @@ $(RESULTS)/eco_source.inputs: $(ECO_SOURCE_FILES) $(ECO_PATCHES) FORCE | $(RESUL
 	@sha256sum $(ECO_SOURCE_FILES) $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# $(call patched_copy,FOLDER,PATCHES): a copy of the frozen sources with the patches applied in turn
+define patched_copy
+rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb model tests $(1)/ && \
+for patch in $(2); do \
+    patch -d $(1) -p1 --no-backup-if-mismatch -s < $$patch || { echo "patch $$patch does not apply"; exit 1; }; \
+done && \
+sha256sum $(2) > $(1)/applied
+endef
+
 $(ECO_SOURCE)/applied: $(RESULTS)/eco_source.inputs
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model tests $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@sha256sum $(ECO_PATCHES) > $@
+	@$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
 # Release 1.2: synthesis of the patched copy, the reference netlist of the ECO's equivalence
 ECO_SYNTH_BUILD = $(BUILD)/eco_synth

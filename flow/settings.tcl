@@ -36,6 +36,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
 set sdc_func [setting_from_env FLOW_SDC $flow_root/constraints/peipus_se_func.sdc]
+set sdc_scan_shift [setting_from_env FLOW_SDC_SCAN_SHIFT $flow_root/constraints/peipus_se_scan_shift.sdc]
+
+# Constraints of a mode, func or scan_shift
+proc mode_sdc {mode} {
+    switch -- $mode {
+        func { return $::sdc_func }
+        scan_shift { return $::sdc_scan_shift }
+        default { error "settings: no constraints for mode $mode" }
+    }
+}
 set thread_count [setting_from_env NUM_CORES 4]
 set random_seed 42
 
@@ -86,6 +96,17 @@ set scan_strip_width 10.8
 # Placement
 set place_density 0.62
 set place_pad 1
+
+# Hold repair: cells that it may not use (a grade keeps its hold cells LVT)
+set hold_repair_dont_use {}
+
+# Input ports: with port_buffers_at_pins, every input port, the scan inputs too, drives one buffer
+# placed at its pin, so that no port drives a long net
+set port_buffers_at_pins 0
+
+# Floorplan check: the outline is release 1.0's from 54% starting utilization of its synthesis,
+# or, with outline_exact, exactly die_width x die_height with the starting utilization reported
+set outline_exact 0
 
 # Spare cells: the mix of one group, the units that get groups of their own, and the grid
 # of groups over the whole core
@@ -160,4 +181,10 @@ proc check_supply_pins {} {
     if {[llength $open]} {
         error "supply: [llength $open] supply pins are not on their net, such as [lrange $open 0 4]"
     }
+}
+
+# Settings of a speed grade, which override the ones above (FLOW_GRADE_SETTINGS names the file)
+set grade_settings [setting_from_env FLOW_GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+    source $grade_settings
 }

@@ -23,7 +23,7 @@ if {[file exists $hook]} { source $hook }
 # A driving cell on the clock port would be counted into every arc of the model.
 # In scan_shift, scan_en is left free as in the delivered constraints: held at 1, it passes no
 # rising edge through the clock gates in the timer, and the flops behind them would go untimed.
-set mode_sdc [expr {$mode eq "func" ? $sdc_func : [file join $flow_root constraints ${design_top}_$mode.sdc]}]
+set mode_sdc [mode_sdc $mode]
 set source [open $mode_sdc]
 set text [read $source]
 close $source

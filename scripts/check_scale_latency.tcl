@@ -25,6 +25,7 @@ if {[catch {
     set design [json::json2dict [read $source]]
     close $source
     set sources [concat [dict get $design files] [dict get $design bench files] scripts/scale_latency_tb.sv]
+    set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 } message]} { fail "cannot run: $message" }
 foreach file $sources { if {![file readable $file]} { fail "cannot run: no file $file" } }
 
@@ -36,8 +37,8 @@ if {[catch {exec verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-styl
 }
 
 proc run {read mask} {
-    global work
-    catch {exec $work/obj/scale_latency +test=workload +period_ns=0.893 +probe_read=$read \
+    global work period_ns
+    catch {exec $work/obj/scale_latency +test=workload +period_ns=$period_ns +probe_read=$read \
         +perturb_mask=[format %08x $mask] 2>@1} output
     set operands {}
     set address ""

@@ -11,7 +11,7 @@ foreach lib $libs { read_liberty $lib }
 read_def $results_dir/6_final.def
 read_spef $results_dir/6_final.spef
 set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+read_sdc [mode_sdc $mode]
 read_spef $results_dir/6_final.spef
 
 # The register, and the flop behind it on its chain

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set source_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+set source_sdc [mode_sdc $mode]
 set output $::env(HANDOFF_OUTPUT)
 set corner_names {slow "SS, 0.63 V, 100 C" typical "TT, 0.7 V, 25 C" fast "FF, 0.77 V, 0 C"}
 set libs [dict get [dict create slow $slow_libs typical [concat [corner_libs TT $vt_flavours] $macro_libs] fast $fast_libs] $corner]
@@ -88,7 +88,7 @@ if {[regexp -line {^\s*source\M.*$|-reference_pin|(?:^|[\s\{"\[])/[A-Za-z0-9_.-]
 # Delivered file
 set target [open $output w]
 puts $target "# Peipus-SE ($design_top), mode $mode, corner $corner ([dict get $corner_names $corner])"
-puts $target "# Written by scripts/handoff_sdc.tcl from constraints/${design_top}_$mode.sdc on the routed layout."
+puts $target "# Written by scripts/handoff_sdc.tcl from constraints/[file tail $source_sdc] on the routed layout."
 puts $target "# Units are ps and fF. Port delays count from the clock port core_clk."
 dict for {pin_name arrival} $references {
     lassign $arrival early late

@@ -14,7 +14,7 @@ if {[catch {
     set output $::env(CHECK_OUTPUT)
     set libs [dict get [dict create slow $slow_libs typical [concat [corner_libs TT $vt_flavours] $macro_libs] fast $fast_libs] $corner]
     set spef [file join $::env(CHECK_PARASITICS) [dict get {slow SS typical TT fast FF} $corner].spef]
-    set mode_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+    set mode_sdc [mode_sdc $mode]
 } message]} {
     fail "cannot run: $message"
 }

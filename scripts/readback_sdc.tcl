@@ -17,7 +17,7 @@ if {[catch {
     set source [open $sdc_file]
     set text [read $source]
     close $source
-    set project_sdc [file join $flow_root constraints ${design_top}_$mode.sdc]
+    set project_sdc [mode_sdc $mode]
     set source [open $project_sdc]
     set project_text [read $source]
     close $source
