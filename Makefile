@@ -128,7 +128,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 ci-flow: place equivalence early check-floorplan
 
-# The model's own tests, then sign-off's source checks, then the flow through placement
+# The model's own tests, then sign-off's source checks, then the flow through placement, for
+# release 1.2 and for the 1.25 GHz grade
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model
@@ -139,6 +140,7 @@ ci: model-test
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage
 	$(MAKE) eco-mutants
 	$(MAKE) ci-flow
+	$(MAKE) grade-ci
 
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.

@@ -17,6 +17,38 @@ global_placement -timing_driven -density $place_density -random_seed $random_see
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Input buffers at the pins
+# Each input port, the scan inputs too, drives one buffer that stands at its pin, so that the
+# port's own net is short. A Liberty view holds a port's net as one pin capacitance, and on the
+# long nets of unbuffered scan inputs that made the views kinder than the block.
+if {$port_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    set added 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND} || [$port getName] eq "core_clk"} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || ![$net getITermCount]} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set buffer [[lindex $loads 0] getInst]
+            incr moved
+        } else {
+            set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+                -buffer_name port_input -net_name port_input]
+            set buffer [$block findInst [get_full_name $buffer]]
+            incr added
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    puts "placement: $moved input buffers moved to their pins, $added added"
+}
+
 # Placement repair to the constraints' design rules; the fanout limit also builds the scan_en tree
 estimate_parasitics -placement
 repair_design

@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAMs: supply pins on M4 across the macro, reached by M5 straps of their own
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32} \
     -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $sram_m5_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

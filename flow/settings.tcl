@@ -81,6 +81,7 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+set sram_m5_strap_pitch 2.7
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set top_strap_width 1.6
@@ -96,9 +97,6 @@ set scan_strip_width 10.8
 # Placement
 set place_density 0.62
 set place_pad 1
-
-# Hold repair: cells that it may not use (a grade keeps its hold cells LVT)
-set hold_repair_dont_use {}
 
 # Input ports: with port_buffers_at_pins, every input port, the scan inputs too, drives one buffer
 # placed at its pin, so that no port drives a long net
