@@ -15,8 +15,13 @@ check-insertion: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	done; \
 	exit $$status
 
-check-vt-mix: $(RESULTS)/6_final.odb
-	tclsh scripts/check_vt_mix.tcl $(RESULTS)/6_final.def
+check-vt-mix: $(RESULTS)/6_final.odb | $(REPORTS)
+	status=0; \
+	$(check_environment) CHECK_DEF=$(abspath $(RESULTS)/6_final.def) openroad -exit -no_init -no_splash scripts/check_vt_mix.tcl \
+	    > $(REPORTS)/vt_mix.rpt 2>&1 || status=1; \
+	grep -v -E '^\[INFO ODB-[0-9]+\]' $(REPORTS)/vt_mix.rpt; \
+	grep -q -E '^(PASS|FAIL) vt_mix' $(REPORTS)/vt_mix.rpt || { echo "FAIL vt_mix: no verdict"; status=1; }; \
+	exit $$status
 
 check-slices: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	status=0; \

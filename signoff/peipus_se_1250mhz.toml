@@ -54,6 +54,14 @@ release = true
 needs = ["build/peipus_se_1250mhz/results/6_final.def"]
 
 [[fault]]
+name = "vt_mix_slvt_clock_buffer"
+build = "tclsh tests/faults/check_vt_mix_clock.tcl build/peipus_se_1250mhz/results"
+command = "make grade-check-vt-mix GIVEN_DATABASE=1"
+says = "clock-tree cells not LVT: clock_center"
+release = true
+needs = ["build/peipus_se_1250mhz/results/6_final.def"]
+
+[[fault]]
 name = "slices_register_in_next_column"
 build = "tclsh tests/faults/check_slices.tcl build/peipus_se_1250mhz/results"
 command = "make grade-check-slices GIVEN_DATABASE=1 GIVEN_PARASITICS=1"
