@@ -53,9 +53,31 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set start [expr {$synth_area / ($core_width * $core_height)}]
-result utilization [expr {$counted > 0 && abs($start - $start_utilization) <= 0.005}] \
-    [format "%.1f%% at the start (%d cells and macros of %s, %.1f um2 over a %.2f x %.2f um core), target %.0f%%" \
-        [expr {100 * $start}] $counted [file tail $netlist] $synth_area $core_width $core_height [expr {100 * $start_utilization}]]
+set start_text [format "%.1f%% at the start (%d cells and macros of %s, %.1f um2 over a %.2f x %.2f um core)" \
+    [expr {100 * $start}] $counted [file tail $netlist] $synth_area $core_width $core_height]
+if {$outline_exact} {
+    if {!$counted} { result utilization 0 "no cell or macro of $netlist is in the libraries" }
+    puts "INFO  utilization: $start_text, not held to a target, since the outline is fixed"
+} else {
+    result utilization [expr {$counted > 0 && abs($start - $start_utilization) <= 0.005}] \
+        "$start_text, target [format %.0f [expr {100 * $start_utilization}]]%"
+}
+
+# Outline to the database unit: the die at the origin, and the core inside core_margin on every side
+if {$outline_exact} {
+    set planned_die [lmap value [list 0 0 $die_width $die_height] { expr {round($value * $dbu)} }]
+    set planned_core [lmap value [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] {
+        expr {round($value * $dbu)}
+    }]
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    result outline [expr {$die_box eq $planned_die}] \
+        [format "die (%.3f %.3f) to (%.3f %.3f) um, %.3f x %.3f um, planned %.3f x %.3f um" \
+            {*}[lmap value $die_box { um $value }] [um [$die dx]] [um [$die dy]] $die_width $die_height]
+    result outline [expr {$core_box eq $planned_core}] \
+        [format "core (%.3f %.3f) to (%.3f %.3f) um, planned (%.3f %.3f) to (%.3f %.3f) um" \
+            {*}[lmap value $core_box { um $value }] {*}[lmap value $planned_core { um $value }]]
+}
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "core height over width %.3f, target %.2f" $aspect $aspect_ratio]
 

@@ -46,6 +46,13 @@ says = "FAIL  orientation: u_weights_reduce R0"
 needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
 
 [[fault]]
+name = "floorplan_die_widened"
+build = "tclsh tests/faults/check_floorplan_outline.tcl build/peipus_se_1250mhz/results/6_final.def"
+command = "make grade-check-floorplan-final GIVEN_DATABASE=1"
+says = "FAIL  outline: die"
+needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
+
+[[fault]]
 name = "vt_mix_slvt_buffers"
 build = "tclsh tests/faults/check_vt_mix.tcl build/peipus_se_1250mhz/results"
 command = "make grade-check-vt-mix GIVEN_DATABASE=1"
