@@ -142,9 +142,11 @@ $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).tsv: $(RESULTS)/6_final.def $(PARAS
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call block_reference,$(mode),$(corner)))))
 
-# $(call liberty_check,MODE,CORNER): the block's reference first, then the view in its one-instance top
+# $(call liberty_check,MODE,CORNER): the block's reference first, then the view in its one-instance top.
+# LIBERTY_KINDER_PS is how much kinder than the block a view may read a port.
+LIBERTY_KINDER_PS ?= 5
 liberty_check = $(MAKE) --no-print-directory $(HANDOFF_CHECK)/block_port_slacks_$(1)_$(2).tsv && \
-    $(handoff_environment) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(abspath $(HANDOFF)/$(call view_name,$(1),$(2)).lib) \
+    $(handoff_environment) LIBERTY_KINDER_PS=$(LIBERTY_KINDER_PS) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(abspath $(HANDOFF)/$(call view_name,$(1),$(2)).lib) \
     CHECK_SDC=$(abspath $(HANDOFF)/$(DESIGN_TOP)_$(1)_$(2).sdc) CHECK_NETLIST=$(abspath $(HANDOFF)/$(DESIGN_TOP).v) \
     CHECK_REFERENCE=$(abspath $(HANDOFF_CHECK))/block_port_slacks_$(1)_$(2).tsv \
     CHECK_WORK=$(abspath $(HANDOFF_CHECK))/$(call view_name,$(1),$(2)) sta -no_init -no_splash -exit scripts/readback_liberty.tcl

@@ -1,14 +1,15 @@
 # Liberty view of one mode and corner in a one-instance top, against the routed block's own port slacks
 # on the sign-off's parasitics
 
-# A view may read a port no kinder than the block by 5 ps, and no harsher by 10 ps. A model pin
-# holds its input net as one capacitance, so the top's driving cell sees none of the net's
-# resistance, and a port with a long net (scan_in[7]) arrives up to 4 ps later than in the block,
-# kinder for hold and harsher for setup. The aim is 3 ps either way, and the ports beyond it are counted.
-set kinder_limit 5.0
+# A view may read a port no kinder than the block by LIBERTY_KINDER_PS (5 ps unless set), and no
+# harsher by 10 ps. A model pin holds its input net as one capacitance, so the top's driving cell
+# sees none of the net's resistance, and a port with a long net (scan_in[7]) arrives up to 4 ps later
+# than in the block, kinder for hold and harsher for setup. The aim is 3 ps either way, and every
+# slack beyond it is listed.
+set kinder_limit [expr {[info exists ::env(LIBERTY_KINDER_PS)] ? $::env(LIBERTY_KINDER_PS) : 5.0}]
 set harsher_limit 10.0
 set slack_target 3.0
-set beyond_target 0
+set beyond_target {}
 
 proc fail {message} {
     puts "FAIL liberty $::label: $message"
@@ -18,6 +19,9 @@ proc fail {message} {
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "?"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "?"}]
 set label "$mode $corner"
+if {![string is double -strict $kinder_limit] || $kinder_limit < 0} {
+    fail "cannot run: LIBERTY_KINDER_PS is '$kinder_limit', not a number of picoseconds"
+}
 if {[catch {
     source [file join [file dirname [info script]] .. flow settings.tcl]
     set liberty $::env(CHECK_LIBERTY)
@@ -157,7 +161,10 @@ foreach {bit direction} $bits {
         if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
             dict set worst $check [list $difference $bit $have $want]
         }
-        if {abs($difference) > $slack_target} { incr beyond_target }
+        if {abs($difference) > $slack_target} {
+            lappend beyond_target [format "%s %s %+.2f ps (%s: model %.2f, block %.2f)" \
+                $bit $check $difference [expr {$difference > 0 ? "kinder" : "harsher"}] $have $want]
+        }
         if {$difference > $kinder_limit || -$difference > $harsher_limit} {
             lappend problems [format "%s %s slack %.1f ps in the model, %.1f ps in the block, %+.1f ps apart" \
                 $bit $check $have $want $difference]
@@ -180,6 +187,9 @@ dict for {check entry} $worst {
         puts [format "Largest %s difference in %s: %+.2f ps at %s (model %.2f, block %.2f)" $check $label $difference $bit $have $want]
     }
 }
+foreach entry $beyond_target {
+    puts [format "More than %.1f ps apart in %s: %s" $slack_target $label $entry]
+}
 if {[llength $untimed]} {
     puts "Without arcs in the model and untimed in the block: [join $untimed {, }]"
 }
@@ -190,4 +200,4 @@ if {[llength $problems] || !$compared} {
     exit 1
 }
 puts [format "PASS liberty %s: %d port slacks agree with the block on the sign-off's parasitics, no kinder than %.1f ps and no harsher than %.1f ps, %d more than %.1f ps apart" \
-    $label $compared $kinder_limit $harsher_limit $beyond_target $slack_target]
+    $label $compared $kinder_limit $harsher_limit [llength $beyond_target] $slack_target]
