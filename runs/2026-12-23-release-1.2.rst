@@ -87,3 +87,83 @@ unread windows and 4 read ones (column, row; columns of 9.835 um from the west e
 
 The draws are not uniform: 26 draws of 68 would leave about one window of 336 unread if they
 were.
+
+What the unread grid cells hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We mapped the 82 grid cells on the release run's ECO database with
+
+.. code-block:: text
+
+    $PYTHON_EXE scripts/drc_unread_map.py peipus_se/eco/results/6_final.def --cells CELLS
+
+in that run's build folder, where CELLS holds the list above.
+The script reads the DEF with the kit's technology LEF, the L and SL cell LEFs and the three
+macro LEFs, cuts the die into the same 16 by 21 grid as ``scripts/drc_windows.py``, and lists
+for each grid cell the macros over it, the placement blockages, the standard cells, the signal
+wire segments per layer and the supply shapes per layer.
+Every one of the 82 grid cells holds shapes of ours.
+None is a macro abstract alone, because straps of the power grid on M5 and M6 run through
+every grid cell of the die, over the macros too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - Class
+     - Cells
+     - Grid cells
+     - Macros under them
+   * - Our cells
+     - 20
+     - (0,3) (0,4) (0,19) (0,20) (1,19) (1,20) (2,20) (7,6) (8,8) (12,0) (13,0) to (13,7)
+       (14,8) (15,8)
+     - ``u_weights_projection`` under (7,6) and (8,8), ``u_weights_gate_expand`` under
+       (13,0) to (13,7) and (14,8), none under the rest
+   * - Macro with our wires over it
+     - 54
+     - (8,2) to (8,7) (8,12) (8,14) to (8,16) (8,18) to (8,20) (9,1) (9,2) (9,4) (9,6) (9,7)
+       (9,12) to (9,16) (9,18) (9,20) (10,0) to (10,2) (10,5) to (10,7) (14,0) to (14,6)
+       (14,12) to (14,16) (14,18) (14,19) (15,12) to (15,20)
+     - ``u_weights_projection`` (11 cells), ``u_weights_reduce`` (11), ``u_weights_expansion``
+       (14), ``u_weights_depthwise`` (16), ``u_weights_gate_expand`` (7), ``u_line_buffer_0``
+       (2), ``u_line_buffer_1`` (4), ``u_line_buffer_2`` (2)
+   * - Our wires, no macro
+     - 8
+     - (15,0) to (15,7)
+     - none: the strip east of ``u_weights_gate_expand`` under the placement blockage from
+       x 146.27 to 155.20 um
+   * - Macro abstract only
+     - 0
+     - none
+     -
+
+Grid cells in column 9 lie on two macros each (``u_weights_projection`` and
+``u_weights_reduce`` in rows 1 to 7, ``u_weights_expansion`` and one or two line buffers in
+rows 12 to 20), so the macro counts add up to more than 54.
+
+So the unread windows that hold our standard cells are these 20.
+Eleven of them hold logic cells, 174 in all: (0,3) 23, (1,19) 2, (7,6) 38, (8,8) 5, (12,0) 56,
+(13,4) 3, (13,5) 3, (13,6) 7, (13,7) 32, (14,8) 3 and (15,8) 2.
+The other nine, (0,4) (0,19) (0,20) (1,20) (2,20) and (13,0) to (13,3), hold only fill, decap
+and tap cells.
+Our signal wires run through 56 of the 82 grid cells: 17 of those with our cells, 38 of those
+over a macro (mostly M5 to M7 across the weight memories and line buffers, up to 1,016 um of M6
+in (8,18)), and (15,7).
+The other 23 hold supply shapes and block pins only: (14,0) to (14,6) over
+``u_weights_gate_expand``, (15,12) to (15,20) over ``u_weights_depthwise``, and (15,0) to (15,6).
+
+The same script over all 336 grid cells puts 258 in the first class, 70 in the second and 8 in
+the third.
+The 82 grid cells of the list take 20 of the 258, 54 of the 70 and all 8.
+A grid cell of the list holds a median of 35 signal wire segments, against 2,510 for one
+outside it.
+The unread windows are therefore the sparse ones, macro areas and the die's edges, which
+suggests that the draw favours windows with more wiring and that further seeds of the same GDS
+will mostly read the dense windows again.
+The 4 read windows among the 82 grid cells cannot be told from the unread ones, because the
+draws' folders are gone.
+
+``make drc-draws`` and ``make drc-coverage`` (``flow/drc.mk``) run a set of draws on another
+GDS, each with its own ``--out``, and then this map over the grid cells that none of them read.
+They have not been run.
