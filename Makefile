@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/metal_eco.mk
 -include flow/grade.mk
+-include flow/drc.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 

@@ -45,6 +45,10 @@ if {$port_buffers_at_pins} {
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+
+        # Repair leaves the short port net alone. Hold delay then goes on the buffer's branches
+        # that need it, and not in front of the setup paths that share the port.
+        $net setDoNotTouch 1
     }
     puts "placement: $moved input buffers moved to their pins, $added added"
 }

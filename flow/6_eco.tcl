@@ -32,7 +32,7 @@ puts "eco: routed worst setup slack [format %.1f $setup_slack] ps, hold [format 
 # Hold is repaired to 8 ps, the margin that flat timing at the NPU top needs inside the block,
 # plus 4 ps for the nets that the ECO routes again, whose parasitics are estimates until the
 # final extraction.
-set setup_margin 5
+set setup_margin $eco_setup_margin
 set hold_margin 12
 
 # Accumulate-path slack by lane

@@ -102,6 +102,9 @@ set place_pad 1
 # placed at its pin, so that no port drives a long net
 set port_buffers_at_pins 0
 
+# Setup margin of the ECO on the routed design, which it repairs to where the slack is lower
+set eco_setup_margin 5
+
 # Floorplan check: the outline is release 1.0's from 54% starting utilization of its synthesis,
 # or, with outline_exact, exactly die_width x die_height with the starting utilization reported
 set outline_exact 0
