@@ -160,11 +160,27 @@ signoff: final report views
 # PICTURE_USED can name a tab-separated list of the spare cells that a metal-only change connected
 # (columns instance and use), which are then marked. The picture fails if the list is missing or empty,
 # or names a cell that is not a spare of the DEF.
+# PICTURE_VT names a Vt (only SLVT) whose logic cells are marked and counted in the legend.
 # The picture shows the database that ships, the release 1.2 ECO's, with the spares that it used.
+# A speed grade's build (GRADE_SETTINGS set, as in 'make grade-picture') draws its own routed
+# database instead, to doc/BUILD_layout.png, with its SLVT cells marked.
+ifeq ($(GRADE_SETTINGS),)
+PICTURE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
+PICTURE_OUT ?= doc/peipus_se_layout.png
 PICTURE_USED ?= $(ECO_RESULTS)/spare_use.tsv
-picture: $(ECO_RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd out=doc/peipus_se_layout.png \
-	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED))
+PICTURE_VT ?=
+else
+PICTURE_DATABASE ?= $(RESULTS)/6_final.odb
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+PICTURE_OUT ?= doc/$(notdir $(BUILD))_layout.png
+PICTURE_USED ?=
+PICTURE_VT ?= SLVT
+endif
+
+picture: $(PICTURE_DATABASE)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) \
+	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) $(if $(PICTURE_VT),-rd vt=$(PICTURE_VT))
 
 clean:
 	rm -rf $(BUILD)

@@ -51,6 +51,14 @@ if used_path is not None:
     if not used:
         raise RuntimeError("picture: used list %s names no cells" % used_path)
 
+# Vt to mark
+# Only SLVT can be marked, because its share of the cells is limited. Cells of every other Vt keep their unit's colour.
+vt = arguments.get("vt")
+vt_suffix = {"SLVT": "_ASAP7_75t_SL"}
+if vt is not None and vt not in vt_suffix:
+    raise RuntimeError("picture: vt=%s is not a Vt that the picture marks, give vt=%s or leave it out"
+                       % (vt, " or vt=".join(sorted(vt_suffix))))
+
 # Units and colours
 units = [
     ("stream", "Stream interface", 0x56b4e9, ["u_stream_in", "u_stream_out"]),
@@ -259,6 +267,16 @@ print("picture: %d logic cells reach no named register and are drawn as buffers"
 counts = collections.Counter(label)
 print("picture: cells by category: " + ", ".join("%s %d" % (key, counts[key]) for key in categories + ["macro"]))
 
+# Logic cells of the marked Vt
+# Fill, decap and tap cells come in every Vt and carry no logic, so they are not counted.
+vt_cells = []
+if vt is not None:
+    vt_cells = [index for index, (name, master, _) in enumerate(cells)
+                if master.endswith(vt_suffix[vt]) and not re.match(r"(FILLER|DECAP|TAPCELL)", master)]
+    vt_counts = collections.Counter(label[index] for index in vt_cells)
+    print("picture: %d %s logic cells: " % (len(vt_cells), vt)
+          + ", ".join("%s %d" % (key, vt_counts[key]) for key in categories if vt_counts[key]))
+
 # Area of each category in every pixel of the die, then a 3 x 3 pixel average
 height_um = die[3] - die[1]
 scale = (picture_height - 20) / height_um
@@ -316,6 +334,8 @@ style("die", None, 0x000000, 1, 1)
 style("pin", 0x000000)
 style("spare", None, 0x000000, 1, 1)
 style("used", 0xff00ff, 0x000000, 0, 1)
+if vt is not None:
+    style("vt", 0x00ff00)
 style("text", 0x000000)
 
 
@@ -408,6 +428,15 @@ for x0, y0, x1, y1 in pins:
     else:
         add_box("pin", x0 - 0.3, die[3] - 2 * pixel, x1 + 0.3, die[3])
 
+# Cells of the marked Vt
+# A cell is about one pixel, so each gets a square of three pixels on the pixel grid around its centre.
+for index in vt_cells:
+    box = cells[index][2]
+    column = int(((box[0] + box[2]) / 2 - die[0]) * scale)
+    line = int(((box[1] + box[3]) / 2 - die[1]) * scale)
+    add_box("vt", die[0] + (column - 1) * pixel, die[1] + (line - 1) * pixel,
+            die[0] + (column + 2) * pixel, die[1] + (line + 2) * pixel)
+
 # Spare groups and used spares
 # A group is only a few pixels across and a cell is under one, so the group's box is widened by a pixel
 # on each side and a used cell gets a square of seven pixels on its centre.
@@ -426,6 +455,8 @@ y = die[3] - 4.0
 swatch = 4.0
 legend_right = x
 entries = [(key, name) for key, name, _, _ in units] + [(key, name) for key, name, _ in neutrals]
+if vt is not None:
+    entries += [("vt", "%s cells (%d)" % (vt, len(vt_cells)))]
 entries += [("macro", "SRAM macro"), ("blockage", "Blockage"), ("slice", "Slice column"), ("pin", "Signal pins")]
 entries += [("spare", "Spare cells")]
 if used:
