@@ -74,3 +74,9 @@ grade-reset-check: grade-source
 # Any other target of this Makefile, run on the grade
 grade-%: grade-source
 	@$(grade_make) $*
+
+# Input stream of release 1.2 against the grade's, a bounded check of both copies from one start state
+.PHONY: grade-stream-in-equivalence
+
+grade-stream-in-equivalence: eco-source grade-source
+	sby -f -j 2 --prefix $(GRADE_BUILD)/stream_in_equivalence scripts/stream_in_equivalence.sby
