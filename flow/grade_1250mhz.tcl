@@ -9,6 +9,13 @@ set outline_exact 1
 # The ECO repairs setup to 20 ps, for at least 15 ps at SS after the final extraction.
 set eco_setup_margin 20
 
+# Trees below the taps and gates may skew by 30 ps
+# Held to 20 ps, the trees over the scattered registers of some quadrants and gated arrays
+# took five or six levels, and balancing raised every branch to the deepest, 370 ps at SS
+# against the 350 ps limit. At 30 ps no tree took more than four levels, and the branches
+# met at 336 ps on the same placement.
+set tree_max_skew 30
+
 # One buffer at each input pin, scan inputs included, so that the Liberty views see the same
 # short port nets as the block.
 set port_buffers_at_pins 1

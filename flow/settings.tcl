@@ -102,6 +102,9 @@ set place_pad 1
 # placed at its pin, so that no port drives a long net
 set port_buffers_at_pins 0
 
+# Skew bound within each tree below a tap or gate, in ps
+set tree_max_skew 20
+
 # Setup margin of the ECO on the routed design, which it repairs to where the slack is lower
 set eco_setup_margin 5
 
