@@ -286,3 +286,100 @@ the same edge, two jobs back to back, an order error, and a reset in mid-job).
        with bit 7 or that bit set.
      - Cases 1 to 7, and six mutants of the new logic (``make eco-mutants``), each
        killed by ``+test=irq``
+
+Change review of the 1.25 GHz grade
+-----------------------------------
+
+Release 1.3 hardens release 1.2's function again at 800 ps in release 1.2's outline (Peipus-SE
+plan, section Speed grade at 1.25 GHz (release 1.3)).
+The review read the requirements, the plan with that section, the grade's limits and the records
+of the 1.12 GHz block, and the plan already carries the fixes below.
+The severity is that of the case as it was raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - G1
+     - ``s_axis_tvalid`` was estimated to go from +51.0 ps to about -42 ps at 800 ps.
+       It drives ``accept``, ``pixel_write`` and the four slot clock-gate enables, and hold
+       buffers sit on its shared port net, so every SLVT swap that gains setup at SS loses FF
+       hold that LVT delay must buy back (a net gain of about 0.06 ps per ps swapped).
+       An input register slice would take the next ``JOB`` header before the running job's
+       status beat, which the interface and the locked testbench forbid.
+     - serious
+     - The slot clock-gate enables come from ``ready_q``, ``state_q`` and the write pointer,
+       a slot's beat register loads whenever it is the write target, and ``accept`` only sets
+       the valid bit and moves the pointer.
+       Port behaviour is unchanged cycle for cycle, and there is no register slice.
+       Each input pin drives one buffer at the pin, and repair leaves the port net alone, so
+       hold delay goes on the branches.
+     - The locked testbench on the grade's RTL, unchanged, and
+       ``make grade-stream-in-equivalence``.
+       Setup at SS and hold at FF at every input port, from the port slack table of
+       ``make grade-handoff-check``.
+       The ``s_axis_tvalid`` path before and after the change, in the run record "1.25 GHz
+       grade: input stream enables, input buffers and the clock tree"
+   * - G2
+     - The floorplan check required a starting utilization within 0.5 points of 54%, which left
+       91 um2 (1.1% of cell area) for the grade's synthesis at 800 ps, so any upsizing would fail
+       CI.
+       The goal ``die_area_um2`` of at most 32,000 um2 also passes a 155.0 x 201.5 um die, which
+       does not fit release 1.2's site.
+     - serious
+     - The grade's die is exactly 157.356 x 203.310 um, held by the goals ``die_width_um`` and
+       ``die_height_um`` in the grade's locked limits.
+       With ``outline_exact`` the floorplan check tests the die and the core exactly and reports
+       the starting utilization instead of holding it to 54%.
+     - The sign-off goals on ``die_width_um`` and ``die_height_um``.
+       The grade's floorplan check, in CI on the placed grade (``make grade-check-floorplan``,
+       which ``make grade-ci`` runs) and on the routed grade
+       (``make grade-check-floorplan-final``, fault ``floorplan_die_widened``).
+       The abstract LEF compared with release 1.2's line for line by
+       ``make grade-handoff-check``
+   * - G3
+     - An LVT BUFx2 is 1.74 times slower at SS than at FF, and an SLVT one 1.63 times.
+       Two 150 ps branches balanced at SS, one LVT and one SLVT, arrive 6 to 7 ps apart at FF,
+       against 5.0 to 5.2 ps of FF hold margin above the 8 ps floor.
+     - serious
+     - The clock tree stays LVT, and SLVT comes only from timing repair on data paths.
+       Hold repair adds LVT buffers.
+       The skew bound inside each tree became 30 ps later, to keep the balanced insertion under
+       350 ps, and the figures in the last column are those of that tree.
+     - The Vt check's report of the clock tree by flavour, which fails on any cell that is not
+       LVT (fault ``vt_mix_slvt_clock_buffer``).
+       Insertion delay at SS, TT and FF (``make grade-check-insertion``).
+       FF hold of at least 8 ps in both modes in the grade's sign-off
+   * - G4
+     - SLVT leaks about ten times as much as LVT in the TT views.
+       At 32% SLVT the leakage rises from 1.4 to about 5.3 mW, power to about 112 mW, and the
+       static drop reaches about 2.2% with release 1.2's grid, not 2.08%.
+     - minor
+     - M5 straps at 1.35 um over the SRAMs and line buffers, half of release 1.2's pitch, take
+       14% off the drop.
+       M6 at half the pitch took the router's last tracks at the line buffers' pins, so it was
+       not used.
+       The estimate was repeated after the first route with SLVT.
+     - The sign-off's ``power`` and ``ir`` on the grade's routed database, with leakage
+       reported.
+       The run record "1.25 GHz grade: power grid over the SRAMs"
+
+The development runs of the grade show where these cases stand (Peipus-SE plan, section Speed
+grade at 1.25 GHz (release 1.3), which names the runs).
+The case of G1 did not occur on our layouts.
+With release 1.2's RTL ``s_axis_tvalid`` had +50.9 ps at SS in the first route, and with the
+change +25.3 ps (run record "1.25 GHz grade: input stream enables, input buffers and the clock
+tree"), where the locked testbench passes 15 of 15 runs.
+We kept the change, because it takes the port off the clock gates and adds 10 ps to its FF hold.
+In development build r4 the clock tree is 892 LVT cells, insertion is 323.5, 240.7 and 197.1 ps
+at SS, TT and FF, and FF hold is +14.4 ps in both modes.
+SLVT stayed at 2.8% of the cells, so leakage is 1.41 mW, power 107.8 mW and the drop 1.80%,
+where release 1.2's grid gave 2.05% in the first route.
+The floorplan check passes with the exact outline and 54.6% starting utilization.
+The port slack table and the abstract LEF comparison come from ``make grade-handoff-check``,
+which has not been run on a development build.

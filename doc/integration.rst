@@ -6,6 +6,8 @@ core, placed between the core's L1 and its MAC array.
 Its die is 157.4 x 203.3 um around a core of 153.0 x 199.0 um, with the long side west,
 where the two streams enter and leave.
 It has one clock, ``core_clk``, at 893 ps, and one synchronous reset.
+Release 1.3 adds a grade of the same block at 800 ps, in the same site and with views of its own
+(section Release 1.3: the 1.25 GHz grade).
 The block's function is described in the Peipus-SE plan, and its ports and packets in the
 Peipus-SE interface.
 
@@ -453,17 +455,17 @@ section Errors and the status beat).
 The change uses 15 of the 702 spare cells, listed in the hand-off's spare map
 (``spare_map.tsv``, column ``use``):
 
-=================  ===============================================  ==========================================
-Group              Cells                                            Use
-=================  ===============================================  ==========================================
-``stream_in_0``    SDFHx1_0                                         the register ``irq_on_done``, on chain 0
+=================  ================================================  ==========================================
+Group              Cells                                             Use
+=================  ================================================  ==========================================
+``stream_in_0``    SDFHx1_0                                          the register ``irq_on_done``, on chain 0
 ``stream_in_0``    NOR2x1_0, NAND2x1_0, INVx2_0, NAND2x1_1, INVx2_1  ``STATE_JOB_BODY`` and its complement
-``stream_in_0``    INVx2_2, AOI22x1_0                               input bit inverted, load or hold mux
-``stream_out_2``   INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
-``grid_3_0``       INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
-``sequencer_0``    INVx2_0, INVx2_1                                 hold delay of ``s_axis_tdata[66]``
-``grid_1_0``       NAND2x1_0                                        ``head_data_q[7]`` or ``irq_on_done``
-=================  ===============================================  ==========================================
+``stream_in_0``    INVx2_2, AOI22x1_0                                input bit inverted, load or hold mux
+``stream_out_2``   INVx2_0, INVx2_1                                  hold delay of ``s_axis_tdata[66]``
+``grid_3_0``       INVx2_0, INVx2_1                                  hold delay of ``s_axis_tdata[66]``
+``sequencer_0``    INVx2_0, INVx2_1                                  hold delay of ``s_axis_tdata[66]``
+``grid_1_0``       NAND2x1_0                                         ``head_data_q[7]`` or ``irq_on_done``
+=================  ================================================  ==========================================
 
 No cell was added, removed, moved or resized, and 32 nets were routed again.
 The change's routing touches the layers M1 to M7 and the vias V1 to V6, which are new
@@ -479,6 +481,137 @@ The ``irq`` register's worst paths are unchanged (setup +212.2 ps at SS from
 ``irq_on_done`` to it has +542.0 ps of setup at SS.
 These figures are from ``make eco-paths`` on the release 1.2 build (``reports/eco_paths_*``),
 on the sign-off's parasitics.
+
+Release 1.3: the 1.25 GHz grade
+-------------------------------
+
+Release 1.3 adds a second grade of the block, the same function at 800 ps (1.25 GHz).
+It is laid out again from release 1.2's RTL, with one patch for speed, in the same outline, so
+it has a netlist, timing, power and clock arrivals of its own, and a hand-off set of its own.
+The NPU takes the set that matches the clock of its cores.
+
+=================  ======================  ===============================  ================================
+``core_clk``       Set                     Built by                         Folder
+=================  ======================  ===============================  ================================
+893 ps (1.12 GHz)  Release 1.2             ``make signoff``, then           ``build/peipus_se/eco/handoff``
+                                           ``make handoff``
+800 ps (1.25 GHz)  Release 1.3, the grade  ``make grade-signoff``, then     ``build/peipus_se_1250mhz/handoff``
+                                           ``make grade-handoff``
+=================  ======================  ===============================  ================================
+
+Both sets drop into the same site.
+The grade has release 1.2's die of 157.356 x 203.310 um, its signal pins at the same positions
+and layers and its VDD and VSS straps on M8 and M9, so sections Pins and Power hold for it as
+they stand.
+``make grade-handoff-check`` compares the grade's abstract LEF with release 1.2's line for line
+and fails on any difference, so the core's floorplan, pin access and supply connection need not
+change between the grades.
+What changes is every view below the abstract.
+The file names are the same in both sets (``peipus_se.lef``, ``peipus_se_slow.lib`` and so on),
+so the sets are told apart by their folder and by the commit in their manifests, and every view
+of one instance must come from one set.
+
+The grade's set holds the same files as release 1.2's (section Views).
+Its Liberty views are written from the grade's routed block with the grade's constraints, the
+800 ps clock and the same absolute port budgets (section Port timing), and its delivered SDC
+files carry the 800 ps period and the grade's own clock arrivals at the reference registers.
+Its netlist has its own scan chains, so shift patterns must come from the grade's chain table
+and never from release 1.2's.
+In development build r4 chains 3 and 7 hold 1,690 flops and the others 1,689, so the bit at
+``scan_out`` is true on chains 3 and 7, where release 1.2 has it true on chains 0 and 7.
+In the grade the register ``irq_on_done`` is an ordinary flop from synthesis, so all 702 spare
+cells of its spare map are free.
+The Liberty read-back holds the grade's views to 3 ps kinder than the block, because each input
+pin of the grade drives one buffer at the pin and no port has a long net inside the block.
+
+The figures below come from development build r4 of the grade, which is described in the
+Peipus-SE plan, section Speed grade at 1.25 GHz (release 1.3), and they are marked with it.
+The release record of the grade will replace them.
+
+Clock of the grade
+~~~~~~~~~~~~~~~~~~
+
+The insertion check reports on development build r4, from the sign-off's extraction:
+
+======  ===================  =====================  ==============  ====================  ====================
+Corner  Latest clock pin     Register arrivals      Register mean   Port registers,       Run
+                                                                    farthest from mean
+======  ===================  =====================  ==============  ====================  ====================
+SS      323.5 ps             285.8 to 322.2 ps      305.9 ps        16.2 ps               development build r4
+TT      240.7 ps             219.7 to 240.4 ps      232.3 ps        8.2 ps                development build r4
+FF      197.1 ps             181.1 to 197.1 ps      189.6 ps        6.2 ps                development build r4
+======  ===================  =====================  ==============  ====================  ====================
+
+Every pin is within the specification's 350 ps, and the latest pins are SRAM clock pins
+(``u_weights_projection`` at SS and TT, ``u_line_buffer_1`` at FF).
+The grade's mean arrival is about 10 ps earlier at SS than release 1.2's (315.8 ps), so the core's
+tree must drive ``core_clk`` early by the mean of the grade that it instantiates.
+The grade's Liberty views and delivered SDC carry its own arrivals for that.
+The sign-off's port skew check finds the 865 port registers, scan ports included, within 18.4 ps
+of the mean at SS (development build r4).
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+===================  ============================================  ====================
+Check                Slack                                         Run of the grade
+===================  ============================================  ====================
+Setup, SS            +27.1 ps, ``s_axis_tvalid`` to                development build r4
+                     ``u_stream_in.ready_q``
+Setup, TT and FF     +134.9 ps and +191.6 ps                       development build r4
+Hold, SS             +29.8 ps                                      development build r4
+Hold, FF             +14.4 ps in both modes                        development build r4
+===================  ============================================  ====================
+
+The worst setup path of the grade starts at an input port, so ``s_axis_tvalid`` is the port with
+the least margin, as in release 1.2.
+The slack of each port, setup at SS and hold at FF, comes from the block reference of the
+grade's Liberty read-back, which has not been run on a development build.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check ran the workload test at TT in mode ``func``, 21.57 us at 800 ps, with
+the same activity source as release 1.2's.
+The SRAM figure adds the grade's SRAM power of the limits (3.35 mW for each 256x128, 1.68 mW for
+each 128x64 and 0.90 mW for the 256x32, 24.4 mW in all, the specification's figures scaled by
+893/800) to what the macros' typical Liberty views give.
+
+============================  ===========  ===========  ====================
+Group                         Grade        Release 1.2  Run of the grade
+============================  ===========  ===========  ====================
+SRAM macros                   73.4 mW      65.8 mW      development build r4
+Registers                     17.5 mW      15.8 mW      development build r4
+Combinational logic           9.8 mW       8.3 mW       development build r4
+Clock network                 7.1 mW       7.2 mW       development build r4
+Block                         107.8 mW     97.0 mW      development build r4
+Of the block, leakage         1.41 mW      1.4 mW       development build r4
+Energy of the workload        2,325 nJ     2,334 nJ     development build r4
+============================  ===========  ===========  ====================
+
+The grade draws about 11% more power for the same work in less time, and the energy of a job is
+the same within 0.4%.
+Leakage is that of release 1.2, because SLVT, which leaks about ten times as much as LVT, is on
+2.8% of the grade's cells.
+
+The static drop inside the grade, counted from the M9 pins as for release 1.2:
+
+=====  ===============  ===========================================  ====================
+Rail   Drop             Worst point                                  Run
+=====  ===============  ===========================================  ====================
+VDD    1.80% (12.6 mV)  ``u_line_buffer_0`` at (93.53, 183.26) um    development build r4
+VSS    1.63% (11.4 mV)  ``u_line_buffer_2`` at (93.53, 113.76) um    development build r4
+=====  ===============  ===========================================  ====================
+
+With release 1.2's grid the grade dropped 2.05% in its first route, so its grid has M5 straps at twice the density
+over the SRAMs, below the supply pins, which stay as they are.
+The core's grid carries the grade's higher current up to those pins, and its drop adds to the
+figures above, so the budget of the two levels must be set for the grade's current.
+
+The figures of this section rest on the SRAMs' typical-only views and are estimates, as for
+release 1.2 (section SRAM models).
+Not yet run on the grade's layout: DRC, LVS, antennas, the gate-level simulation, equivalence and
+the hand-off read-back.
 
 SRAM models
 -----------

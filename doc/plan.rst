@@ -8,6 +8,8 @@ parameters as typed packets on a 128-bit AXI4-Stream input, and returns the bloc
 output on a 128-bit AXI4-Stream output.
 The block is one flat ASAP7 macro with ten SRAMs, clocked by ``core_clk`` at 893 ps
 (1.12 GHz).
+A second grade of the same block runs at 800 ps in the same site (section Speed grade at 1.25 GHz
+(release 1.3)).
 Everything that can be seen at the ports is fixed in the Peipus-SE interface.
 This plan describes how the block is built behind those ports.
 
@@ -808,6 +810,343 @@ The stage writes the new chain table and ``spare_use.tsv``, and the spare map of
 results gains a column with the use of each spare.
 The ECO's database keeps the block's file names in ``build/peipus_se/eco/results``, so the
 extraction, views, hand-off and the project's own checks run on it unchanged.
+
+Speed grade at 1.25 GHz (release 1.3)
+-------------------------------------
+
+Release 1.3 is release 1.2's function hardened again at 800 ps (1.25 GHz), for a core whose
+L1 and MAC array run at that clock.
+Its RTL is the frozen RTL with the ``irq_on_done`` patch of release 1.2 and one patch for speed,
+``grade/speed/stream_in_enables.patch`` (section Input stream below).
+The testbench, its cases and the model are release 1.2's and are not changed.
+The grade is its own build in ``build/peipus_se_1250mhz``: ``make grade`` runs the same stage
+scripts on a patched copy of the sources, ``make grade-signoff`` signs it off with the
+configuration ``signoff/peipus_se_1250mhz.toml`` and runs the project's own checks, and
+``make grade-handoff`` collects its hand-off set.
+Release 1.2 is built and signed off by ``make signoff`` as before.
+In the grade the register ``irq_on_done`` comes out of synthesis like any other flop, so its 702
+spare cells are all free.
+
+The grade keeps release 1.2's die of exactly 157.356 x 203.310 um, its macro positions and
+orientations, its signal pins and the M8 and M9 straps that are its supply pins.
+The abstract LEF is therefore equal to release 1.2's line for line, and the grade drops into the
+same site.
+The port budgets stay absolute (360 ps in, 400 ps out on the streams, 450 ps on ``done`` and
+``irq``), because we do not assume that the neighbours get faster.
+Every other target holds as at 1.12 GHz, the workload's 27,000 cycles (21.6 us at 800 ps)
+included.
+The settings that differ are in ``flow/grade_1250mhz.tcl``, which the grade reads after the
+common settings.
+
+==============================  ===========================  ===================================
+Item                            Release 1.2                  Grade
+==============================  ===========================  ===================================
+Clock period                    893 ps                       800 ps
+RTL                             Frozen RTL and               The same, and the input stream
+                                ``irq_on_done``              patch
+Input pins                      Left to repair               One buffer at each input pin, whose
+                                                             port net repair leaves alone
+                                                             (``port_buffers_at_pins``)
+M5 straps over the SRAMs        2.7 um pitch                 1.35 um pitch
+                                                             (``sram_m5_strap_pitch``)
+Setup margin of the ECO stage   5 ps                         20 ps (``eco_setup_margin``)
+Skew bound inside each tree     20 ps                        30 ps (``tree_max_skew``)
+SRAM power in the limits        3.0, 1.5 and 0.8 mW          3.35, 1.68 and 0.90 mW
+Floorplan check                 54% starting utilization     Outline exactly, starting
+                                within 0.5 points            utilization reported
+                                                             (``outline_exact``)
+==============================  ===========================  ===================================
+
+The grade's figures below come from development runs, named in each table.
+The release record of the grade will replace them.
+
+====================  ==========================================================================
+Run                   What it is
+====================  ==========================================================================
+first route           Run record "1.25 GHz grade: first route at 800 ps", release 1.2's RTL and
+                      layout settings with the grade's constraints
+grid trials           Run record "1.25 GHz grade: power grid over the SRAMs"
+input stream          Run record "1.25 GHz grade: input stream enables, input buffers and the
+                      clock tree", the grade built with and without the RTL patch
+development build r4  ``make grade-report`` with the grade's RTL and settings, the patched build
+                      of "input stream", timed by
+                      ``signoff run signoff/peipus_se_1250mhz.toml --only slack,electrical,``
+                      ``clocks,power,ir,corners,parasitics,placement,grid,routing,macros``
+                      and checked by ``make grade-checks grade-check-floorplan-final``
+====================  ==========================================================================
+
+Period budget
+~~~~~~~~~~~~~
+
+The period is 93 ps shorter than release 1.2's, which had +50.3 ps of setup slack at SS, so
+release 1.2's netlist would miss by about 43 ps.
+The grade's own synthesis at 800 ps gave 54,243 cells and macros in 16,446 um2, a starting
+utilization of 54.6% in release 1.2's core, and placement repair swapped the late cells to SLVT.
+The first route then met 800 ps with +47.1 ps, and its worst internal path shows where the period
+goes.
+It runs from ``u_pool_gate.requant_record[2]`` to ``u_projection_requantizer.product_10_q[24]``,
+the first stage of the projection requantizer, where the record's multiplier meets the
+accumulator.
+
+==============================================================  ========  ===========
+Part of the period, SS                                          ps        Run
+==============================================================  ========  ===========
+Launch clock at ``requant_record[2]``, late                     323.2     first route
+Capture clock at ``product_10_q[24]``, early, after the edge    279.5     first route
+Pessimism given back on the shared clock path                   30.5      first route
+Clock, launch less capture less pessimism                       13.2      first route
+Clock-to-output (SDFHx1)                                        77.6      first route
+Logic, 18 gates                                                 608.5     first route
+Setup time                                                      26.6      first route
+Setup uncertainty                                               27.0      first route
+Slack                                                           47.1      first route
+Sum, the period                                                 800.0
+==============================================================  ========  ===========
+
+The 5% OCV derate is inside these figures.
+It adds about 33 ps to the clock-to-output and logic (5% of 653 ps) and about 7 ps on the two
+clock branches that launch and capture do not share.
+On the shared part, from the clock pin to the first tree buffer of the south-west quadrant, the
+clock reads 241.6 ps late and 211.2 ps early, and the timer gives that difference back as the
+pessimism above.
+The insertion delay itself cancels, so only the difference between the two registers' clocks
+costs time.
+
+An input path has less.
+Its input delay of 360 ps counts from the late clock of the reference register, the register
+nearest the mean arrival, and no pessimism is given back between that register and the capture
+register.
+So an input path gets 800 - 360 - 27 ps of uncertainty, less the capture register's setup time,
+less that register's clock offset from the reference.
+For ``s_axis_tvalid`` in the first route:
+
+==============================================================  ========  ===========
+Part of the period, SS                                          ps        Run
+==============================================================  ========  ===========
+Period                                                          800.0
+Input delay from the reference register's clock                 -360.0
+Setup uncertainty                                               -27.0
+Setup time of ``u_stream_in.ready_q``                           -16.5     first route
+``ready_q``'s clock ahead of the reference's                    -48.4     first route
+Left for the port net, the input buffer and the logic           348.1     first route
+Used, port net 3.9 ps, input buffer and 10 gates 293.2 ps       297.1     first route
+Slack                                                           +50.9     first route
+==============================================================  ========  ===========
+
+Here ``ready_q`` is clocked at 276.7 ps early and the reference at 325.1 ps late.
+At nominal delays ``ready_q`` is clocked about 18 ps before the reference, and the derate, late on
+the reference and early on ``ready_q``, adds about 30 ps.
+An input path thus has about 350 ps for its logic, where an internal path has about 730 ps for
+its clock-to-output and logic.
+
+The ECO stage repairs setup to 20 ps on the routed parasitics, so that at least 15 ps are left at
+SS after the nets that it routes again are extracted.
+The grade then times as below, with release 1.2's figures from the Peipus-SE integration notes.
+
+=======================  ==================================  ===============  ====================
+Check                    Grade                               Release 1.2      Run of the grade
+=======================  ==================================  ===============  ====================
+Setup, SS                +27.1 ps, ``s_axis_tvalid`` to      +50.3 ps         development build r4
+                         ``u_stream_in.ready_q``
+Setup, TT and FF         +134.9 ps and +191.6 ps                              development build r4
+Internal setup, SS       +33.1 ps, to                                         development build r4
+                         ``u_stream_in.strip_beats_q[18]``
+Hold, SS                 +29.8 ps                                             development build r4
+Hold, FF, both modes     +14.4 ps                            +13.2 ps         development build r4
+=======================  ==================================  ===============  ====================
+
+The internal figure is the layout tool's timing on the sign-off's extraction.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT only, and SLVT enters only where timing repair swaps a cell on a data path
+that is late.
+Repair stops once a path meets its margin, so only the cells of the worst paths change, and we
+expected a few percent, far below the specification's 32%.
+In the first route 11 of the 18 gates of the worst internal path were SLVT.
+
+The clock tree stays LVT.
+An LVT BUFx2 is 1.74 times slower at SS than at FF, an SLVT one 1.63 times, so two branches
+balanced at SS, one of each, would arrive 6 to 7 ps apart at FF, which is more than the 5 ps of FF hold
+margin above 8 ps.
+Hold repair adds LVT buffers.
+
+============================  =========================  ======  ===================  ====================
+Build                         SLVT cells                 Share   Clock tree           Run
+============================  =========================  ======  ===================  ====================
+Release 1.2                                              0.3%    LVT                  run record
+                                                                                      "Release 1.2"
+Grade, release 1.2's RTL      4,024 of 71,513            5.6%    LVT                  first route
+Grade                         2,034 of 72,052            2.8%    892 cells, all LVT   development build r4
+============================  =========================  ======  ===================  ====================
+
+In development build r4 the projection array had 3.6% SLVT and the depthwise requantizer 3.9%,
+the highest of the units, and cells that feed registers of several units 12.9%.
+All but one of its 12,948 hold buffers are LVT (counted in its routed DEF).
+The share moves from build to build as repair finds different late cells, and stays far under
+the limit in both.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the H-tree, the quadrant taps and the SRAM clock buffers are built as in release 1.2.
+Below each tap and each clock gate, the tree builder makes a tree whose sinks may differ by at
+most ``tree_max_skew``, and the branches are then padded up to the latest one.
+At 20 ps, the trees over the scattered registers of two quadrants and of one gated array took
+five levels on the grade's placement, and the padding raised every branch to 370.4 ps at SS,
+over the 350 ps limit.
+At 30 ps no tree took more than four levels, and the branches met at 335.5 ps on the same
+placement (clock tree trials of "input stream").
+One level of BUFx12 costs 35 to 45 ps at SS, and because every branch is padded up to the
+deepest tree, one level less in that tree lowers the insertion of the whole block by about as
+much.
+Release 1.2 keeps 20 ps.
+
+The port budgets need every port register within 30 ps of the mean arrival, which the insertion
+check and the sign-off's port skew check measure.
+
+======  ============  =====================  ===========  ====================  ====================
+Corner  Latest pin    Register arrivals      Mean         Port registers,       Run
+                                                          farthest from mean
+======  ============  =====================  ===========  ====================  ====================
+SS      323.5 ps      285.8 to 322.2 ps      305.9 ps     16.2 ps               development build r4
+TT      240.7 ps      219.7 to 240.4 ps      232.3 ps     8.2 ps                development build r4
+FF      197.1 ps      181.1 to 197.1 ps      189.6 ps     6.2 ps                development build r4
+======  ============  =====================  ===========  ====================  ====================
+
+The looser bound did not widen the spread of the block's arrivals.
+Release 1.2's registers arrive at 284.8 to 323.4 ps at SS (Peipus-SE integration notes, section
+Clock), and the grade's at 285.8 to 322.2 ps.
+The sign-off measures 18.4 ps at SS over its 865 port registers, which include the scan ports,
+and FF hold is +14.4 ps in both modes against the 8 ps floor.
+
+Input buffers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input port, the scan inputs included, drives one buffer placed at its pin, and the net from
+the pin to that buffer is dont_touch for repair.
+The buffers are there for the Liberty views.
+A view holds a port's net as one pin capacitance, so a driver in the top sees none of the net's
+resistance.
+In release 1.2 four scan inputs had long nets inside the block (9.7 fF at ``scan_in[7]``), and
+their views read hold up to 3.7 ps kinder than the block (Peipus-SE integration notes, section
+Views).
+With a buffer at every pin each port net is a few um long, so the grade's Liberty read-back holds
+the views to 3 ps kinder than the block, where release 1.2's check allowed 5 ps.
+
+The port net must be left alone because hold repair would otherwise put its delay there.
+The first build with the buffers but without the guard put three hold buffers on the port net of
+``s_axis_tdata[0]``, ahead of its pin buffer, where they delayed every branch and left that path
++8.7 ps of setup ("input stream").
+With the net left alone, hold delay goes behind the pin buffer, on the branches that need it.
+
+Input stream
+~~~~~~~~~~~~
+
+In release 1.2, ``accept`` (``s_axis_tvalid && ready_q``) drives ``pixel_write`` and from it the
+enables of the four slot clock gates of ``stream_in``.
+Our estimate before the first route put ``s_axis_tvalid`` at about -42 ps at 800 ps with that
+logic, and SLVT could not recover it, because hold buffers on its shared port net cost at FF what
+SLVT gains at SS.
+The grade's patch decodes the slot gate enables from ``ready_q``, ``state_q`` and the write
+pointer, so that the target slot loads in every ready cycle and ``accept`` only sets the valid
+bit and moves the pointer.
+Port behaviour does not change, cycle for cycle.
+The locked testbench passes unchanged on the grade's RTL (15 of 15 runs, 98.8% of lines and 98.9%
+of branches covered), and a bounded check of ``stream_in`` against release 1.2's
+(``make grade-stream-in-equivalence``, 16 cycles from reset) finds its ports and the slot
+contents that a reader takes equal.
+That check is not a full proof.
+
+On our layouts the change did not gain setup.
+The estimated miss never occurred, since the first route with release 1.2's RTL had +50.9 ps on
+that port.
+
+=====================================================  ================  ================  ============
+Path                                                   Without patch     With patch        Run
+=====================================================  ================  ================  ============
+``s_axis_tvalid`` to ``ready_q``, setup, SS            +60.9 ps          +25.3 ps          input stream
+``s_axis_tvalid`` to a slot gate enable, setup, SS     +77.7 ps          no path           input stream
+``s_axis_tvalid``, worst hold, FF (``pass_q``)         +23.0 ps          +33.2 ps          input stream
+Worst setup of the block, SS                           +43.7 ps          +25.3 ps          input stream
+Worst hold of the block, FF                            +14.4 ps          +14.4 ps          input stream
+=====================================================  ================  ================  ============
+
+The patch takes the port off the four clock gates and gives its hold 10 ps more, but in the
+patched build its path to ``ready_q`` runs through 13 gates and one 21.6 ps hold buffer behind
+the pin buffer, against 10 gates without the patch.
+The patch does not touch ``ready_q``'s logic, so the difference lies in how synthesis mapped and
+placement laid out the two netlists.
+Both builds meet the aim of 15 ps at SS.
+We kept the change as the plan and its review decided, and ``s_axis_tvalid`` to ``ready_q`` is the
+worst setup path of the grade (+27.1 ps at sign-off in development build r4).
+
+Power
+~~~~~
+
+Every switching figure scales with the clock, so the estimate takes release 1.2's power groups
+(Peipus-SE integration notes, section Power) times 893/800 (1.116).
+The specification's SRAM figures are scaled the same way and rounded up to 3.35 mW for each
+256x128, 1.68 mW for each 128x64 and 0.90 mW for the 256x32, 24.4 mW in all, which the grade's
+locked limits hold.
+SLVT leaks about ten times as much as LVT in the TT views, so SLVT at the full 32% would raise the
+leakage from 1.4 to about 5.3 mW.
+Together that gave the plan's estimate of 112 mW.
+
+=============================  ===========  ===============  ========  ====================
+Group, TT, workload            Release 1.2  Grade, estimate  Grade     Run of the grade
+=============================  ===========  ===============  ========  ====================
+SRAM macros                    65.8 mW      73.4 mW          73.4 mW   development build r4
+Registers                      15.8 mW      17.6 mW          17.5 mW   development build r4
+Combinational logic            8.3 mW       9.3 mW           9.8 mW    development build r4
+Clock network                  7.2 mW       8.0 mW           7.1 mW    development build r4
+SLVT leakage at 32%                         3.9 mW
+Block                          97.0 mW      112 mW           107.8 mW  development build r4
+Of the block, leakage          1.4 mW       5.3 mW           1.41 mW   development build r4
+Energy of the workload         2,334 nJ                      2,325 nJ  development build r4
+=============================  ===========  ===============  ========  ====================
+
+The measured block is about 4 mW under the estimate, which is the SLVT leakage that did not come,
+because repair put SLVT on 2.8% of the cells and not 32%.
+The first route read 107.4 mW with 1.43 mW of leakage, and the grid trials' rebuild 107.5 mW with
+1.40 mW.
+The SRAM figure adds the limits' 24.4 mW to what the macros' typical Liberty views give, 49.0 mW
+against 44.0 mW at 893 ps, so it is an estimate.
+The workload takes 21.57 us at 800 ps, and its energy is that of release 1.2 within 0.4%.
+
+Static drop
+~~~~~~~~~~~
+
+Release 1.2 dropped 1.86% on VDD at ``u_line_buffer_0`` (Peipus-SE integration notes, section
+Power).
+Scaled by 893/800, the same grid gives about 2.08%, over the 2% limit, and SLVT leakage would add
+to it.
+The first route, with release 1.2's grid and 5.6% SLVT, measured 2.05% (14.4 mV).
+The four line buffers draw about 8.5 mW each in 282 um2, the densest load of the block, and their
+current runs along the M5 straps over them (2.7 um) and the M6 straps (5.4 um) to M7.
+The grid trials rebuilt the grid on the first route's layout and replayed the sign-off's drop
+analysis on each.
+Halving the M5 pitch over the SRAMs and line buffers took the drop to 1.77%, 14% less.
+M6 at half the pitch did more, but took the horizontal tracks that reach the line buffers' pins,
+and M5 over the whole core hardly helped.
+The grade therefore has M5 straps at 1.35 um over every macro, and the core grid, M7, M8 and M9
+are as in release 1.2, so the supply pins do not change.
+
+=============================================  ==============  ==============  ====================
+Grid                                           VDD             VSS             Run
+=============================================  ==============  ==============  ====================
+Release 1.2's grid, release 1.2 at 893 ps      1.86%, 13.0 mV  1.62%, 11.3 mV  integration notes
+Release 1.2's grid, grade                      2.05%, 14.4 mV  1.82%           first route
+Grade's grid, replayed on the first route      1.77%                           grid trials
+Grade's grid, grade rebuilt                    1.77%, 12.4 mV  1.65%           grid trials
+Grade's grid, grade                            1.80%, 12.6 mV  1.63%, 11.4 mV  development build r4
+=============================================  ==============  ==============  ====================
+
+The grade's grid is the one with M5 at 1.35 um over the SRAMs.
+The worst points stay at ``u_line_buffer_0`` on VDD and ``u_line_buffer_2`` on VSS.
+The drop rests on the SRAM power of the limits and on the macros' typical views, so it is an
+estimate, like release 1.2's.
 
 Clocking
 --------
