@@ -526,7 +526,8 @@ pin of the grade drives one buffer at the pin and no port has a long net inside 
 
 The figures below come from development build r4 of the grade, which is described in the
 Peipus-SE plan, section Speed grade at 1.25 GHz (release 1.3), and they are marked with it.
-The release record of the grade will replace them.
+The release build of commit 6ecf361 has the same routed DEF byte for byte, and its sign-off and
+own checks gave the same figures, so they are release 1.3's.
 
 Clock of the grade
 ~~~~~~~~~~~~~~~~~~

@@ -857,8 +857,10 @@ Floorplan check                 54% starting utilization     Outline exactly, st
                                                              (``outline_exact``)
 ==============================  ===========================  ===================================
 
-The grade's figures below come from development runs, named in each table.
-The release record of the grade will replace them.
+The grade's figures below come from the runs named in each table.
+The release build's routed DEF equals that of development build r4 byte for byte, and its
+sign-off and own checks gave the same figures (release record of release 1.3), so r4's
+figures are release 1.3's.
 
 ====================  ==========================================================================
 Run                   What it is

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V,
+One row for each run that decided something; from 2026-12-24 the rows are of the 1.25 GHz grade
+(800 ps). Slack is at the slow corner (SS, 0.63 V,
 100 C) in mode ``func``, in ps. Before the clock tree the clock is ideal, so hold is not
 yet meaningful and is left blank. The slack of synthesis is its own estimate of the
 layout. Area is that of all cells and macros, taps included.
@@ -26,4 +27,8 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-23-liberty-cause.rst        2026-12-23  hand-off
 2026-12-23-release-1.2-eco.rst      2026-12-23  ECO        \+50   0      \+13   0         0
 2026-12-23-release-1.2.rst          2026-12-23  sign-off   \+50   0      \+13   0         0
+2026-12-24-grade-first-route.rst    2026-12-24  sign-off   \+47   0      \+14   0         0      19,199
+2026-12-24-grade-grid.rst           2026-12-24  sign-off   \+34   0      \+14   0         0      19,250
+2026-12-24-grade-input-stream.rst   2026-12-24  sign-off   \+27   0      \+14   0         0      19,273
+2026-12-24-release-1.3.rst          2026-12-24  sign-off   \+27   0      \+14   0         0      19,273
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========

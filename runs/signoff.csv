@@ -15,6 +15,22 @@ peipus_se,setup_slack_ns,0.050338
 peipus_se,synth_cells,52700
 peipus_se,timed_endpoints,56448
 peipus_se,wire_length_um,416397
+peipus_se_1250mhz,bench_block_cycles,26421
+peipus_se_1250mhz,bench_job_cycles,26827
+peipus_se_1250mhz,bench_lanes,16
+peipus_se_1250mhz,block_cycles_at_16_lanes,26421
+peipus_se_1250mhz,cell_area_um2,10647.6
+peipus_se_1250mhz,core_area_um2,30452.6
+peipus_se_1250mhz,die_area_um2,31992
+peipus_se_1250mhz,excepted_endpoints,0
+peipus_se_1250mhz,exceptions,2
+peipus_se_1250mhz,hold_slack_ns,0.01441
+peipus_se_1250mhz,period_ns,0.8
+peipus_se_1250mhz,power_mw,107.803
+peipus_se_1250mhz,setup_slack_ns,0.027104
+peipus_se_1250mhz,synth_cells,54266
+peipus_se_1250mhz,timed_endpoints,56452
+peipus_se_1250mhz,wire_length_um,419256
 peipus_se_eco,bench_block_cycles,26421
 peipus_se_eco,bench_job_cycles,26827
 peipus_se_eco,bench_lanes,16

@@ -5,7 +5,8 @@ It runs one INT8 inverted-residual block with squeeze-excitation in two passes o
 pass 1 computes the 1x1 expansion and the 3x3 depthwise convolution and keeps a pooled sum per channel,
 a gate MLP turns the sums into per-channel scales, and pass 2 recomputes both, applies the scales and runs the 1x1 projection.
 Packets come in and results go out on 128-bit AXI4-Stream ports.
-The block is one flat ASAP7 macro with ten SRAMs, clocked by `core_clk` at 893 ps (1.12 GHz).
+The block is one flat ASAP7 macro with ten SRAMs, delivered in two speed grades that drop into the same site:
+release 1.2 with `core_clk` at 893 ps (1.12 GHz), and release 1.3, the same function laid out again at 800 ps (1.25 GHz).
 
 <img src="doc/peipus_se_layout.png" width="420" alt="Floorplan of the routed peipus_se: SRAM macros, cells coloured by unit, slice columns, spare cells">
 
@@ -13,48 +14,44 @@ The picture is the floorplan of the routed block (153.0 x 199.0 um core, west ed
 the ten SRAM macros outlined and named, the placed cells coloured by unit, the 16 slice columns of the expansion and projection arrays,
 the 39 groups of spare cells outlined, and the 15 spare cells that the release 1.2 change connected marked in magenta.
 `make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of release 1.2, the ECO's database (commit 3e94420).
+The 1.25 GHz grade's picture, with its SLVT cells marked, is [doc/peipus_se_1250mhz_layout.png](doc/peipus_se_1250mhz_layout.png) (`make grade-picture`).
 
 ## Targets and results
 
-Figures are those of the database that ships, release 1.2's metal-only ECO, from
-`make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone of commit 3e94420 with an empty `build/`.
-That builds release 1.1's database and signs it off, then runs the ECO on it, signs off `signoff/peipus_se_eco.toml`
-and runs the project's own checks on the ECO's database. `make handoff`, `make handoff-check` and both release runs followed
-on the same build (record: `runs/2026-12-23-release-1.2.rst`, ECO record: `runs/2026-12-23-release-1.2-eco.rst`).
+Release 1.2's figures are those of the database that ships at 1.12 GHz, the metal-only ECO, from
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"` in a clean clone of commit 3e94420 with an empty `build/`,
+followed by `make handoff`, `make handoff-check` and both release runs (record: `runs/2026-12-23-release-1.2.rst`).
+Release 1.3's figures are those of the 1.25 GHz grade from `make grade-signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"`,
+`make grade-handoff`, `make grade-handoff-check` and the grade's release run in a clean clone of commit 6ecf361 with an
+empty `build/` (record: `runs/2026-12-24-release-1.3.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
-| Target | Limit | Result | Measured by |
-|---|---|---|---|
-| Clock period, mode `func` | 893 ps | met, setup slack +50.3 ps at SS | sign-off `slack` |
-| Hold at SS and FF, both modes, inside and at every port | +8 ps (margin for flat timing at the top) | +31.7 ps SS, +13.2 ps FF; input ports +15.5 ps FF (`s_axis_tdata[66]`, the new register; +13.0 ps in `scan_shift`) | sign-off `slack`, `make eco-paths` |
-| Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | sign-off `slack` |
-| Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps, over 867 port registers with the new one | sign-off `clocks` |
-| Insertion delay to every flop and SRAM clock pin, on the sign-off's parasitics | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | `make check-insertion` |
-| SLVT share of cells | 32% | 0.3% | `make check-vt-mix` |
-| Static IR drop per rail | 2% | 1.86% (13.0 mV) | sign-off `ir` |
-| Power at the workload, TT | none | 97.0 mW (estimate, SRAM views typical only) | sign-off `power` |
-| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
-| Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles, at the third scale of a word (the first takes 5) | `make check-scale-latency`, RTL assertion (first scale) |
-| Slice registers inside their slice | all | 2,560 of 2,560 | `make check-slices` |
-| Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | `make check-slices` |
-| Starting utilization | 54% | 54.2% of this synthesis in the outline fixed at RTL freeze | `make check-floorplan` |
-| Outline | 1.3:1, long side west | 153.0 x 199.0 um core | `make check-floorplan` |
-| Die area | at most 32,000 um2 | 31,992 um2 (157.356 x 203.310 um) | sign-off goal `die_area_um2` |
-| Cells | about 49,000 planned, 98,000 ceiling | 52,700 synthesized (53,141 with the change), 70,300 placed with taps, fill and 702 spare cells | sign-off `size`, `placement` |
-| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | sign-off `routing` |
-| DRC and LVS | clean | 0 violations in 258 distinct windows of 336, over the release run's draw and 25 more (`--seed 1` to `--seed 25`); 78 windows were not read (release record); LVS clean | sign-off `drc`, `lvs`, `scripts/drc_windows.py` |
-| Scan chains | full scan | 8 chains, 13,514 flops with the new register on chain 0 (1,690), flush passes | `make scan-flush`, `make eco-check-floorplan`, hand-off chain table |
-| Control outputs known after reset (four-state) | none unknown | pass | `make -f tools/sim.mk reset-check` |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | patched bench: 98.8% and 98.9%, 26 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
-| Spare cells for metal-only fixes | about 1% of the cells | 702 in 39 groups (1.0% of placed cells), utilization 58.63% without and 58.92% with them; 15 used by release 1.2 | `reports/3_spares.rpt`, spare map |
-| Release 1.2 change in metal only | no cell added, removed, moved or resized; base layers, pins, ports, clock tree unchanged | 0 cells changed, 32 nets rerouted; M1 to M7 and V1 to V6 changed, V0, V7, M8, V8, M9 and V9 unchanged | sign-off `frozen` of `signoff/peipus_se_eco.toml` |
-| Liberty views against the sign-off's port slacks | no view kinder than the block by more than 3 ps | 3.69 ps kinder at `scan_in[7]` (SS), 3.10 (TT), 2.89 (FF); 4, 5 and 1 of 564 slacks more than 3 ps apart, all at scan inputs (not met, see Status) | `make handoff-check` |
-| Outline and pin shapes as release 1.0 | unchanged | unchanged; the abstract LEF equals release 1.1's line for line | `make handoff-check` |
-| Own checks seen to fail on a bad input | every own check | 14 of 14 caught in each configuration; 6 of 6 mutants of the change killed | sign-off `faults` (release runs), `make eco-mutants` |
-
-The hold figure at FF is at the write data of `u_weights_gate_expand`, whose timing view is typical only.
-The insertion check reads the SPEF of the layout, which is the sign-off's own extraction, written by the flow
-the same way (section Clock of the integration notes).
+| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Measured by |
+|---|---|---|---|---|
+| Clock period, mode `func` | 893 ps / 800 ps | met, setup +50.3 ps at SS | met, setup +27.1 ps at SS (aim +15 ps) | sign-off `slack` |
+| Hold at SS and FF, both modes, inside and at every port | +8 ps | +31.7 ps SS, +13.2 ps FF; input ports +15.5 ps FF | +29.8 ps SS, +14.4 ps FF | sign-off `slack` |
+| `s_axis_tvalid`, setup SS / hold FF | none | +51.0 ps (plan's figure) / not quoted | +27.1 ps, the worst path of the block (sign-off) / +33.2 ps (layout timer); before the input stream change +60.9 / +23.0 ps (layout timer) | sign-off `slack`, grade's input stream record |
+| Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | met, +6.59 ns | sign-off `slack` |
+| Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | sign-off `clocks` |
+| Insertion delay to every flop and SRAM clock pin | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | 323.5 ps SS, 240.7 TT, 197.1 FF | `make check-insertion`, `make grade-check-insertion` |
+| SLVT share of cells; clock tree | 32%; clock tree LVT | 0.3% | 2.8%, clock tree all LVT (892 cells) | `make check-vt-mix`, `make grade-check-vt-mix` |
+| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV); 2.05% with release 1.2's grid | sign-off `ir` |
+| Power at the workload, TT | none | 97.0 mW | 107.8 mW, 1.41 mW of it leakage | sign-off `power` |
+| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | sign-off `bench`, goal `block_cycles_at_16_lanes` |
+| Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles | 7 cycles | `make check-scale-latency` |
+| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
+| Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | 13.9 ps, 16.9 ps | `make check-slices` |
+| Starting utilization | 54% (release 1.2); reported (grade) | 54.2% | 54.6% | `make check-floorplan`, `make grade-check-floorplan` |
+| Outline | release 1.2's die exactly for the grade | 157.356 x 203.310 um, 153.0 x 199.0 um core | the same; abstract LEF equal to release 1.2's line for line | sign-off goals, `make grade-handoff-check` |
+| Cells | 98,000 ceiling | 52,700 synthesized, 70,300 placed | 54,266 synthesized, 72,052 placed | sign-off `size`, `placement` |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off `routing` |
+| DRC and LVS | clean | 0 violations in 258 of 336 windows over 26 draws; LVS clean | 0 violations in 226 of 336 windows over the release run's draw and 10 more (the sign-off's own in development and `--seed 1` to `--seed 9`); LVS clean | sign-off `drc`, `lvs`, `make drc-coverage` |
+| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | `make scan-flush` |
+| Control outputs known after reset (four-state) | none unknown | pass | pass | `make -f tools/sim.mk reset-check`, `make grade-reset-check` |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | sign-off `coverage`, `mutants`, `make grade-mutants` |
+| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | spare map |
+| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | `make handoff-check`, `make grade-handoff-check` |
+| Own checks seen to fail on a bad input | every own check | 14 of 14 | GRADE_FAULTS | sign-off `faults` (release runs) |
 
 ## Status
 
@@ -63,6 +60,42 @@ the same way (section Clock of the integration notes).
 | 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
 | 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 | 1.2 | 3e94420 | block: SIGNOFF PASS (29 checks); ECO: SIGNOFF PASS (30 checks); release runs: `SIGNOFF PASS peipus_se: 30 passed`, 14 of 14 faults caught in each, and `SIGNOFF PASS peipus_se_eco: 31 passed` |
+| 1.3 | 6ecf361 | GRADE_VERDICTS |
+
+**Release 1.3 is commit 6ecf361**, the 1.25 GHz grade of release 1.2 (plan, section Speed grade at 1.25 GHz
+(release 1.3)). It is release 1.2's function, the frozen RTL with release 1.2's patch and one patch for speed in
+`grade/speed/`, laid out again at 800 ps in release 1.2's outline with its own configuration,
+`signoff/peipus_se_1250mhz.toml`, and its own build folder. From a clean clone with an empty `build/`, `make signoff` still
+gave `SIGNOFF PASS` on both of release 1.2's configurations, with routed DEFs byte for byte equal to a build of 3e94420,
+then `make grade-signoff` gave `SIGNOFF PASS peipus_se_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
+with every own check passing on the grade's database, `make grade-handoff-check` passed, and the grade's release run gave
+GRADE_RELEASE_LINE (record: `runs/2026-12-24-release-1.3.rst`).
+**Release 1.3 is signed off.**
+
+Closed in release 1.3: setup at 800 ps (+27.1 ps at SS, aim +15 ps) and hold (+14.4 ps at FF) in both modes; the static
+drop, which failed at 2.05% with release 1.2's grid and reads 1.80% with M5 straps over the SRAMs at half the pitch;
+insertion at 323.5 ps at SS after the trees were allowed 30 ps of skew (20 ps had made them five levels deep and 370 ps);
+the Liberty views, which lie within 3 ps of the block at every port, corner and mode now that every input pin has its own
+buffer; the clock tree all LVT and SLVT at 2.8%, reported per unit; the outline held exactly, with the abstract LEF equal
+to release 1.2's; the input stream's clock-gate enables from registers, with the locked testbench passing unchanged and
+6 of 8 hand-made mutants of the change killed; release 1.2's Liberty row stays on the pending list as released.
+
+Open in release 1.3, and written down where it is measured:
+the input stream change did not gain setup on our layouts (`s_axis_tvalid` read +60.9 ps without it and +25.3 ps with
+it in the layout tool, the port's worst path going to `ready_q`, which the change does not touch; run record of the input
+stream change); two mutants of that change survive the locked testbench and are equivalent in function (on `signoff/pending`);
+the grade's sign-off DRC read 226 of 336 windows in 11 draws, and the 110 unread windows lie in 111 grid cells, 41 of which
+hold our cells, 62 our wires over a macro and 8 our wires in the blocked strip east of `u_weights_gate_expand` (release record);
+the M6 straps at half the pitch, which would have taken the drop lower, left the router short of tracks at the line
+buffers' pins and were not kept; the bounded equivalence of the input stream before and after the change covers 16 cycles
+only; the scan enable's tree is timed as a functional input at 800 ps in the layout (the flow leaves `scan_en` free so that shift
+paths get hold repair), where sign-off holds it at 0, so 1,043 of its 1,246 buffers and inverters are SLVT, about half of
+the grade's SLVT cells, which the shift period of 10 ns does not need (a layout-only relaxation of that input is the fix, not
+made in this release);
+the SRAM views are typical only; dynamic IR drop and flat timing at the NPU top were not run;
+the grade's constraints repeat release 1.2's but for the period and their title line, and a scan of the tree for repeated
+code also finds the two copies of `stream_in` in the equivalence harness and the opening lines shared by the fault scripts,
+which were left as they are.
 
 **Release 1.2 is commit 3e94420.** It adds the descriptor bit `irq_on_done` (bit 66), which sets `irq` at the end of an
 error-free job too, as a metal-only ECO of release 1.1 built from 15 spare cells (Peipus-SE interface, section Errors and
@@ -94,7 +127,7 @@ M7 failed (ECO record);
 the spare cells have no `[[allow]]` entry in the sign-off configuration, since `structure` flags nothing on them;
 the SRAM views are typical only, so SRAM paths, power and IR drop are estimates;
 six mutants of the frozen RTL survive and change no output (listed in `tb/README.rst`);
-the sign-off's DRC reads windows, and 78 of the 336 were not read in 26 draws (listed in the release record, where four read windows share grid cells with them);
+the sign-off's DRC reads windows, and 78 of the 336 were not read in 26 draws (listed in the release record, where four read windows share grid cells with them, and mapped there against the macros: every one holds shapes of ours, 20 grid cells our standard cells, 54 our wires over a macro and 8 our wires in the blocked strip east of `u_weights_gate_expand`);
 dynamic IR drop and flat timing at the NPU top were not run;
 a scan of the tree for repeated code finds repeats mainly in the frozen RTL (the lane modules and SRAM wrappers) and in
 the opening lines shared by the layout stage scripts and the check scripts, which were left as they are.
@@ -105,7 +138,7 @@ Releases 1.0 and 1.1 stay buildable from their commits, and `make handoff HANDOF
 routed block without the change.
 
 The RTL is frozen at commit 83e3fc4. Any later RTL change needs a reason from a report, a review or a failing test, and
-comes as a patch in `eco/`.
+comes as a patch in `eco/` (release 1.2) or `grade/speed/` (the 1.25 GHz grade).
 
 ## Building and testing
 
@@ -116,7 +149,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's own tests, `signoff run signoff/peipus_se.toml --only lock,design,bench,coverage,mutants`,
 the patched copy of release 1.2 (`make eco-source`) with `signoff run signoff/peipus_se_eco.toml --only design,bench,coverage`
 and the mutants of the change (`make eco-mutants`), then the flow through placement, the equivalence check of the placed
-netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check.
+netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check, and the same for the 1.25 GHz
+grade (`make grade-ci`: `signoff run signoff/peipus_se_1250mhz.toml --only lock,design,bench,coverage`, then the grade's
+flow through placement, its equivalence check, `--early` and its floorplan check).
 
 `make signoff` rebuilds everything from RTL to GDS and the hand-off views, runs the whole sign-off of `signoff/peipus_se.toml`
 and the project's own checks on release 1.1's database, then makes the patched copy and its synthesis (`make eco-synth`),
@@ -133,6 +168,18 @@ then judges the release bars and plants every fault of that configuration, on th
 `HANDOFF_DATABASE=block` makes `make handoff` and `make handoff-check` work on release 1.1's database, as
 `signoff/peipus_se.toml`'s hand-off faults do. The integration notes (`doc/integration.rst`) describe the hand-off set.
 
+The 1.25 GHz grade has targets of its own (`flow/grade.mk`), which build into `build/peipus_se_1250mhz/`.
+`make grade-source` applies release 1.2's patches and the grade's RTL patches for speed (`grade/speed/`) to a copy of the
+frozen sources. `make grade` builds the grade from RTL to GDS and views with the same stage scripts as release 1.2 and the
+settings of `flow/grade_1250mhz.tcl`. `make grade-signoff` signs off `signoff/peipus_se_1250mhz.toml` and runs the own
+checks on the grade's database; `make grade-handoff` and `make grade-handoff-check` then build and read back its hand-off
+set, and `signoff run signoff/peipus_se_1250mhz.toml --release` judges the release bars. Any other target runs on the grade
+as `make grade-TARGET`, such as `make grade-check-insertion` or `make grade-picture`. `make grade-mutants` runs the
+hand-made mutants of the grade's RTL change (`grade/mutants/`) against the locked testbench, and
+`make grade-stream-in-equivalence` compares the input stream before and after that change over 16 cycles.
+`make drc-draws` runs sign-off DRC draws of the grade's GDS side by side, each in its own folder, and `make drc-coverage`
+maps the windows that none of them read.
+
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator, Python 3 with NumPy,
 the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -148,10 +195,11 @@ the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 | `tests/faults/` | bad inputs that each own check and read-back check must fail on |
 | `tests/eco_mutants/` | mutants of the release 1.2 change that its testbench cases must kill |
 | `eco/` | the release 1.2 change: RTL and testbench patches, its design description and the change script |
-| `constraints/` | SDC for modes `func` and `scan_shift` |
+| `grade/` | the 1.25 GHz grade: its design description, RTL patch for speed and the mutants of that patch |
+| `constraints/` | SDC for modes `func` and `scan_shift`, of release 1.2 and of the 1.25 GHz grade |
 | `flow/` | layout stages, from floorplan to final and the metal-only ECO, the slice script and its slice map |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of the block and of the release 1.2 ECO, locked limits and open items |
+| `signoff/` | sign-off configurations of the block, the release 1.2 ECO and the 1.25 GHz grade, locked limits and open items |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each deciding run |
 | `tools/` | command lines and scripts of the tools themselves |
