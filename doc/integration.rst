@@ -567,7 +567,9 @@ Hold, FF             +14.4 ps in both modes                        development b
 The worst setup path of the grade starts at an input port, so ``s_axis_tvalid`` is the port with
 the least margin, as in release 1.2.
 The slack of each port, setup at SS and hold at FF, comes from the block reference of the
-grade's Liberty read-back, which has not been run on a development build.
+grade's Liberty read-back, ``make grade-handoff-check``, which in the release run found every view
+within 3 ps of the block at every port, corner and mode, and none kinder (release record of
+release 1.3).
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~

@@ -43,14 +43,14 @@ name = "floorplan_unmirrored_macro"
 build = "tclsh tests/faults/check_floorplan.tcl build/peipus_se_1250mhz/results/6_final.def"
 command = "make grade-check-floorplan-final GIVEN_DATABASE=1"
 says = "FAIL  orientation: u_weights_reduce R0"
-needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
 
 [[fault]]
 name = "floorplan_die_widened"
 build = "tclsh tests/faults/check_floorplan_outline.tcl build/peipus_se_1250mhz/results/6_final.def"
 command = "make grade-check-floorplan-final GIVEN_DATABASE=1"
 says = "FAIL  outline: die"
-needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/1_synth.v"]
 
 [[fault]]
 name = "vt_mix_slvt_buffers"
@@ -58,7 +58,7 @@ build = "tclsh tests/faults/check_vt_mix.tcl build/peipus_se_1250mhz/results"
 command = "make grade-check-vt-mix GIVEN_DATABASE=1"
 says = "FAIL vt_mix: SLVT"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.def"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def"]
 
 [[fault]]
 name = "vt_mix_slvt_clock_buffer"
@@ -66,7 +66,7 @@ build = "tclsh tests/faults/check_vt_mix_clock.tcl build/peipus_se_1250mhz/resul
 command = "make grade-check-vt-mix GIVEN_DATABASE=1"
 says = "clock-tree cells not LVT: clock_center"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.def"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def"]
 
 [[fault]]
 name = "slices_register_in_next_column"
@@ -74,7 +74,7 @@ build = "tclsh tests/faults/check_slices.tcl build/peipus_se_1250mhz/results"
 command = "make grade-check-slices GIVEN_DATABASE=1 GIVEN_PARASITICS=1"
 says = "outside its column: u_expansion_array.lane\\[5\\].u_lane.accumulator_q\\[7\\]"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
 
 [[fault]]
 name = "slices_lane_spread_loaded_lane"
@@ -82,7 +82,7 @@ build = "tclsh tests/faults/check_slices_spread.tcl build/peipus_se_1250mhz/resu
 command = "make grade-check-slices GIVEN_DATABASE=1 GIVEN_PARASITICS=1"
 says = "FAIL slices: 0 of 2560 registers outside their column, expansion spread"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
 
 [[fault]]
 name = "insertion_slow_clock_trunk"
@@ -90,7 +90,7 @@ build = "tclsh tests/faults/check_insertion.tcl build/peipus_se_1250mhz/results"
 command = "make grade-check-insertion GIVEN_DATABASE=1 GIVEN_PARASITICS=1"
 says = "FAIL insertion slow"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.def", "build/peipus_se_1250mhz/results/6_final.spef"]
 
 [[fault]]
 name = "scan_flush_skipped_flop"
@@ -98,7 +98,7 @@ build = "tclsh tests/faults/scan_flush.tcl build/peipus_se_1250mhz/results"
 command = "make grade-scan-flush GIVEN_DATABASE=1"
 says = "FAIL scan_flush: 1 of 8 chains wrong"
 release = true
-needs = ["build/peipus_se_1250mhz/results/6_final.v", "build/peipus_se_1250mhz/results/scan_chains.tsv"]
+needs = ["build/peipus_se_1250mhz/results/6_final.odb", "build/peipus_se_1250mhz/results/6_final.v", "build/peipus_se_1250mhz/results/scan_chains.tsv"]
 
 [[fault]]
 name = "scale_latency_extra_stages"
@@ -157,6 +157,6 @@ needs = ["build/peipus_se_1250mhz/handoff/peipus_se_func_fast.sdc", "build/peipu
 name = "handoff_sdc_fanout_missing"
 build = "tclsh tests/faults/handoff_sdc_rule.tcl build/peipus_se_1250mhz/handoff/peipus_se_func_slow.sdc build/peipus_se_1250mhz/handoff/peipus_se_func_slow.sdc"
 command = "make grade-handoff-check-sdc"
-says = "the design rule 'set_max_fanout 24' of peipus_se_func.sdc is missing"
+says = "the design rule 'set_max_fanout 24' of peipus_se_1250mhz_func.sdc is missing"
 release = true
 needs = ["build/peipus_se_1250mhz/handoff/peipus_se_func_slow.sdc", "build/peipus_se_1250mhz/handoff/peipus_se.v"]
