@@ -1,9 +1,11 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 6ecf361: the 1.25 GHz grade of release 1.2, built again at 800 ps in
+Release 1.3 is commit 9b09baa: the 1.25 GHz grade of release 1.2, built again at 800 ps in
 release 1.2's outline (``signoff/peipus_se_1250mhz.toml``), with release 1.2 still built and
-signed off by ``make signoff``.
+signed off by ``make signoff``. The run below was made on a clean clone of 6ecf361. Commit
+9b09baa changes only fault entries of the grade's configuration and documents, so every build
+input of the two commits is the same.
 
 Run
 ---
@@ -16,13 +18,27 @@ In a clean clone of 6ecf361 with an empty ``build/`` (a link to a new folder und
 - ``make grade-signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"`` (the grade from RTL to GDS
   and views, its sign-off and its own checks);
 - ``make grade-handoff NUM_CORES=8`` and ``make grade-handoff-check NUM_CORES=8``;
-- ``signoff run signoff/peipus_se_1250mhz.toml --release -j 8``.
+- ``signoff run signoff/peipus_se_1250mhz.toml --release -j 8``, which failed on 7 of its 16
+  faults (below);
+- the same release run again, on the same build with 9b09baa checked out.
 
 Verdicts::
 
     SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS peipus_se_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
-GRADE_VERDICT_LINES
+    SIGNOFF PASS peipus_se_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL peipus_se_1250mhz (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels   (release, 6ecf361)
+    SIGNOFF PASS peipus_se_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels      (release, 9b09baa)
+
+The first release run caught 9 of 16 faults. Six faults that run an own check with the routed
+database given (``GIVEN_DATABASE=1``) stopped before the check, because the copy of the
+project that the sign-off makes for a fault holds only the files that the fault names, and
+the database was not among them: ``make`` found no ``6_final.odb``. The development run had
+exercised these commands on a full build folder. The fault ``handoff_sdc_fanout_missing``
+expected the message to name ``peipus_se_func.sdc``, while the grade's check names its own
+``peipus_se_1250mhz_func.sdc``. Commit 9b09baa adds the database to those faults' files and
+corrects the message, and the second release run caught 16 of 16 faults, with ``record``
+passing 18 of 18 against the rows that the ``--record`` run wrote into ``runs/signoff.csv``.
 
 Release 1.2 in this run
 -----------------------

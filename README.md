@@ -23,7 +23,7 @@ Release 1.2's figures are those of the database that ships at 1.12 GHz, the meta
 followed by `make handoff`, `make handoff-check` and both release runs (record: `runs/2026-12-23-release-1.2.rst`).
 Release 1.3's figures are those of the 1.25 GHz grade from `make grade-signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"`,
 `make grade-handoff`, `make grade-handoff-check` and the grade's release run in a clean clone of commit 6ecf361 with an
-empty `build/` (record: `runs/2026-12-24-release-1.3.rst`).
+empty `build/`, whose build inputs equal those of the release commit 9b09baa (record: `runs/2026-12-24-release-1.3.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
 | Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Measured by |
@@ -51,7 +51,7 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | sign-off `coverage`, `mutants`, `make grade-mutants` |
 | Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | spare map |
 | Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | `make handoff-check`, `make grade-handoff-check` |
-| Own checks seen to fail on a bad input | every own check | 14 of 14 | GRADE_FAULTS | sign-off `faults` (release runs) |
+| Own checks seen to fail on a bad input | every own check | 14 of 14 | 16 of 16 (the Vt check's clock tree and the exact outline added) | sign-off `faults` (release runs) |
 
 ## Status
 
@@ -60,16 +60,20 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
 | 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 | 1.2 | 3e94420 | block: SIGNOFF PASS (29 checks); ECO: SIGNOFF PASS (30 checks); release runs: `SIGNOFF PASS peipus_se: 30 passed`, 14 of 14 faults caught in each, and `SIGNOFF PASS peipus_se_eco: 31 passed` |
-| 1.3 | 6ecf361 | GRADE_VERDICTS |
+| 1.3 | 9b09baa | SIGNOFF PASS (29 checks); release run `SIGNOFF PASS peipus_se_1250mhz: 30 passed`, 16 of 16 faults caught; release 1.2's configurations PASS in the same run |
 
-**Release 1.3 is commit 6ecf361**, the 1.25 GHz grade of release 1.2 (plan, section Speed grade at 1.25 GHz
+**Release 1.3 is commit 9b09baa**, the 1.25 GHz grade of release 1.2 (plan, section Speed grade at 1.25 GHz
 (release 1.3)). It is release 1.2's function, the frozen RTL with release 1.2's patch and one patch for speed in
 `grade/speed/`, laid out again at 800 ps in release 1.2's outline with its own configuration,
 `signoff/peipus_se_1250mhz.toml`, and its own build folder. From a clean clone with an empty `build/`, `make signoff` still
 gave `SIGNOFF PASS` on both of release 1.2's configurations, with routed DEFs byte for byte equal to a build of 3e94420,
 then `make grade-signoff` gave `SIGNOFF PASS peipus_se_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
-with every own check passing on the grade's database, `make grade-handoff-check` passed, and the grade's release run gave
-GRADE_RELEASE_LINE (record: `runs/2026-12-24-release-1.3.rst`).
+with every own check passing on the grade's database, and `make grade-handoff-check` passed. The grade's release run on
+6ecf361 failed 7 of its 16 faults, because 6 of them did not carry the routed database into their copy of the project and one
+expected release 1.2's constraints file in its message. Commit 9b09baa changes only those fault entries, and the release run
+repeated on the same build with 9b09baa checked out gave
+`SIGNOFF PASS peipus_se_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with 16 of 16 faults caught
+(record: `runs/2026-12-24-release-1.3.rst`). Later commits change only documents and `runs/`.
 **Release 1.3 is signed off.**
 
 Closed in release 1.3: setup at 800 ps (+27.1 ps at SS, aim +15 ps) and hold (+14.4 ps at FF) in both modes; the static
