@@ -5,7 +5,9 @@ include tools/tools.mk
 -include flow/backend.mk
 -include flow/handoff.mk
 -include flow/metal_eco.mk
+-include flow/part.mk
 -include flow/grade.mk
+-include flow/power_recovery.mk
 -include flow/drc.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -36,9 +38,9 @@ $(RESULTS)/$(1).inputs: $(2) FORCE | $(RESULTS)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# A speed grade adds its own settings file (GRADE_SETTINGS), which release 1.2 does not have.
-GRADE_SETTINGS ?=
-LAYOUT_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS) $(SDC_FUNC)
+# A part (flow/part.mk) adds its own settings file (PART_SETTINGS), which release 1.2 does not have.
+PART_SETTINGS ?=
+LAYOUT_SETTINGS = flow/settings.tcl $(PART_SETTINGS) $(SDC_FUNC)
 
 $(eval $(call stage_inputs,1_synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/settings.mk))
 $(eval $(call stage_inputs,2_floorplan,$(RESULTS)/1_synth.v $(LAYOUT_SETTINGS) flow/2_floorplan.tcl flow/pin_placement.tcl flow/pdn.tcl flow/scan_swap.tcl))
@@ -165,7 +167,7 @@ signoff: final report views
 # The picture shows the database that ships, the release 1.2 ECO's, with the spares that it used.
 # A speed grade's build (GRADE_SETTINGS set, as in 'make grade-picture') draws its own routed
 # database instead, to doc/BUILD_layout.png, with its SLVT cells marked.
-ifeq ($(GRADE_SETTINGS),)
+ifeq ($(PART_SETTINGS),)
 PICTURE_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 PICTURE_DEF ?= $(ECO_RESULTS)/6_final.def
 PICTURE_OUT ?= doc/peipus_se_layout.png

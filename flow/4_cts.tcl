@@ -42,6 +42,28 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach iterm [$clock_net getITerms] { $iterm disconnect }
 
+# Memory clock gates
+# A clock gate whose gated clock reaches only SRAM clock pins takes the place of the buffer that
+# the macro's pin gets below (release 1.4): resized to memory_gate_cell to drive the pin, put at
+# the pin and hung on the arm of its half, so that the macro's branch is no deeper. It is then
+# balanced like that buffer, and is no gate on the trunk.
+set memory_gates {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pins {}
+    set others 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {[[[$load getInst] getMaster] isBlock]} { lappend pins $load } else { incr others }
+    }
+    if {[llength $pins] && !$others} { dict set memory_gates $inst $pins }
+}
+if {[dict size $memory_gates]} {
+    set sinks [lmap iterm $sinks { expr {[dict exists $memory_gates [$iterm getInst]] ? [continue] : $iterm} }]
+    puts "memory clock gates: [dict size $memory_gates], resized to $memory_gate_cell"
+}
+
 # Hand-placed clock buffers
 set hand_buffers {}
 set hand_nets [list $clock_net]
@@ -134,6 +156,18 @@ dict for {macro pins} $sram_clock_pins {
     set macro_net [add_clock_buffer [$macro getName]_clock BUFx12_ASAP7_75t_L $x $y [dict get $arm_nets $side]]
     foreach iterm $pins { $iterm connect $macro_net }
     dict set macro_buffers [$macro getName] [list [$macro_net getFirstOutput] $pins]
+}
+dict for {gate pins} $memory_gates {
+    set pin_box [[lindex $pins 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set side [expr {$x < $center_x ? "west" : "east"}]
+    $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [dict get $arm_nets $side]
+    lappend hand_buffers $gate
+    dict set macro_buffers [$gate getName] [list [$gate findITerm GCLK] $pins]
 }
 
 # Legal places for the moved and added cells

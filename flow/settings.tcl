@@ -102,6 +102,10 @@ set place_pad 1
 # placed at its pin, so that no port drives a long net
 set port_buffers_at_pins 0
 
+# Clock gate at an SRAM's clock pin (release 1.4), sized to drive the pin like the BUFx12 whose place
+# it takes: at SS, 40 ps of slew and 23 to 46 fF, ICGx4 takes 41 to 56 ps and BUFx12 43 to 54 ps
+set memory_gate_cell ICGx4_ASAP7_75t_L
+
 # Skew bound within each tree below a tap or gate, in ps
 set tree_max_skew 20
 
@@ -187,8 +191,9 @@ proc check_supply_pins {} {
     }
 }
 
-# Settings of a speed grade, which override the ones above (FLOW_GRADE_SETTINGS names the file)
-set grade_settings [setting_from_env FLOW_GRADE_SETTINGS ""]
-if {$grade_settings ne ""} {
-    source $grade_settings
+# Settings of a part, such as the speed grade, which override the ones above (FLOW_PART_SETTINGS
+# names the file)
+set part_settings [setting_from_env FLOW_PART_SETTINGS ""]
+if {$part_settings ne ""} {
+    source $part_settings
 }
