@@ -106,6 +106,9 @@ set port_buffers_at_pins 0
 # it takes: at SS, 40 ps of slew and 23 to 46 fF, ICGx4 takes 41 to 56 ps and BUFx12 43 to 54 ps
 set memory_gate_cell ICGx4_ASAP7_75t_L
 
+# Share of M4 to M7 that global routing leaves to the detailed router
+set upper_layer_adjustment 0.10
+
 # Skew bound within each tree below a tap or gate, in ps
 set tree_max_skew 20
 
