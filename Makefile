@@ -164,6 +164,7 @@ signoff: final report views
 # (columns instance and use), which are then marked. The picture fails if the list is missing or empty,
 # or names a cell that is not a spare of the DEF.
 # PICTURE_VT names a Vt (only SLVT) whose logic cells are marked and counted in the legend.
+# PICTURE_GATES, when not empty, marks the clock gates, those in the SRAM wrappers in a colour of their own.
 # The picture shows the database that ships, the release 1.2 ECO's, with the spares that it used.
 # A speed grade's build (GRADE_SETTINGS set, as in 'make grade-picture') draws its own routed
 # database instead, to doc/BUILD_layout.png, with its SLVT cells marked.
@@ -183,7 +184,8 @@ endif
 
 picture: $(PICTURE_DATABASE)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) \
-	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) $(if $(PICTURE_VT),-rd vt=$(PICTURE_VT))
+	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) $(if $(PICTURE_VT),-rd vt=$(PICTURE_VT)) \
+	    $(if $(PICTURE_GATES),-rd gates=1)
 
 clean:
 	rm -rf $(BUILD)

@@ -59,6 +59,12 @@ if vt is not None and vt not in vt_suffix:
     raise RuntimeError("picture: vt=%s is not a Vt that the picture marks, give vt=%s or leave it out"
                        % (vt, " or vt=".join(sorted(vt_suffix))))
 
+# Clock gates to mark
+gates_option = arguments.get("gates", "0")
+if gates_option not in ("0", "1"):
+    raise RuntimeError("picture: gates=%s is not 0 or 1" % gates_option)
+gates = gates_option == "1"
+
 # Units and colours
 units = [
     ("stream", "Stream interface", 0x56b4e9, ["u_stream_in", "u_stream_out"]),
@@ -277,6 +283,24 @@ if vt is not None:
     print("picture: %d %s logic cells: " % (len(vt_cells), vt)
           + ", ".join("%s %d" % (key, vt_counts[key]) for key in categories if vt_counts[key]))
 
+# Clock gates, split by whether they sit in an SRAM wrapper (the top instance of a macro)
+memory_gates = []
+other_gates = []
+if gates:
+    wrappers = set(cells[index][0].split(".")[0] for index in macros)
+    for index, (name, master, _) in enumerate(cells):
+        if master.startswith("ICG"):
+            if name.split(".")[0] in wrappers:
+                memory_gates.append(index)
+            else:
+                other_gates.append(index)
+    if not memory_gates and not other_gates:
+        raise RuntimeError("picture: gates=1 but %s has no clock gate cells (ICG*)" % def_path)
+    for kind, members in (("memory", memory_gates), ("other", other_gates)):
+        for index in sorted(members, key=lambda index: cells[index][0]):
+            print("picture: %s clock gate %s (%s)" % (kind, cells[index][0], cells[index][1]))
+    print("picture: %d memory and %d other clock gates" % (len(memory_gates), len(other_gates)))
+
 # Area of each category in every pixel of the die, then a 3 x 3 pixel average
 height_um = die[3] - die[1]
 scale = (picture_height - 20) / height_um
@@ -336,6 +360,9 @@ style("spare", None, 0x000000, 1, 1)
 style("used", 0xff00ff, 0x000000, 0, 1)
 if vt is not None:
     style("vt", 0x00ff00)
+if gates:
+    style("memory_gate", 0xff0000, 0x000000, 0, 1)
+    style("other_gate", 0x00ffff, 0x000000, 0, 1)
 style("text", 0x000000)
 
 
@@ -449,6 +476,15 @@ for name in used:
     x_centre, y_centre = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
     add_box("used", x_centre - 3.5 * pixel, y_centre - 3.5 * pixel, x_centre + 3.5 * pixel, y_centre + 3.5 * pixel)
 
+# Clock gates
+# A line buffer's read and write gates are placed side by side at its clock pins, so their squares
+# can merge into one mark. The legend's count still gives both.
+for key, members in (("memory_gate", memory_gates), ("other_gate", other_gates)):
+    for index in members:
+        box = cells[index][2]
+        x_centre, y_centre = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        add_box(key, x_centre - 3 * pixel, y_centre - 3 * pixel, x_centre + 3 * pixel, y_centre + 3 * pixel)
+
 # Legend
 x = die[2] + 8.0
 y = die[3] - 4.0
@@ -457,6 +493,9 @@ legend_right = x
 entries = [(key, name) for key, name, _, _ in units] + [(key, name) for key, name, _ in neutrals]
 if vt is not None:
     entries += [("vt", "%s cells (%d)" % (vt, len(vt_cells)))]
+if gates:
+    entries += [("memory_gate", "SRAM clock gates (%d)" % len(memory_gates)),
+                ("other_gate", "Other clock gates (%d)" % len(other_gates))]
 entries += [("macro", "SRAM macro"), ("blockage", "Blockage"), ("slice", "Slice column"), ("pin", "Signal pins")]
 entries += [("spare", "Spare cells")]
 if used:
