@@ -143,7 +143,94 @@ puts [format "Register arrivals at %s: %.1f to %.1f ps, mean %.1f ps over %d reg
     $corner $earliest $latest $mean [dict size $registers]]
 puts [format "Port registers: %d, farthest %.1f ps from the mean at %s" $port_count $port_worst $port_worst_pin]
 
-set verdict [expr {$worst <= $insertion_limit && $port_worst <= $port_register_limit ? "PASS" : "FAIL"}]
-puts [format "%s insertion %s: %.1f ps at %s (limit %.0f), port registers within %.1f ps of the mean (limit %.0f)" \
-    $verdict $corner $worst $worst_pin $insertion_limit $port_worst $port_register_limit]
+# Clock gates between core_clk and each clock pin
+# A clock net is traced back through buffers, inverters and clock gates to the core_clk port,
+# and any other driver stops the check, as the count would then be wrong.
+set gates_of_net {}
+set gate_cells {}
+proc gates_before {net} {
+    global gates_of_net gate_cells
+    set name [get_full_name $net]
+    if {[dict exists $gates_of_net $name]} { return [dict get $gates_of_net $name] }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+        set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $ports] != 1 || [get_full_name $ports] ne "core_clk"} {
+            error "clock net $name has no driver other than [llength $ports] input ports"
+        }
+        set gates {}
+    } elseif {[llength $driver] > 1} {
+        error "clock net $name has [llength $driver] drivers"
+    } else {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell is_clock_gate]} {
+            dict set gate_cells [get_full_name $cell] $cell
+            set input [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+            set gates [concat [gates_before [get_nets -of_objects $input]] [list [get_full_name $cell]]]
+        } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+            set gates [gates_before [get_nets -of_objects $input]]
+        } else {
+            error "clock net $name is driven by [get_full_name $cell] ([get_property $cell ref_name]), not a buffer, inverter or clock gate"
+        }
+    }
+    dict set gates_of_net $name $gates
+    return $gates
+}
+
+set sink_gates {}
+if {[catch {
+    foreach pin $sinks {
+        if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+        dict set sink_gates [get_full_name $pin] [gates_before [get_nets -of_objects $pin]]
+    }
+} message]} {
+    fail "cannot trace the clock gates at $corner: $message"
+}
+
+set gate_histogram {}
+set gate_sinks {}
+set series_pin ""
+dict for {pin gates} $sink_gates {
+    dict incr gate_histogram [llength $gates]
+    foreach gate $gates { dict lappend gate_sinks $gate $pin }
+    if {[llength $gates] > 1 && $series_pin eq ""} { set series_pin $pin }
+}
+puts "Clock gates between core_clk and the clock pins:"
+puts [format "  %5s %8s" gates pins]
+foreach count [lsort -integer [dict keys $gate_histogram]] {
+    puts [format "  %5d %8d" $count [dict get $gate_histogram $count]]
+}
+
+# Memory clock gates
+# A memory gate is one whose gated clock reaches SRAM clock pins only. Its delay is taken from
+# CLK to GCLK at the same midway arrivals as the insertion.
+set memory_gates {}
+dict for {gate pins} $gate_sinks {
+    if {[lsearch -exact [lmap pin $pins { lindex [dict get $cells $pin] 1 }] 0] < 0} { lappend memory_gates $gate }
+}
+if {![llength $memory_gates]} {
+    puts "Memory clock gates at $corner: none"
+} else {
+    puts "Memory clock gates at $corner (ps):"
+    puts [format "  %-44s %7s  %-34s %9s" gate delay "SRAM clock pin" insertion]
+    foreach gate [lsort $memory_gates] {
+        set cell [dict get $gate_cells $gate]
+        set clock_in [insertion [get_pins -of_objects $cell -filter "direction == input && is_clock"]]
+        set clock_out [insertion [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$clock_in eq "" || $clock_out eq ""} { fail "memory clock gate $gate has no clock arrival at $corner" }
+        foreach pin [lsort [dict get $gate_sinks $gate]] {
+            puts [format "  %-44s %7.1f  %-34s %9.1f" $gate [expr {$clock_out - $clock_in}] $pin [dict get $arrivals $pin]]
+        }
+    }
+}
+
+set verdict [expr {$worst <= $insertion_limit && $port_worst <= $port_register_limit && $series_pin eq "" ? "PASS" : "FAIL"}]
+set series_text ""
+if {$series_pin ne ""} {
+    set gates [dict get $sink_gates $series_pin]
+    set series_text ", [llength $gates] clock gates in series before $series_pin: [join $gates {, }] (limit 1)"
+}
+puts [format "%s insertion %s: %.1f ps at %s (limit %.0f), port registers within %.1f ps of the mean (limit %.0f)%s" \
+    $verdict $corner $worst $worst_pin $insertion_limit $port_worst $port_register_limit $series_text]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
