@@ -233,6 +233,60 @@ foreach kind {"trunk and H-tree" "clock pads" "tree builder" "SRAM clock buffers
     }
 }
 
+# Scan-enable tree
+# Buffers and inverters reached from scan_en through each other, and the pins that they drive.
+# The tree has no Vt limit of its own, as it changes only between shift and capture.
+set scan_port [$block findBTerm scan_en]
+if {$scan_port eq "NULL" || [$scan_port getNet] eq "NULL"} { fail "cannot run: no scan_en port with a net in $def_file" }
+set scan_counts {}
+set scan_cells {}
+set scan_nets {}
+set scan_loads {}
+set pending [list [$scan_port getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $scan_nets [$net getName]]} continue
+    dict set scan_nets [$net getName] 1
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB\d)} $master_name]} {
+            set kind buffers
+        } elseif {[regexp {^(INV|CKINV)} $master_name]} {
+            set kind inverters
+        } elseif {[[$pin getMTerm] getName] eq "SE"} {
+            dict incr scan_loads [expr {[string match ICG* $master_name] ? "clock gates" : "registers"}]
+            continue
+        } else {
+            dict incr scan_loads "other pins"
+            continue
+        }
+        if {[dict exists $scan_cells [$inst getName]]} continue
+        dict set scan_cells [$inst getName] 1
+        dict incr scan_counts "$kind,[flavour $master_name]"
+        dict incr scan_counts "all,[flavour $master_name]"
+        lappend pending {*}[output_nets $inst]
+    }
+}
+set se_pins 0
+foreach kind {registers "clock gates"} {
+    if {[dict exists $scan_loads $kind]} { incr se_pins [dict get $scan_loads $kind] }
+}
+if {![dict size $scan_cells]} { fail "cannot run: scan_en drives no buffer or inverter in $def_file" }
+if {!$se_pins} { fail "cannot run: the scan-enable tree reaches no SE pin in $def_file" }
+puts "Scan-enable tree by flavour:"
+puts [format "  %-26s %8s %8s %8s" kind LVT SLVT RVT]
+foreach kind {buffers inverters all} {
+    set row [lmap vt {LVT SLVT RVT} { expr {[dict exists $scan_counts "$kind,$vt"] ? [dict get $scan_counts "$kind,$vt"] : 0} }]
+    puts [format "  %-26s %8d %8d %8d" $kind {*}$row]
+}
+set load_text {}
+foreach kind {registers "clock gates" "other pins"} {
+    if {[dict exists $scan_loads $kind]} { lappend load_text "[dict get $scan_loads $kind] $kind" }
+}
+puts [format "Scan-enable tree: %d cells, %d SE pins (%s)" [dict size $scan_cells] $se_pins [join $load_text ", "]]
+
 # Verdict
 set clock_count [dict size $clock_cells]
 set passed [expr {$share <= $slvt_limit && ![llength $slvt_clock_cells]}]
