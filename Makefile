@@ -132,7 +132,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 ci-flow: place equivalence early check-floorplan
 
 # The model's own tests, then sign-off's source checks, then the flow through placement, for
-# release 1.2 and for the 1.25 GHz grade
+# release 1.2, the 1.25 GHz grade and release 1.4
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model
@@ -144,6 +144,7 @@ ci: model-test
 	$(MAKE) eco-mutants
 	$(MAKE) ci-flow
 	$(MAKE) grade-ci
+	$(MAKE) lp-ci
 
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.

@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] slices.tcl]
 buffer_ports -inputs -outputs
 
 set_placement_padding -global -left $place_pad -right $place_pad
-global_placement -timing_driven -density $place_density -random_seed $random_seed
+global_placement -timing_driven {*}[expr {$place_routability_driven ? "-routability_driven" : ""}] \
+    -density $place_density -random_seed $random_seed
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

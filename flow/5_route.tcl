@@ -19,7 +19,7 @@ set_routing_layers -signal $signal_layers -clock M5-M6
 # Capacity held back for the detailed router: more on the crowded lower layers, little
 # above, where the weight buses cross the macros on M5 to M7.
 set_global_routing_layer_adjustment M2-M3 0.30
-set_global_routing_layer_adjustment M4-M7 $upper_layer_adjustment
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # Global route, which must end without overflow
 # The router stops on overflow by itself. Where it only reports it, the total of its final

@@ -118,11 +118,27 @@ handoff-check:
 
 lef_check = FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/readback_lef_gds.py $(abspath $(1)) $(abspath $(2))
 
-# With HANDOFF_BASE_LEF, the abstract must also equal that release's line for line.
+# With HANDOFF_BASE_LEF, the abstract must also equal that release's line for line. With
+# HANDOFF_BASE_LEF_SHA256 as well, its SHA-256 must be that one, which holds where the release's
+# own abstract has not been built; a missing HANDOFF_BASE_LEF alone fails, naming the file.
 HANDOFF_BASE_LEF ?=
-lef_base_check = if cmp -s $(HANDOFF_BASE_LEF) $(HANDOFF)/$(DESIGN_TOP).lef; then \
-    echo "PASS lef: equal to $(HANDOFF_BASE_LEF) line for line"; \
-    else echo "FAIL lef: differs from $(HANDOFF_BASE_LEF)"; diff $(HANDOFF_BASE_LEF) $(HANDOFF)/$(DESIGN_TOP).lef | head -20; exit 1; fi
+HANDOFF_BASE_LEF_SHA256 ?=
+lef_base_check = ( lef=$(HANDOFF)/$(DESIGN_TOP).lef; \
+    if [ -n "$(HANDOFF_BASE_LEF_SHA256)" ]; then \
+        found=$$(sha256sum $$lef | cut -d " " -f 1); \
+        if [ "$$found" != "$(HANDOFF_BASE_LEF_SHA256)" ]; then \
+            echo "FAIL lef: SHA-256 $$found, not the base abstract's $(HANDOFF_BASE_LEF_SHA256)"; \
+            [ ! -f $(HANDOFF_BASE_LEF) ] || diff $(HANDOFF_BASE_LEF) $$lef | head -20; exit 1; \
+        fi; \
+        if [ ! -f $(HANDOFF_BASE_LEF) ]; then \
+            echo "PASS lef: SHA-256 equal to the base abstract's ($(HANDOFF_BASE_LEF) is not built here, so only the checksum was compared)"; exit 0; \
+        fi; \
+    elif [ ! -f $(HANDOFF_BASE_LEF) ]; then \
+        echo "FAIL lef: the base abstract $(HANDOFF_BASE_LEF) is missing"; exit 1; \
+    fi; \
+    if cmp -s $(HANDOFF_BASE_LEF) $$lef; then \
+        echo "PASS lef: equal to $(HANDOFF_BASE_LEF) line for line"; \
+    else echo "FAIL lef: differs from $(HANDOFF_BASE_LEF)"; diff $(HANDOFF_BASE_LEF) $$lef | head -20; exit 1; fi )
 
 handoff-check-lef: | $(HANDOFF_CHECK)
 	@status=0; \

@@ -16,11 +16,11 @@
 #   PREFIX_MUTANTS    hand-made mutants of its patches
 #   PREFIX_VARS       more variables for its makes (optional)
 
-# The abstract of release 1.2, which a part's must equal line for line. Its SHA-256 is from
-# release 1.2's build (run record 'Release 1.2'), so that a clone that builds only a part can
-# check its abstract; where release 1.2 has been built ('make signoff'), the files are compared too.
+# The abstract of release 1.2, which a part's must equal line for line. Its SHA-256 is that of
+# release 1.2's hand-off abstract (equal in the release 1.2 and 1.3 records), so that a clone that
+# builds only a part can check its abstract; where release 1.2 is built, the files are compared too.
 PART_BASE_LEF = $(ECO_RESULTS)/$(DESIGN_TOP).lef
-PART_BASE_LEF_SHA256 = c8d14a0b1655f8dc5c0f57b4bca0a66a1b21c50be1c1cbe7d6d1b0b2c0d1f2a3
+PART_BASE_LEF_SHA256 = c8d14a0b165586397b97b5cf271a08673a037855af1aa4eb5f79a935bb050616
 
 define part
 $(1)_BUILD = build/$$($(1)_NAME)

@@ -13,7 +13,8 @@ set eco_setup_margin 20
 # short port nets as the block.
 set port_buffers_at_pins 1
 
-# Global routing keeps 5% of M4 to M7 for the detailed router instead of 10%
-# At 10% the first route of this part left one track of overflow on one M6 edge at (97, 179), in
-# the tightest area of release 1.2's layout too (118% there), where the router still had free tracks.
-set upper_layer_adjustment 0.05
+# Placement spreads cells where global routing estimates congestion
+# The channel at the east edge of u_line_buffer_0 and _1 (about x 95 to 99, y 166 to 200) is the
+# tightest area of release 1.2's and the grade's routes (118%), where nets cross between logic west
+# and east of the line buffers on M6. Two routes of this part left one track of overflow there.
+set place_routability_driven 1

@@ -97,6 +97,7 @@ set scan_strip_width 10.8
 # Placement
 set place_density 0.62
 set place_pad 1
+set place_routability_driven 0
 
 # Input ports: with port_buffers_at_pins, every input port, the scan inputs too, drives one buffer
 # placed at its pin, so that no port drives a long net
@@ -105,9 +106,6 @@ set port_buffers_at_pins 0
 # Clock gate at an SRAM's clock pin (release 1.4), sized to drive the pin like the BUFx12 whose place
 # it takes: at SS, 40 ps of slew and 23 to 46 fF, ICGx4 takes 41 to 56 ps and BUFx12 43 to 54 ps
 set memory_gate_cell ICGx4_ASAP7_75t_L
-
-# Share of M4 to M7 that global routing leaves to the detailed router
-set upper_layer_adjustment 0.10
 
 # Skew bound within each tree below a tap or gate, in ps
 set tree_max_skew 20

@@ -93,6 +93,14 @@ release = true
 needs = ["build/peipus_se_lp/results/6_final.odb", "build/peipus_se_lp/results/6_final.def", "build/peipus_se_lp/results/6_final.spef"]
 
 [[fault]]
+name = "insertion_two_gates_in_series"
+build = "tclsh tests/faults/check_insertion_gates.tcl build/peipus_se_lp/results"
+command = "make lp-check-insertion GIVEN_DATABASE=1 GIVEN_PARASITICS=1"
+says = "2 clock gates in series before u_weights_reduce.u_macro/clk"
+release = true
+needs = ["build/peipus_se_lp/results/6_final.odb", "build/peipus_se_lp/results/6_final.def", "build/peipus_se_lp/results/6_final.spef"]
+
+[[fault]]
 name = "scan_flush_skipped_flop"
 build = "tclsh tests/faults/scan_flush.tcl build/peipus_se_lp/results"
 command = "make lp-scan-flush GIVEN_DATABASE=1"
