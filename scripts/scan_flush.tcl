@@ -46,8 +46,21 @@ if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func [join $libs]; write
     fail "cannot run: the cell models were not built: $message"
 }
 
+# Clock gates of other sizes than the bench's ICGx1, such as resized memory gates, get its model
+set source [open $netlist]
+set gate_cells [lsort -unique [regexp -all -inline {\mICGx\w+_ASAP7_75t_\w+} [read $source]]]
+close $source
+set target [open $work/clock_gates.sv w]
+foreach cell $gate_cells {
+    if {[string match ICGx1_ASAP7_75t_L $cell]} continue
+    puts $target "module $cell (input logic CLK, input logic ENA, input logic SE, output logic GCLK);"
+    puts $target "    ICGx1_ASAP7_75t_L u_model (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));"
+    puts $target "endmodule"
+}
+close $target
+
 # Build and run
-set sources [list $work/cells.v {*}[glob $root/tb/macros/*.sv] $netlist $root/scripts/scan_flush_tb.sv]
+set sources [list $work/cells.v $work/clock_gates.sv {*}[glob $root/tb/macros/*.sv] $netlist $root/scripts/scan_flush_tb.sv]
 set build_log $work/build.log
 if {[catch {exec verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
         --top-module scan_flush_tb -Mdir $work/obj {*}$sources -o scan_flush >& $build_log}]} {
