@@ -36,24 +36,24 @@ or not. Every clock pin sees 2.24 edges per ns at 893 ps, which is 3.01 mW a pin
 over the fourteen pins, nearly all of the views' 44.0 mW. A port is busy in a cycle where its
 enable is 1, read from the activity of ``ce_in``, ``ren_in`` and ``wen_in``.
 
-=======================  =====  ========  ===========  ======
-Memory                   Pin    Pin mW    Busy cycles  Busy
-=======================  =====  ========  ===========  ======
-``u_weights_expansion``  clk    3.01      25,152       93.3%
-``u_weights_depthwise``  clk    3.01      24,504       90.9%
-``u_weights_projection`` clk    3.01      12,608       46.8%
-``u_weights_reduce``     clk    3.01      128          0.5%
-``u_weights_gate_expand`` clk   3.01      128          0.5%
-``u_line_buffer_0``      rclk   3.01      4,648        17.2%
-                         wclk   3.01      840          3.1%
-``u_line_buffer_1``      rclk   3.01      4,648        17.2%
-                         wclk   3.01      840          3.1%
-``u_line_buffer_2``      rclk   3.01      4,328        16.1%
-                         wclk   3.01      792          2.9%
-``u_line_buffer_3``      rclk   3.01      4,328        16.1%
-                         wclk   3.01      792          2.9%
-``u_pool_scale``         clk    3.01      11,096       41.2%
-=======================  =====  ========  ===========  ======
+===========================  =====  ======  ===========  ======
+Memory                       Pin    mW      Busy cycles  Busy
+===========================  =====  ======  ===========  ======
+``u_weights_expansion``      clk    3.01    25,152       93.3%
+``u_weights_depthwise``      clk    3.01    24,504       90.9%
+``u_weights_projection``     clk    3.01    12,608       46.8%
+``u_weights_reduce``         clk    3.01    128          0.5%
+``u_weights_gate_expand``    clk    3.01    128          0.5%
+``u_line_buffer_0``          rclk   3.01    4,648        17.2%
+``u_line_buffer_0``          wclk   3.01    840          3.1%
+``u_line_buffer_1``          rclk   3.01    4,648        17.2%
+``u_line_buffer_1``          wclk   3.01    840          3.1%
+``u_line_buffer_2``          rclk   3.01    4,328        16.1%
+``u_line_buffer_2``          wclk   3.01    792          2.9%
+``u_line_buffer_3``          rclk   3.01    4,328        16.1%
+``u_line_buffer_3``          wclk   3.01    792          2.9%
+``u_pool_scale``             clk    3.01    11,096       41.2%
+===========================  =====  ======  ===========  ======
 
 With each pin's clock gated by its port's enable, a pin would take 3.01 mW times its busy
 share, which saves about 31.5 mW: 21.6 on the line buffers, 6.0 on the reduce and gate-expand

@@ -47,3 +47,19 @@ peipus_se_eco,setup_slack_ns,0.050338
 peipus_se_eco,synth_cells,53141
 peipus_se_eco,timed_endpoints,56452
 peipus_se_eco,wire_length_um,416587
+peipus_se_lp,bench_block_cycles,26421
+peipus_se_lp,bench_job_cycles,26827
+peipus_se_lp,bench_lanes,16
+peipus_se_lp,block_cycles_at_16_lanes,26421
+peipus_se_lp,cell_area_um2,10513.8
+peipus_se_lp,core_area_um2,30452.6
+peipus_se_lp,die_area_um2,31992
+peipus_se_lp,excepted_endpoints,0
+peipus_se_lp,exceptions,2
+peipus_se_lp,hold_slack_ns,0.014433
+peipus_se_lp,period_ns,0.893
+peipus_se_lp,power_mw,63.9315
+peipus_se_lp,setup_slack_ns,0.089212
+peipus_se_lp,synth_cells,52774
+peipus_se_lp,timed_endpoints,56486
+peipus_se_lp,wire_length_um,422176

@@ -80,3 +80,12 @@ foreach name [lsort [dict keys $drivers]] {
 }
 if {![llength $gates]} { fail "no clock gate in $stage" }
 puts "gates: [llength $gates], memory gates: $memory_gates, worst enable setup [format %.1f [lindex $worst 1]] ps at [lindex $worst 0]/ENA ($stage, $corner)"
+
+# Hold and setup at the SRAMs' own pins
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input && !is_clock"]
+foreach {kind delay} {setup max hold min} {
+    set path [find_timing_paths -to $macro_inputs -path_delay $delay -group_path_count 1]
+    if {![llength $path]} { fail "no timed $kind path to an SRAM pin" }
+    set path [lindex $path 0]
+    puts [format "SRAM pins: worst %s slack %.1f ps at %s" $kind [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
