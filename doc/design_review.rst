@@ -383,3 +383,69 @@ where release 1.2's grid gave 2.05% in the first route.
 The floorplan check passes with the exact outline and 54.6% starting utilization.
 ``make grade-handoff-check`` of the release run found the abstract LEF equal to release 1.2's
 line for line and every Liberty view within 3 ps of the block, none kinder.
+
+Change review of release 1.4
+----------------------------
+
+Release 1.4 is release 1.2's function at 893 ps with the memories' clock pins and one register
+bank gated, laid out again in release 1.2's outline (Peipus-SE plan, section Power recovery at
+1.12 GHz (release 1.4)).
+The review read the requirements and the plan with that section, and the plan already carries
+the fixes below.
+Its findings keep the numbers of that review, P1 to P4, which are not the plan review's rows of
+the same names above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - P1
+     - A draft gated register banks under release 1.2's own gates (the lane arrays' result
+       registers and the pooling partials).
+       Two gates in series put those flops at 373 to 383 ps at SS against the 350 ps cap, or,
+       unbalanced, clock each result register 50 ps after its accumulator.
+     - serious
+     - No sink has more than one gate between it and the clock root.
+       Each memory gate takes the place of the BUFx12 at its macro's clock pin, resized to
+       ICGx4, and the only bank gate (``u_pool_gate.u_record_gate``) gates registers on the
+       ungated clock.
+       The gate takes 52.7 ps at SS where the buffer took 35.0 ps (45.6 ps on a line buffer).
+     - The insertion check at SS, TT and FF, which counts the gates on every sink's path and
+       fails on two (fault ``insertion_two_gates_in_series``), and hold at the SRAM pins
+       (``scripts/gate_report.tcl``).
+   * - P2
+     - A bank gate enabled by its load alone gets no edge in reset, because the event that
+       loads the bank is reset too, so the bank keeps its state, or X after power-up.
+     - serious
+     - The records' gate is enabled by ``record_load_q || reset``, and the RTL assertion
+       ``record_gate_open`` holds that the gate is open in reset and in every cycle that
+       loads the records.
+       The records have no clear term.
+     - The four-state reset check on the part's RTL (``make lp-reset-check``), the reset runs
+       of the locked testbench, and the assertion, which stops the bench on the mutants
+       ``record_gate_without_reset`` and ``record_gate_enable_late``.
+   * - P3
+     - A bank gate's clock pin arrives about 180 ps before its flops' at SS, so its enable has
+       about 687 ps where the load mux had about 866 ps.
+     - medium
+     - ``record_load_q`` is a register that holds, a cycle ahead, exactly the records' load
+       terms (the reload shift from ``reload_pending_q`` and the output drain's next state).
+       The memory gates' enables are their ports' enables, which already met the macros' setup.
+     - Setup at SS of every gate enable at the first placement, clock tree and route
+       (run record "Release 1.4: first placement, clock tree and routes"), and the locked
+       testbench.
+   * - P4
+     - The power goal rests on the memories' typical views, which charge a deselected clock
+       edge as much as a read, where a compiled memory spends little.
+     - note
+     - The goal is 72 mW, and register gating is taken only where the release 1.2 power report
+       shows at least 0.3 mW to gain (only ``u_pool_gate.record_q``).
+       The integration notes and the plan say that the memories' saving is an estimate tied to
+       those views.
+     - The sign-off's ``power`` goal on the part's routed database, with the groups before and
+       after in the plan (run record "Release 1.2: where the power goes").

@@ -616,6 +616,110 @@ release 1.2 (section SRAM models).
 Not yet run on the grade's layout: DRC, LVS, antennas, the gate-level simulation, equivalence and
 the hand-off read-back.
 
+Release 1.4: power recovery at 1.12 GHz
+---------------------------------------
+
+Release 1.4 is release 1.2's function at 893 ps with the SRAMs' clock pins gated in their idle
+cycles and one register bank gated, laid out again in the same site, so that it can take
+release 1.2's place at a lower power.
+Port behaviour is the same cycle for cycle, and the locked testbench passes on it unchanged.
+
+=================  ======================  ===============================  ================================
+``core_clk``       Set                     Built by                         Folder
+=================  ======================  ===============================  ================================
+893 ps (1.12 GHz)  Release 1.2             ``make signoff``, then           ``build/peipus_se/eco/handoff``
+                                           ``make handoff``
+893 ps (1.12 GHz)  Release 1.4, low power  ``make lp-signoff``, then        ``build/peipus_se_lp/handoff``
+                                           ``make lp-handoff``
+800 ps (1.25 GHz)  Release 1.3, the grade  ``make grade-signoff``, then     ``build/peipus_se_1250mhz/handoff``
+                                           ``make grade-handoff``
+=================  ======================  ===============================  ================================
+
+Release 1.4 has release 1.2's die of 157.356 x 203.310 um, its signal pins and its VDD and VSS
+straps on M8 and M9, and ``make lp-handoff-check`` finds its abstract LEF equal to release 1.2's
+line for line, so sections Pins and Power hold for it.
+Its set holds the same files as release 1.2's (section Views), each written from release 1.4's
+own routed block, and every view of one instance must come from one set.
+Its netlist has its own scan chains: chains 2, 5 and 7 hold 1,690 flops and the others 1,689, in
+all 13,515, one more than release 1.2 (the enable register of the records' gate), so shift
+patterns must come from its own chain table.
+Its spare map lists 702 spare cells, all free.
+
+The figures below come from the sign-off run and the own checks of the release build of release
+1.4, and they are marked "release".
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check ran the workload test at TT in mode ``func``, as for release 1.2.
+
+============================  ===========  ===========  ========
+Group                         Release 1.4  Release 1.2  Run
+============================  ===========  ===========  ========
+SRAM macros                   34.2 mW      65.8 mW      release
+Registers                     14.8 mW      15.6 mW      release
+Combinational logic           8.3 mW       8.5 mW       release
+Clock network                 6.5 mW       6.9 mW       release
+Block                         63.9 mW      97.0 mW      release
+Of the block, leakage         1.38 mW      1.38 mW      release
+Energy of the workload        1,539 nJ     2,334 nJ     release
+============================  ===========  ===========  ========
+
+The SRAM figure includes the 21.8 mW that the limits add for the macros, as for release 1.2.
+The saving of 31.5 mW on the SRAMs rests on their typical-only views, which charge a deselected
+clock edge as much as a read.
+A compiled memory spends little on a deselected edge, so with real memories the saving would be
+smaller, and the figure is an estimate (section SRAM models).
+
+The static drop inside release 1.4, counted from the M9 pins with release 1.2's grid:
+
+=====  ===============  ===========================================  ========
+Rail   Drop             Worst point                                  Run
+=====  ===============  ===========================================  ========
+VDD    1.04% (7.3 mV)   ``clock_east`` at (123.28, 101.79) um        release
+VSS    1.09% (7.7 mV)   ``clock_east`` at (123.28, 101.52) um        release
+=====  ===============  ===========================================  ========
+
+Release 1.2 drops 1.86% on VDD.
+
+Clock of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is driven by a clock gate (ICGx4) where release 1.2 has a BUFx12, and no clock
+pin has more than one gate before it.
+
+======  ===================  ==============  ====================  ========
+Corner  Latest clock pin     Register mean   Port registers,       Run
+                                             farthest from mean
+======  ===================  ==============  ====================  ========
+SS      334.0 ps             322.3 ps        8.9 ps                release
+TT      254.5 ps             244.0 ps        8.8 ps                release
+FF      208.0 ps             198.5 ps        11.5 ps               release
+======  ===================  ==============  ====================  ========
+
+The mean arrival at SS is 6.5 ps later than release 1.2's (315.8 ps), so a core that swaps release
+1.2 for release 1.4 must take the arrivals of release 1.4's views and delivered SDC.
+
+Timing of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+===================  ============================================  ========
+Check                Slack                                         Run
+===================  ============================================  ========
+Setup, SS            +89.2 ps, inside the projection requantizer   release
+Setup, TT and FF     +221.7 ps and +280.4 ps                       release
+Hold, SS             +35.8 ps                                      release
+Hold, FF             +14.4 ps in both modes                        release
+Worst input, SS      +106.8 ps setup at ``s_axis_tvalid``          release
+===================  ============================================  ========
+
+Every port's slack comes from the block reference of the Liberty read-back, ``make lp-handoff-check``.
+The worst input at FF is ``s_axis_tdata[99]`` with +19.5 ps of hold, and ``s_axis_tvalid`` has
++106.8 ps of setup at SS and +23.0 ps of hold at FF.
+Each input pin drives one buffer at the pin, as in the grade, and the read-back found every view
+of both modes within 3 ps of the block at every port and corner, none kinder, with the largest
+harsher difference 0.68 ps at SS, 0.62 ps at TT and 0.44 ps at FF.
+
 SRAM models
 -----------
 

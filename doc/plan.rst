@@ -9,7 +9,8 @@ output on a 128-bit AXI4-Stream output.
 The block is one flat ASAP7 macro with ten SRAMs, clocked by ``core_clk`` at 893 ps
 (1.12 GHz).
 A second grade of the same block runs at 800 ps in the same site (section Speed grade at 1.25 GHz
-(release 1.3)).
+(release 1.3)), and a third build at 893 ps gates the memories' clocks for power (section Power
+recovery at 1.12 GHz (release 1.4)).
 Everything that can be seen at the ports is fixed in the Peipus-SE interface.
 This plan describes how the block is built behind those ports.
 
@@ -1149,6 +1150,164 @@ The grade's grid is the one with M5 at 1.35 um over the SRAMs.
 The worst points stay at ``u_line_buffer_0`` on VDD and ``u_line_buffer_2`` on VSS.
 The drop rests on the SRAM power of the limits and on the macros' typical views, so it is an
 estimate, like release 1.2's.
+
+Power recovery at 1.12 GHz (release 1.4)
+----------------------------------------
+
+Release 1.4 is release 1.2's function at 893 ps with the memories' clock pins and one register
+bank gated, laid out again in release 1.2's site, so that it can take release 1.2's place.
+Its RTL is the frozen RTL with the ``irq_on_done`` patch and one patch for power,
+``lp/power/clock_gates.patch``, whose hunks carry their reasons from release 1.2's power report.
+The testbench, its cases and the model are release 1.2's and are not changed.
+The part is its own build in ``build/peipus_se_lp``, made by the same stage scripts as the grade
+(``flow/part.mk``): ``make lp`` builds it, ``make lp-signoff`` signs it off with
+``signoff/peipus_se_lp.toml`` and runs the project's own checks, and ``make lp-handoff``
+collects its hand-off set.
+Its settings are in ``flow/power_recovery.tcl``.
+
+Everything of release 1.2 stays: the period, port budgets, uncertainty, derates, the insertion
+cap, the limits on SLVT, the scale path, slices, hold, scan, spare cells and the workload, and
+the die of exactly 157.356 x 203.310 um with its macros, signal pins and M8 and M9 straps.
+The abstract LEF is equal to release 1.2's line for line.
+The power grid is release 1.2's, so that the static drop compares with it.
+
+The figures below come from these runs.
+The release build's routed DEF equals that of the development build that was signed off, so the
+two give the same figures (release record of release 1.4).
+
+====================  ==========================================================================
+Run                   What it is
+====================  ==========================================================================
+release 1.2 power     Run record "Release 1.2: where the power goes", the sign-off run of
+                      release 1.2's database split by ``scripts/power_breakdown.py``
+first routes          Run record "Release 1.4: first placement, clock tree and routes"
+release               Release record of release 1.4: ``make lp-signoff``, the hand-off and its
+                      check, and the release run on a clean clone
+====================  ==========================================================================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 97.0 mW at TT over the workload.
+The macros' views charge 1.345 pJ on every edge of every clock pin, whether or not the port is
+enabled, which is 3.0 mW a pin at 893 ps and 42.2 mW over the fourteen pins.
+A port is busy in the cycles where its enable is 1, which we read from the activity of the
+workload run.
+Gating each pin with its port's own enable leaves 3.0 mW times the busy share, and the gates
+save 31.5 mW.
+
+===========================  ==========  ============  =========  ========
+Memory                       Pins        Busy          Before mW  After mW
+===========================  ==========  ============  =========  ========
+``u_weights_expansion``      clk         93.3%         3.27       3.06
+``u_weights_depthwise``      clk         90.9%         3.38       3.21
+``u_weights_projection``     clk         46.8%         3.15       1.54
+``u_weights_reduce``         clk         0.5%          3.14       0.14
+``u_weights_gate_expand``    clk         0.5%          3.14       0.14
+``u_line_buffer_0``          rclk, wclk  17.2%, 3.1%   6.16       0.75
+``u_line_buffer_1``          rclk, wclk  17.2%, 3.1%   6.16       0.75
+``u_line_buffer_2``          rclk, wclk  16.1%, 2.9%   6.19       0.72
+``u_line_buffer_3``          rclk, wclk  16.1%, 2.9%   6.16       0.71
+``u_pool_scale``             clk         41.2%         3.22       1.40
+All memories                                           43.97      12.43
+===========================  ==========  ============  =========  ========
+
+Before is release 1.2 (run "release 1.2 power"), after is release 1.4 (run "release").
+
+The SRAM part of this saving rests on the macros' typical-only views, which charge a deselected
+edge as much as a read.
+A compiled memory spends little on a deselected edge, so on silicon the saving would be smaller,
+and the figure is an estimate.
+
+Registers come second.
+A bank is gated only where the report shows at least 0.3 mW to gain, and never under one of
+release 1.2's gates, since there must never be two gates between the clock root and a sink.
+That leaves one bank: the 672 flops of ``u_pool_gate.record_q`` (1.0 mW), which load only on a
+reload or an output drain, in about 12% of the cycles.
+Each slot of the output queue (0.18 mW) loads on every refill, and the reduced ring takes only
+0.36 mW in all.
+
+========================  ===========  ===========  ============
+Group, TT, workload       Release 1.2  Release 1.4  Run
+========================  ===========  ===========  ============
+SRAM macros, views        43.97        12.43        release 1.2
+                                                    power,
+                                                    release
+Added per macro, limits   21.80        21.80
+Registers                 15.64        14.79
+Clock buffers             6.89         6.43
+Clock gates               0.01         0.07
+Combinational logic       8.54         8.29
+Spare cells               0.11         0.11
+Total                     96.97        63.93
+Leakage, in the total     1.38         1.38
+========================  ===========  ===========  ============
+
+The goal is 72 mW, and release 1.4 draws 63.9 mW, 34% below release 1.2.
+The plan's 66.7 mW counted the memory gates alone; with them alone the part drew 65.3 mW
+(first routes), and the records' gate took another 1.4 mW off registers and clock buffers.
+
+Gates
+~~~~~
+
+Each SRAM wrapper has a clock gate on each clock pin, enabled by that port's enable (``ce_in``,
+or ``ren_in`` and ``wen_in`` apart on a line buffer), with ``scan_en`` on its test enable, so
+every gate is open in scan shift.
+A gated macro holds its last word, while the model of an ungated one returns X after a cycle
+without an access.
+The wrapper therefore returns X in a cycle that follows no read of its port, so that the
+testbench still sees a consumer that reads late.
+Synthesis takes the X as a don't-care, so the netlist has the plain output.
+
+In the clock tree each memory gate takes the place of the BUFx12 that drives the pin in release
+1.2, on the same arm, resized from the RTL's ICGx1 to ICGx4 (``memory_gate_cell``).
+It takes 52.7 ps at SS at the first clock tree, where the buffer took 35.0 ps on a single-port
+memory and 45.6 ps on a line buffer, whose two pins it drove.
+The records' gate sits on the trunk like release 1.2's own gates.
+
+Its enable, ``record_load_q``, is a register that holds, a cycle ahead, exactly the records' load
+terms, because the gate's clock pin is about 180 ps ahead of the flops'.
+The enable is ``record_load_q || reset``, so the gate is open in reset, and an assertion in the
+RTL holds that it is open in reset and in every cycle that loads the records.
+
+==============================  ==========  ==========  ==========  ================
+Enable setup at SS              Placement   Tree        Routed      Run
+==============================  ==========  ==========  ==========  ================
+Worst memory gate               +385.3 ps   +290.8 ps   +337.5 ps   first routes
+(``u_weights_reduce``)
+Records' gate                   +350.8 ps   +182.3 ps   +237.1 ps   first routes
+Worst gate of release 1.2       +248.9 ps   +82.5 ps    +116.4 ps   first routes
+(stream input slot)
+==============================  ==========  ==========  ==========  ================
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The balancing pads every branch up to the latest, so the slower gate raised the tree.
+Insertion on the sign-off's parasitics is 334.0, 254.5 and 208.0 ps at SS, TT and FF (release
+1.2: 323.4, 245.9 and 201.3), with 3,467 clock pins behind no gate, 10,142 behind one and none
+behind two, and the port registers within 8.9 ps of the mean (release run).
+Setup at SS is +89.2 ps, hold +35.8 ps at SS and +14.4 ps at FF in both modes.
+
+Scan enable in layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout leaves ``scan_en`` free in ``func``, so that shift paths get hold repair.
+That timed the scan enable's tree at the functional period, and the grade's tree took 1,043
+SLVT cells.
+For release 1.4 the layout times ``scan_en`` at the shift mode's budget instead (a maximum delay
+of 7 ns from the port in the layout's branch of ``constraints/peipus_se_lp_func.sdc``), since it
+only changes between shift and capture.
+Sign-off never reads that branch, because ``func`` holds ``scan_en`` at 0 and ``scan_shift`` at 1.
+The tree is 932 cells, all LVT (release 1.2: 1,202 with 47 SLVT), and SLVT is 0.9% of the
+70,848 placed cells.
+
+Static drop
+~~~~~~~~~~~
+
+With release 1.2's grid the drop is 1.09% (7.7 mV) on VDD, against 1.86% in release 1.2, since
+the macros and registers draw less.
+The 21.8 mW that the limits add for the macros stays in the figure.
 
 Clocking
 --------

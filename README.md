@@ -5,8 +5,10 @@ It runs one INT8 inverted-residual block with squeeze-excitation in two passes o
 pass 1 computes the 1x1 expansion and the 3x3 depthwise convolution and keeps a pooled sum per channel,
 a gate MLP turns the sums into per-channel scales, and pass 2 recomputes both, applies the scales and runs the 1x1 projection.
 Packets come in and results go out on 128-bit AXI4-Stream ports.
-The block is one flat ASAP7 macro with ten SRAMs, delivered in two speed grades that drop into the same site:
-release 1.2 with `core_clk` at 893 ps (1.12 GHz), and release 1.3, the same function laid out again at 800 ps (1.25 GHz).
+The block is one flat ASAP7 macro with ten SRAMs, delivered in three builds that drop into the same site:
+release 1.2 with `core_clk` at 893 ps (1.12 GHz), release 1.3, the same function laid out again at 800 ps (1.25 GHz),
+and release 1.4, the same function at 893 ps with the SRAMs' clocks gated in their idle cycles, at 63.9 mW where
+release 1.2 draws 97.0 mW.
 
 <img src="doc/peipus_se_layout.png" width="420" alt="Floorplan of the routed peipus_se: SRAM macros, cells coloured by unit, slice columns, spare cells">
 
@@ -14,7 +16,9 @@ The picture is the floorplan of the routed block (153.0 x 199.0 um core, west ed
 the ten SRAM macros outlined and named, the placed cells coloured by unit, the 16 slice columns of the expansion and projection arrays,
 the 39 groups of spare cells outlined, and the 15 spare cells that the release 1.2 change connected marked in magenta.
 `make picture` draws it (`scripts/layout_picture.py`) from the routed DEF of release 1.2, the ECO's database (commit 3e94420).
-The 1.25 GHz grade's picture, with its SLVT cells marked, is [doc/peipus_se_1250mhz_layout.png](doc/peipus_se_1250mhz_layout.png) (`make grade-picture`).
+The 1.25 GHz grade's picture, with its SLVT cells marked, is [doc/peipus_se_1250mhz_layout.png](doc/peipus_se_1250mhz_layout.png) (`make grade-picture`),
+and release 1.4's, with its 14 SRAM clock gates and 11 other clock gates marked, is
+[doc/peipus_se_lp_layout.png](doc/peipus_se_lp_layout.png) (`make lp-picture`).
 
 ## Targets and results
 
@@ -26,37 +30,37 @@ Release 1.3's figures are those of the 1.25 GHz grade from `make grade-signoff N
 empty `build/`, whose build inputs equal those of the release commit 9b09baa (record: `runs/2026-12-24-release-1.3.rst`).
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
-| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Measured by |
-|---|---|---|---|---|
-| Clock period, mode `func` | 893 ps / 800 ps | met, setup +50.3 ps at SS | met, setup +27.1 ps at SS (aim +15 ps) | sign-off `slack` |
-| Hold at SS and FF, both modes, inside and at every port | +8 ps | +31.7 ps SS, +13.2 ps FF; input ports +15.5 ps FF | +29.8 ps SS, +14.4 ps FF | sign-off `slack` |
-| `s_axis_tvalid`, setup SS / hold FF | none | +51.0 ps (plan's figure) / not quoted | +27.1 ps, the worst path of the block (sign-off) / +33.2 ps (layout timer); before the input stream change +60.9 / +23.0 ps (layout timer) | sign-off `slack`, grade's input stream record |
-| Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | met, +6.59 ns | sign-off `slack` |
-| Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | sign-off `clocks` |
-| Insertion delay to every flop and SRAM clock pin | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | 323.5 ps SS, 240.7 TT, 197.1 FF | `make check-insertion`, `make grade-check-insertion` |
-| SLVT share of cells; clock tree | 32%; clock tree LVT | 0.3% | 2.8%, clock tree all LVT (892 cells) | `make check-vt-mix`, `make grade-check-vt-mix` |
-| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV); 2.05% with release 1.2's grid | sign-off `ir` |
-| Power at the workload, TT | none | 97.0 mW | 107.8 mW, 1.41 mW of it leakage | sign-off `power` |
-| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | sign-off `bench`, goal `block_cycles_at_16_lanes` |
-| Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles | 7 cycles | `make check-scale-latency` |
-| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
-| Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | 13.9 ps, 16.9 ps | `make check-slices` |
-| Starting utilization | 54% (release 1.2); reported (grade) | 54.2% | 54.6% | `make check-floorplan`, `make grade-check-floorplan` |
-| Outline | release 1.2's die exactly for the grade | 157.356 x 203.310 um, 153.0 x 199.0 um core | the same; abstract LEF equal to release 1.2's line for line | sign-off goals, `make grade-handoff-check` |
-| Cells | 98,000 ceiling | 52,700 synthesized, 70,300 placed | 54,266 synthesized, 72,052 placed | sign-off `size`, `placement` |
-| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off `routing` |
-| DRC and LVS | clean | 0 violations in 258 of 336 windows over 26 draws; LVS clean | 0 violations in 226 of 336 windows over the release run's draw and 10 more (the sign-off's own in development and `--seed 1` to `--seed 9`); LVS clean | sign-off `drc`, `lvs`, `make drc-coverage` |
-| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | `make scan-flush` |
-| Control outputs known after reset (four-state) | none unknown | pass | pass | `make -f tools/sim.mk reset-check`, `make grade-reset-check` |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | sign-off `coverage`, `mutants`, `make grade-mutants` |
-| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | spare map |
-| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | `make handoff-check`, `make grade-handoff-check` |
-| Own checks seen to fail on a bad input | every own check | 14 of 14 | 16 of 16 (the Vt check's clock tree and the exact outline added) | sign-off `faults` (release runs) |
+| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Measured by |
+|---|---|---|---|---|---|
+| Clock period, mode `func` | 893 ps / 800 ps | met, setup +50.3 ps at SS | met, setup +27.1 ps at SS (aim +15 ps) | met, setup +89.2 ps at SS | sign-off `slack` |
+| Hold at SS and FF, both modes, inside and at every port | +8 ps | +31.7 ps SS, +13.2 ps FF; input ports +15.5 ps FF | +29.8 ps SS, +14.4 ps FF | +35.8 ps SS, +14.4 ps FF | sign-off `slack` |
+| `s_axis_tvalid`, setup SS / hold FF | none | +51.0 ps (plan's figure) / not quoted | +27.1 ps, the worst path of the block (sign-off) / +33.2 ps (layout timer); before the input stream change +60.9 / +23.0 ps (layout timer) | +106.8 ps / +23.0 ps (block reference of `make lp-handoff-check`); worst port hold at FF +19.5 ps (`s_axis_tdata[99]`) | sign-off `slack`, grade's input stream record |
+| Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | met, +6.59 ns | met, +6.57 ns | sign-off `slack` |
+| Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 ps FF | sign-off `clocks` |
+| Insertion delay to every flop and SRAM clock pin | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | 323.5 ps SS, 240.7 TT, 197.1 FF | 334.0 ps SS, 254.5 TT, 208.0 FF; no sink behind two gates | `make check-insertion`, `make grade-check-insertion` |
+| SLVT share of cells; clock tree | 32%; clock tree LVT | 0.3% | 2.8%, clock tree all LVT (892 cells) | 0.9%, clock tree all LVT (1,051 cells); scan-enable tree 932 cells, all LVT | `make check-vt-mix`, `make grade-check-vt-mix` |
+| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV); 2.05% with release 1.2's grid | 1.09% (7.7 mV), release 1.2's grid | sign-off `ir` |
+| Power at the workload, TT | none | 97.0 mW | 107.8 mW, 1.41 mW of it leakage | 63.9 mW (goal 72 mW), 1.38 mW of it leakage; SRAM saving an estimate from typical views | sign-off `power` |
+| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
+| Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles | 7 cycles | 7 cycles | `make check-scale-latency` |
+| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
+| Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | 13.9 ps, 16.9 ps | 17.4 ps, 19.4 ps | `make check-slices` |
+| Starting utilization | 54% (release 1.2); reported (grade) | 54.2% | 54.6% | 54.2% | `make check-floorplan`, `make grade-check-floorplan` |
+| Outline | release 1.2's die exactly for the grade | 157.356 x 203.310 um, 153.0 x 199.0 um core | the same; abstract LEF equal to release 1.2's line for line | the same; abstract LEF equal to release 1.2's line for line | sign-off goals, `make grade-handoff-check` |
+| Cells | 98,000 ceiling | 52,700 synthesized, 70,300 placed | 54,266 synthesized, 72,052 placed | 52,774 synthesized, 70,848 placed | sign-off `size`, `placement` |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off `routing` |
+| DRC and LVS | clean | 0 violations in 258 of 336 windows over 26 draws; LVS clean | 0 violations in 226 of 336 windows over the release run's draw and 10 more (the sign-off's own in development and `--seed 1` to `--seed 9`); LVS clean | LPDRC | sign-off `drc`, `lvs`, `make drc-coverage` |
+| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | `make scan-flush` |
+| Control outputs known after reset (four-state) | none unknown | pass | pass | pass, with the records' gate assertion | `make -f tools/sim.mk reset-check`, `make grade-reset-check` |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | 98.8% and 98.9%, 26 of 30 and 18 of 20; 7 of 10 mutants of the power change killed | sign-off `coverage`, `mutants`, `make grade-mutants` |
+| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | spare map |
+| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | none kinder; harsher at most 0.68 ps SS, 0.62 TT, 0.44 FF | `make handoff-check`, `make grade-handoff-check` |
+| Own checks seen to fail on a bad input | every own check | 14 of 14 | 16 of 16 (the Vt check's clock tree and the exact outline added) | LPFAULTS | sign-off `faults` (release runs) |
 
 ## Status
 
 | Release | Commit | Verdicts |
-|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
 | 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 | 1.2 | 3e94420 | block: SIGNOFF PASS (29 checks); ECO: SIGNOFF PASS (30 checks); release runs: `SIGNOFF PASS peipus_se: 30 passed`, 14 of 14 faults caught in each, and `SIGNOFF PASS peipus_se_eco: 31 passed` |
@@ -191,7 +195,7 @@ the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 ## Contents
 
 | Folder | Contents |
-|---|---|
+|---|---|---|---|---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and behavioural models of the SRAMs and the clock-gate cell |
 | `model/` | bit-exact reference model, case generator and cycle estimate |
