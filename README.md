@@ -65,6 +65,9 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 | 1.2 | 3e94420 | block: SIGNOFF PASS (29 checks); ECO: SIGNOFF PASS (30 checks); release runs: `SIGNOFF PASS peipus_se: 30 passed`, 14 of 14 faults caught in each, and `SIGNOFF PASS peipus_se_eco: 31 passed` |
 | 1.3 | 9b09baa | SIGNOFF PASS (29 checks); release run `SIGNOFF PASS peipus_se_1250mhz: 30 passed`, 16 of 16 faults caught; release 1.2's configurations PASS in the same run |
+| 1.4 | RELEASE14_COMMIT | RELEASE14_VERDICTS |
+
+RELEASE14_STATUS
 
 **Release 1.3 is commit 9b09baa**, the 1.25 GHz grade of release 1.2 (plan, section Speed grade at 1.25 GHz
 (release 1.3)). It is release 1.2's function, the frozen RTL with release 1.2's patch and one patch for speed in
@@ -146,7 +149,7 @@ Releases 1.0 and 1.1 stay buildable from their commits, and `make handoff HANDOF
 routed block without the change.
 
 The RTL is frozen at commit 83e3fc4. Any later RTL change needs a reason from a report, a review or a failing test, and
-comes as a patch in `eco/` (release 1.2) or `grade/speed/` (the 1.25 GHz grade).
+comes as a patch in `eco/` (release 1.2), `grade/speed/` (the 1.25 GHz grade) or `lp/power/` (release 1.4).
 
 ## Building and testing
 
@@ -159,7 +162,8 @@ the patched copy of release 1.2 (`make eco-source`) with `signoff run signoff/pe
 and the mutants of the change (`make eco-mutants`), then the flow through placement, the equivalence check of the placed
 netlist against the RTL, `signoff run --early` on the placed DEF and the floorplan check, and the same for the 1.25 GHz
 grade (`make grade-ci`: `signoff run signoff/peipus_se_1250mhz.toml --only lock,design,bench,coverage`, then the grade's
-flow through placement, its equivalence check, `--early` and its floorplan check).
+flow through placement, its equivalence check, `--early` and its floorplan check), and the same for release 1.4
+(`make lp-ci`).
 
 `make signoff` rebuilds everything from RTL to GDS and the hand-off views, runs the whole sign-off of `signoff/peipus_se.toml`
 and the project's own checks on release 1.1's database, then makes the patched copy and its synthesis (`make eco-synth`),
@@ -185,8 +189,18 @@ set, and `signoff run signoff/peipus_se_1250mhz.toml --release` judges the relea
 as `make grade-TARGET`, such as `make grade-check-insertion` or `make grade-picture`. `make grade-mutants` runs the
 hand-made mutants of the grade's RTL change (`grade/mutants/`) against the locked testbench, and
 `make grade-stream-in-equivalence` compares the input stream before and after that change over 16 cycles.
-`make drc-draws` runs sign-off DRC draws of the grade's GDS side by side, each in its own folder, and `make drc-coverage`
-maps the windows that none of them read.
+Release 1.4 is a part of the same kind (`flow/part.mk`, `flow/power_recovery.mk`), which builds into `build/peipus_se_lp/`
+from release 1.2's sources and the power patch in `lp/power/`, with the settings of `flow/power_recovery.tcl` and the
+configuration `signoff/peipus_se_lp.toml`. Its targets are those of the grade with the prefix `lp-`: `make lp`,
+`make lp-signoff`, `make lp-handoff`, `make lp-handoff-check`, `make lp-mutants` (the hand-made mutants of the power patch
+in `lp/mutants/`), `make lp-reset-check`, `make lp-picture`, and `make lp-TARGET` for any other target.
+A part's hand-off check compares its abstract LEF with release 1.2's SHA-256 (written in `flow/part.mk`), and also with
+release 1.2's file where `make signoff` has built it, so it runs in a clone that built only that part.
+`scripts/power_breakdown.py build/signoff/NAME` splits a sign-off run's power by group, memory, clock pin and register bank,
+and `scripts/gate_report.tcl` reports every clock gate's enable slack, the memory gates' delays and the SRAM pins' timing at a
+layout stage.
+`make drc-draws` runs sign-off DRC draws of a GDS side by side, each in its own folder (by default the grade's; `DRC_CONFIG`
+and `DRC_DEF` name another), and `make drc-coverage` maps the windows that none of them read.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator, Python 3 with NumPy,
 the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), and the synthesis, layout, simulation and equivalence tools described in
@@ -204,10 +218,11 @@ the machine's sign-off command `signoff` (only its SIGNOFF PASS counts as signed
 | `tests/eco_mutants/` | mutants of the release 1.2 change that its testbench cases must kill |
 | `eco/` | the release 1.2 change: RTL and testbench patches, its design description and the change script |
 | `grade/` | the 1.25 GHz grade: its design description, RTL patch for speed and the mutants of that patch |
-| `constraints/` | SDC for modes `func` and `scan_shift`, of release 1.2 and of the 1.25 GHz grade |
+| `lp/` | release 1.4: its design description, RTL patch for power and the mutants of that patch |
+| `constraints/` | SDC for modes `func` and `scan_shift`, of release 1.2, the 1.25 GHz grade and release 1.4 |
 | `flow/` | layout stages, from floorplan to final and the metal-only ECO, the slice script and its slice map |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of the block, the release 1.2 ECO and the 1.25 GHz grade, locked limits and open items |
+| `signoff/` | sign-off configurations of the block, the release 1.2 ECO, the 1.25 GHz grade and release 1.4, locked limits and open items |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each deciding run |
 | `tools/` | command lines and scripts of the tools themselves |
