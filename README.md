@@ -28,6 +28,9 @@ followed by `make handoff`, `make handoff-check` and both release runs (record: 
 Release 1.3's figures are those of the 1.25 GHz grade from `make grade-signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"`,
 `make grade-handoff`, `make grade-handoff-check` and the grade's release run in a clean clone of commit 6ecf361 with an
 empty `build/`, whose build inputs equal those of the release commit 9b09baa (record: `runs/2026-12-24-release-1.3.rst`).
+Release 1.4's figures are those of `make lp-signoff NUM_CORES=6 SIGNOFF_FLAGS="--record -j 6"`, `make lp-handoff`,
+`make lp-handoff-check` and its release run in a clean clone of commit b09958b with an empty `build/`, which built only
+release 1.4 (record: `runs/2026-12-24-release-1.4.rst`); its DRC row adds draws of the same GDS.
 The SRAMs have typical timing and power views only, so figures on their paths are estimates.
 
 | Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Measured by |
@@ -37,37 +40,78 @@ The SRAMs have typical timing and power views only, so figures on their paths ar
 | `s_axis_tvalid`, setup SS / hold FF | none | +51.0 ps (plan's figure) / not quoted | +27.1 ps, the worst path of the block (sign-off) / +33.2 ps (layout timer); before the input stream change +60.9 / +23.0 ps (layout timer) | +106.8 ps / +23.0 ps (block reference of `make lp-handoff-check`); worst port hold at FF +19.5 ps (`s_axis_tdata[99]`) | sign-off `slack`, grade's input stream record |
 | Scan shift, mode `scan_shift` | 10 ns | met, +6.52 ns | met, +6.59 ns | met, +6.57 ns | sign-off `slack` |
 | Port budgets, port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 ps FF | sign-off `clocks` |
-| Insertion delay to every flop and SRAM clock pin | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | 323.5 ps SS, 240.7 TT, 197.1 FF | 334.0 ps SS, 254.5 TT, 208.0 FF; no sink behind two gates | `make check-insertion`, `make grade-check-insertion` |
-| SLVT share of cells; clock tree | 32%; clock tree LVT | 0.3% | 2.8%, clock tree all LVT (892 cells) | 0.9%, clock tree all LVT (1,051 cells); scan-enable tree 932 cells, all LVT | `make check-vt-mix`, `make grade-check-vt-mix` |
+| Insertion delay to every flop and SRAM clock pin | 350 ps | 323.4 ps SS, 245.9 TT, 201.3 FF | 323.5 ps SS, 240.7 TT, 197.1 FF | 334.0 ps SS, 254.5 TT, 208.0 FF; no sink behind two gates | `make check-insertion`, `make grade-check-insertion`, `make lp-check-insertion` |
+| SLVT share of cells; clock tree | 32%; clock tree LVT | 0.3% | 2.8%, clock tree all LVT (892 cells) | 0.9%, clock tree all LVT (1,051 cells); scan-enable tree 932 cells, all LVT | `make check-vt-mix`, `make grade-check-vt-mix`, `make lp-check-vt-mix` |
 | Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV); 2.05% with release 1.2's grid | 1.09% (7.7 mV), release 1.2's grid | sign-off `ir` |
-| Power at the workload, TT | none | 97.0 mW | 107.8 mW, 1.41 mW of it leakage | 63.9 mW (goal 72 mW), 1.38 mW of it leakage; SRAM saving an estimate from typical views | sign-off `power` |
+| Power at the workload, TT | none; 72 mW for release 1.4 | 97.0 mW | 107.8 mW, 1.41 mW of it leakage | 63.9 mW (goal 72 mW), 1.38 mW of it leakage; SRAM saving an estimate from typical views | sign-off `power` |
 | Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
 | Scale path, scale SRAM address to projection operand | 8 cycles | 7 cycles | 7 cycles | 7 cycles | `make check-scale-latency` |
 | Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
 | Accumulate-path slack spread across lanes | 25 ps | 21.4 ps expansion, 12.7 ps projection | 13.9 ps, 16.9 ps | 17.4 ps, 19.4 ps | `make check-slices` |
-| Starting utilization | 54% (release 1.2); reported (grade) | 54.2% | 54.6% | 54.2% | `make check-floorplan`, `make grade-check-floorplan` |
-| Outline | release 1.2's die exactly for the grade | 157.356 x 203.310 um, 153.0 x 199.0 um core | the same; abstract LEF equal to release 1.2's line for line | the same; abstract LEF equal to release 1.2's line for line | sign-off goals, `make grade-handoff-check` |
+| Starting utilization | 54% (release 1.2); reported (grade, release 1.4) | 54.2% | 54.6% | 54.2% | `make check-floorplan`, `make grade-check-floorplan`, `make lp-check-floorplan` |
+| Outline | release 1.2's die exactly for the grade and release 1.4 | 157.356 x 203.310 um, 153.0 x 199.0 um core | the same; abstract LEF equal to release 1.2's line for line | the same; abstract LEF equal to release 1.2's line for line | sign-off goals, `make grade-handoff-check` |
 | Cells | 98,000 ceiling | 52,700 synthesized, 70,300 placed | 54,266 synthesized, 72,052 placed | 52,774 synthesized, 70,848 placed | sign-off `size`, `placement` |
 | Routing layers | signals M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | M2 to M7, 0 router violations | sign-off `routing` |
-| DRC and LVS | clean | 0 violations in 258 of 336 windows over 26 draws; LVS clean | 0 violations in 226 of 336 windows over the release run's draw and 10 more (the sign-off's own in development and `--seed 1` to `--seed 9`); LVS clean | LPDRC | sign-off `drc`, `lvs`, `make drc-coverage` |
+| DRC and LVS | clean | 0 violations in 258 of 336 windows over 26 draws; LVS clean | 0 violations in 226 of 336 windows over the release run's draw and 10 more (the sign-off's own in development and `--seed 1` to `--seed 9`); LVS clean | 0 violations in 222 of 336 windows over the release run's draw and `--seed 1` to `--seed 9` of the release GDS; LVS clean | sign-off `drc`, `lvs`, `make drc-coverage` |
 | Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | `make scan-flush` |
-| Control outputs known after reset (four-state) | none unknown | pass | pass | pass, with the records' gate assertion | `make -f tools/sim.mk reset-check`, `make grade-reset-check` |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | 98.8% and 98.9%, 26 of 30 and 18 of 20; 7 of 10 mutants of the power change killed | sign-off `coverage`, `mutants`, `make grade-mutants` |
+| Control outputs known after reset (four-state) | none unknown | pass | pass | pass, with the records' gate assertion | `make -f tools/sim.mk reset-check`, `make grade-reset-check`, `make lp-reset-check` |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% mutants | 98.8% and 98.9%, 26 of 30 and 18 of 20 | 98.8% and 98.9%, 26 of 30 and 18 of 20; 6 of 8 mutants of the speed change killed | 98.8% and 98.9%, 26 of 30 and 18 of 20; 7 of 10 mutants of the power change killed | sign-off `coverage`, `mutants`, `make grade-mutants`, `make lp-mutants` |
 | Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | spare map |
-| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | none kinder; harsher at most 0.68 ps SS, 0.62 TT, 0.44 FF | `make handoff-check`, `make grade-handoff-check` |
-| Own checks seen to fail on a bad input | every own check | 14 of 14 | 16 of 16 (the Vt check's clock tree and the exact outline added) | LPFAULTS | sign-off `faults` (release runs) |
+| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 slacks more than 3 ps apart at every corner and mode | none kinder; harsher at most 0.68 ps SS, 0.62 TT, 0.44 FF | `make handoff-check`, `make grade-handoff-check`, `make lp-handoff-check` |
+| Own checks seen to fail on a bad input | every own check | 14 of 14 | 16 of 16 (the Vt check's clock tree and the exact outline added) | 17 of 17 (two clock gates in series added) | sign-off `faults` (release runs) |
 
 ## Status
 
 | Release | Commit | Verdicts |
-|---|---|---|---|---|---|
+|---|---|---|
 | 1.0 | afabb24 | SIGNOFF PASS (29 checks), release run PASS with 13 of 13 faults caught |
 | 1.1 | 768e2ac | SIGNOFF PASS (29 checks), release run PASS with 14 of 14 faults caught |
 | 1.2 | 3e94420 | block: SIGNOFF PASS (29 checks); ECO: SIGNOFF PASS (30 checks); release runs: `SIGNOFF PASS peipus_se: 30 passed`, 14 of 14 faults caught in each, and `SIGNOFF PASS peipus_se_eco: 31 passed` |
 | 1.3 | 9b09baa | SIGNOFF PASS (29 checks); release run `SIGNOFF PASS peipus_se_1250mhz: 30 passed`, 16 of 16 faults caught; release 1.2's configurations PASS in the same run |
-| 1.4 | RELEASE14_COMMIT | RELEASE14_VERDICTS |
+| 1.4 | b09958b | SIGNOFF PASS (29 checks); release run `SIGNOFF PASS peipus_se_lp: 30 passed`, 17 of 17 faults caught, in a clone that built only release 1.4; release 1.2's two configurations and the grade PASS from the same commit, with their routed DEFs unchanged |
 
-RELEASE14_STATUS
+**Release 1.4 is commit b09958b**, release 1.2's function at 893 ps with the SRAMs' clock pins and one register bank
+gated for power, in release 1.2's site (plan, section Power recovery at 1.12 GHz (release 1.4)). It is the frozen RTL with
+release 1.2's patch and one patch for power in `lp/power/`, laid out again with its own configuration,
+`signoff/peipus_se_lp.toml`, which includes the locked limits with a goal of 72 mW, and its own build folder.
+Its sign-off, hand-off check and release run ran in a clean clone of b09958b that built only release 1.4, beside clean
+clones of the same commit that built only release 1.2 and only the grade; release 1.2's routed DEFs and the grade's equal
+those of their releases byte for byte (record: `runs/2026-12-24-release-1.4.rst`).
+**Release 1.4 is signed off.**
+
+Closed in release 1.4: power at 63.9 mW at TT over the workload against the goal of 72 mW (97.0 mW in release 1.2), from a
+clock gate on each of the 14 SRAM clock pins, enabled by its port's enable and taking the place of the pin's BUFx12, and a
+gate on the 672 flops of `u_pool_gate.record_q`, whose enable is a register a cycle ahead and is open in reset (power per
+group and memory before and after in the plan); the power breakdown of release 1.2 by group, memory, clock pin and register
+bank (`runs/2026-12-24-release-1.2-power.rst`); no sink behind two gates, with insertion at 334.0 ps at SS; every gate enable
+with more than +116 ps of setup at SS; the scan enable timed at the shift period in the layout, so its 932-cell tree is all
+LVT; the Liberty views within 3 ps of the block, none kinder; the static drop at 1.09% with release 1.2's grid; the abstract
+LEF equal to release 1.2's; the locked testbench passing unchanged, with 7 of 10 hand-made mutants of the power patch killed;
+a part's hand-off check and release run in a clone that built only that part, where release 1.3's LEF comparison needed
+release 1.2's build (below).
+
+Open in release 1.4, and written down where it is measured:
+the memories' saving (31.5 of the 33.0 mW) rests on the macros' typical-only views, which charge a deselected clock edge as
+much as a read, so with compiled memories it would be smaller; three mutants of the power patch survive the locked testbench
+(a gate stuck open, which changes only power; the pooled-sum memory's gate with its test enable at 0, which the testbench,
+holding `scan_en` at 0, cannot see; the line buffers' X mask removed, which no consumer reads) and are on `signoff/pending`;
+the other register banks were not gated, because none shows 0.3 mW to gain outside an existing gate (release 1.2's power
+record); each memory gate is 17.7 ps slower than the BUFx12 it replaces, so insertion at SS rose from 323.4 to 334.0 ps;
+114 of the 336 DRC windows were not read by the ten draws of the release GDS (222 read, no violation), and are mapped
+in the release record (44 grid cells with our cells, 63 with our wires over a macro, 8 with our wires only);
+the SRAM views are typical only; dynamic IR drop and flat timing at the NPU top were not run; the part's constraints repeat
+release 1.2's but for their title line and the layout's scan enable branch, and the new clock gate report shares its
+opening lines with the other check scripts.
+
+In release 1.3's review, `make grade-handoff-check` failed in a clone that had built only the grade, because it compared the
+grade's abstract with release 1.2's file, and the grade's release run failed one fault there. A run in such a clone of
+70b5aed reproduced it: `SIGNOFF FAIL peipus_se_1250mhz: 29 passed; failed: faults`, with `handoff_lef_pin_moved` failing
+because its command fails without the fault (the missing file), and with the check's own message lost. A part's abstract is
+now compared with release 1.2's SHA-256, which `flow/part.mk` holds, and also with release 1.2's file where it is built;
+a missing file without a checksum fails with a line that names it. In the release run of b09958b, the clone that built only the grade gave
+`SIGNOFF PASS peipus_se_1250mhz: 30 passed` with 16 of 16 faults caught, and the clone that built only release 1.4 gave
+`SIGNOFF PASS peipus_se_lp: 30 passed` with 17 of 17.
+
 
 **Release 1.3 is commit 9b09baa**, the 1.25 GHz grade of release 1.2 (plan, section Speed grade at 1.25 GHz
 (release 1.3)). It is release 1.2's function, the frozen RTL with release 1.2's patch and one patch for speed in
