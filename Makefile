@@ -13,7 +13,7 @@ include tools/tools.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 .PHONY: all synth synth-by-unit floorplan place cts route eco final report views signoff \
-    equivalence early check-floorplan ci-flow ci model-test picture clean FORCE
+    equivalence early check-floorplan ci-flow ci ci-block ci-eco model-test picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final report views
@@ -131,20 +131,26 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 ci-flow: place equivalence early check-floorplan
 
-# The model's own tests, then sign-off's source checks, then the flow through placement, for
-# release 1.2, the 1.25 GHz grade and release 1.4
+# The model's own tests, then sign-off's source checks and the flow through placement, for
+# release 1.2, the 1.25 GHz grade and release 1.4. After the model's tests, four independent
+# branches run side by side, each in folders of its own: release 1.1's sources and flow, release
+# 1.2's patched copy with its mutants, the grade and release 1.4. Run one after the other they
+# took about 35 minutes on the development machine, over CI's 20.
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model
 
 ci: model-test
+	$(MAKE) -j 4 ci-block ci-eco grade-ci lp-ci
+
+ci-block:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+
+ci-eco:
 	$(MAKE) eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage
 	$(MAKE) eco-mutants
-	$(MAKE) ci-flow
-	$(MAKE) grade-ci
-	$(MAKE) lp-ci
 
 # Whole sign-off from this checkout: the sign-off command, then the project's own checks.
 # SIGNOFF_FLAGS passes options such as --record to the sign-off command.

@@ -208,6 +208,10 @@ netlist against the RTL, `signoff run --early` on the placed DEF and the floorpl
 grade (`make grade-ci`: `signoff run signoff/peipus_se_1250mhz.toml --only lock,design,bench,coverage`, then the grade's
 flow through placement, its equivalence check, `--early` and its floorplan check), and the same for release 1.4
 (`make lp-ci`).
+After the model's tests, four independent branches run side by side (`make -j 4`), each in folders of its own:
+release 1.1's sources and flow (`make ci-block`), release 1.2's patched copy with its mutants (`make ci-eco`), the grade
+and release 1.4. Run one after the other, they took 35 minutes on the development machine, over the 20 minutes that CI
+is kept to; CI_TIME_SENTENCE
 
 `make signoff` rebuilds everything from RTL to GDS and the hand-off views, runs the whole sign-off of `signoff/peipus_se.toml`
 and the project's own checks on release 1.1's database, then makes the patched copy and its synthesis (`make eco-synth`),
