@@ -135,7 +135,7 @@ ci-flow: place equivalence early check-floorplan
 # release 1.2, the 1.25 GHz grade and release 1.4. After the model's tests, four independent
 # branches run side by side, each in folders of its own: release 1.1's sources and flow, release
 # 1.2's patched copy with its mutants, the grade and release 1.4. Run one after the other they
-# took about 35 minutes on the development machine, over CI's 20.
+# took 32.5 minutes on the development machine, over CI's 20.
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model

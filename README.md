@@ -77,6 +77,7 @@ release 1.2's patch and one patch for power in `lp/power/`, laid out again with 
 Its sign-off, hand-off check and release run ran in a clean clone of b09958b that built only release 1.4, beside clean
 clones of the same commit that built only release 1.2 and only the grade; release 1.2's routed DEFs and the grade's equal
 those of their releases byte for byte (record: `runs/2026-12-24-release-1.4.rst`).
+Later commits change only documents, `runs/` and the order in which CI runs its parts (`make ci`).
 **Release 1.4 is signed off.**
 
 Closed in release 1.4: power at 63.9 mW at TT over the workload against the goal of 72 mW (97.0 mW in release 1.2), from a
@@ -210,8 +211,9 @@ flow through placement, its equivalence check, `--early` and its floorplan check
 (`make lp-ci`).
 After the model's tests, four independent branches run side by side (`make -j 4`), each in folders of its own:
 release 1.1's sources and flow (`make ci-block`), release 1.2's patched copy with its mutants (`make ci-eco`), the grade
-and release 1.4. Run one after the other, they took 35 minutes on the development machine, over the 20 minutes that CI
-is kept to; CI_TIME_SENTENCE
+and release 1.4. Run one after the other, they took 32.5 minutes on the development machine (clean clone of 9e38a22, empty HOME), over
+the 20 minutes that CI is kept to; side by side, `.ci/run` took 11.7 minutes there (clean clone of 21d87bf, empty HOME),
+and the three placed DEFs were equal to those of the serial run byte for byte.
 
 `make signoff` rebuilds everything from RTL to GDS and the hand-off views, runs the whole sign-off of `signoff/peipus_se.toml`
 and the project's own checks on release 1.1's database, then makes the patched copy and its synthesis (`make eco-synth`),
