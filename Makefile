@@ -8,12 +8,13 @@ include tools/tools.mk
 -include flow/part.mk
 -include flow/grade.mk
 -include flow/power_recovery.mk
+-include flow/area_recovery.mk
 -include flow/drc.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 .PHONY: all synth synth-by-unit floorplan place cts route eco final report views signoff \
-    equivalence early check-floorplan ci-flow ci ci-block ci-eco model-test picture clean FORCE
+    equivalence early check-floorplan ci-flow ci ci-block ci-eco model-test picture congestion-map clean FORCE
 .DELETE_ON_ERROR:
 
 all: final report views
@@ -187,12 +188,23 @@ PICTURE_DEF ?= $(RESULTS)/6_final.def
 PICTURE_OUT ?= doc/$(notdir $(BUILD))_layout.png
 PICTURE_USED ?=
 PICTURE_VT ?= SLVT
+PICTURE_SLICES ?=
 endif
 
 picture: $(PICTURE_DATABASE)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) \
 	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) $(if $(PICTURE_VT),-rd vt=$(PICTURE_VT)) \
-	    $(if $(PICTURE_GATES),-rd gates=1)
+	    $(if $(PICTURE_GATES),-rd gates=1) $(if $(PICTURE_SLICES),-rd slices=$(PICTURE_SLICES))
+
+# Congestion map of the placed block's global route on one layer (M6 by default), as a picture in
+# the reports. The router's own route stops on overflow, so this one is allowed to keep it.
+CONGESTION_LAYER ?= M6
+congestion-map: $(RESULTS)/4_cts.odb | $(REPORTS)
+	DEF=$(abspath $(RESULTS)/4_cts.def) LAYER=$(CONGESTION_LAYER) OUT_CSV=$(abspath $(REPORTS))/congestion_$(CONGESTION_LAYER).csv \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -gui scripts/congestion_heatmap.tcl \
+	    > $(LOGS)/congestion_map.log 2>&1
+	python3 scripts/congestion_map.py $(REPORTS)/congestion_$(CONGESTION_LAYER).csv $(RESULTS)/4_cts.def \
+	    $(REPORTS)/congestion_$(CONGESTION_LAYER).png
 
 clean:
 	rm -rf $(BUILD)

@@ -104,11 +104,27 @@ lassign [macro_size u_weights_expansion] weights_width weights_height
 lassign [macro_size u_line_buffer_0] line_width line_height
 lassign [macro_size u_pool_scale] pool_width pool_height
 
-set weights_x [snap [expr {$x0 + 70.0 * $core_width / 152.0}] $site_width]
+if {$depthwise_region_width eq ""} {
+    set weights_x [snap [expr {$x0 + 70.0 * $core_width / 152.0}] $site_width]
+} else {
+    # The lane arrays take the width that the depthwise region leaves. The line buffers' pins
+    # face east, so the column then moves east by whole sites until an M5 track runs 18 nm inside
+    # their pin edge; with the track 12 nm inside, the router left 1,157 faults at those pins.
+    set weights_x [snap [expr {$x1 - 2 * $weights_width - $line_width - $depthwise_region_width}] $site_width down]
+    set line_east [expr {[pin_track [expr {$weights_x + $weights_width + $line_width - 0.036}]] + 0.036}]
+    set weights_x [expr {round(($line_east - $weights_width - $line_width) * $dbu) / double($dbu)}]
+}
 set line_x [expr {$weights_x + $weights_width}]
 set reduce_x [expr {$line_x + $line_width}]
 set gate_channel 15.1
 set gate_expand_x [pin_track [snap [expr {$reduce_x + $weights_width + $gate_channel}] $site_width up]]
+if {$south_memories_abut} {
+    # u_weights_reduce abuts u_weights_projection under the line buffer column, and
+    # u_weights_gate_expand the core's east edge, so that no strip of rows between them is lost
+    # to a blockage and the gate channel takes the width
+    set reduce_x $line_x
+    set gate_expand_x [expr {$x1 - $weights_width}]
+}
 set pool_x [pin_track [snap [expr {$line_x + $line_width + $pin_side_clearance}] $site_width up]]
 set depthwise_x [expr {$x1 - $weights_width}]
 set top_y [snap [expr {$y1 - $weights_height}] $macro_grid_y down]
@@ -134,7 +150,8 @@ foreach index {0 1 2} {
 }
 
 if {$gate_expand_x + $weights_width > $x1 || $pool_x + $pool_width + $pin_side_clearance > $depthwise_x} {
-    error "floorplan: the macro columns do not fit a core $core_width um wide"
+    error [format "floorplan: the macro columns do not fit a core %.3f um wide (u_weights_gate_expand %.3f to %.3f, u_pool_scale %.3f to %.3f and u_weights_depthwise at %.3f)" \
+        $core_width $gate_expand_x [expr {$gate_expand_x + $weights_width}] $pool_x [expr {$pool_x + $pool_width}] $depthwise_x]
 }
 
 foreach {wrapper x y orientation} $macro_plan {
@@ -224,9 +241,23 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # south edge) with the pin placer, whose order within an edge follows the netlist. The base
 # layers keep those shapes, so every pin is placed where the release-1.0 abstract has it.
 # pin_placement.tcl is generated from that abstract by scripts/pin_placement_from_lef.py.
-source [file join [file dirname [info script]] pin_placement.tcl]
-if {abs([lindex $frozen_die 0] - $die_width) > 1e-6 || abs([lindex $frozen_die 1] - $die_height) > 1e-6} {
-    error "floorplan: the pin placement is for a die of $frozen_die um, and the die is $die_width x $die_height um"
+# On a die of another height the west edge's pins move with the middle of the edge, by whole
+# 0.096 um steps so that they stay on their tracks, and the south edge's stay at its west end.
+set pin_file [open [file join [file dirname [info script]] pin_placement.tcl]]
+set pin_lines [split [read $pin_file] \n]
+close $pin_file
+foreach line $pin_lines {
+    if {[string match "set frozen_die *" $line]} {
+        eval $line
+    }
+}
+set pin_shift_y [expr {round(($die_height - [lindex $frozen_die 1]) / 2 / 0.096) * 0.096}]
+foreach line $pin_lines {
+    if {![regexp {^place_pin .*-location \{(\S+) (\S+)\}} $line -> pin_x pin_y]} continue
+    if {$pin_x < $core_margin} {
+        set pin_y [format %.4f [expr {$pin_y + $pin_shift_y}]]
+    }
+    eval [regsub {\-location \{\S+ \S+\}} $line "-location {$pin_x $pin_y}"]
 }
 foreach port [$block getBTerms] {
     if {[$port getSigType] ni {POWER GROUND} && [$port getFirstPinPlacementStatus] eq "NONE"} {

@@ -53,8 +53,13 @@ $(HANDOFF)/$(DESIGN_TOP).lef: $(RESULTS)/$(DESIGN_TOP).lef | $(HANDOFF)
 $(HANDOFF)/$(DESIGN_TOP)_%.lib: $(RESULTS)/$(DESIGN_TOP)_%.lib | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/slices.tcl $(HANDOFF)/slice_map.tcl: $(HANDOFF)/%: flow/% | $(HANDOFF)
+$(HANDOFF)/slices.tcl: flow/slices.tcl | $(HANDOFF)
 	cp $< $@
+
+# A part that derives its slice columns from its array width takes that setting along
+$(HANDOFF)/slice_map.tcl: flow/slice_map.tcl $(PART_SETTINGS) | $(HANDOFF)
+	cp $< $@
+	$(if $(PART_SETTINGS),grep -h '^set slice_stream_width ' $(PART_SETTINGS) >> $@ || true)
 
 # Spare cells, with the use of each on the ECO's database
 $(HANDOFF)/spare_map.tsv: $(RESULTS)/spare_map.tsv | $(HANDOFF)

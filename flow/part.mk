@@ -1,4 +1,4 @@
-# Parts: builds of release 1.2's sources with patches of their own, in release 1.2's outline
+# Parts: builds of release 1.2's sources with patches of their own
 #
 # A part is its own build of release 1.2's sources: a copy of the frozen RTL, testbench, model and
 # cases with release 1.2's patches and then the part's own RTL patches applied. It runs the same
@@ -15,6 +15,9 @@
 #   PREFIX_DESIGN     its design description
 #   PREFIX_MUTANTS    hand-made mutants of its patches
 #   PREFIX_VARS       more variables for its makes (optional)
+#   PREFIX_SDC_NAME   the name of the constraints it reads, where it shares another part's (optional)
+#   PREFIX_BASE_LEF   an abstract that its own must equal, with PREFIX_BASE_LEF_SHA256 (optional; by
+#                     default release 1.2's, and empty for a part with an outline of its own)
 
 # The abstract of release 1.2, which a part's must equal line for line. Its SHA-256 is that of
 # release 1.2's hand-off abstract (equal in the release 1.2 and 1.3 records), so that a clone that
@@ -28,15 +31,18 @@ $(1)_RESULTS = $$($(1)_BUILD)/results
 $(1)_SOURCE = $$($(1)_BUILD)/source
 $(1)_ALL_PATCHES = $$(ECO_PATCHES) $$($(1)_PATCHES)
 $(1)_SIGNOFF_CONFIG = signoff/$$($(1)_NAME).toml
-$(1)_SDC_FUNC = constraints/$$($(1)_NAME)_func.sdc
-$(1)_SDC_SCAN_SHIFT = constraints/$$($(1)_NAME)_scan_shift.sdc
+$(1)_SDC_NAME ?= $$($(1)_NAME)
+$(1)_SDC_FUNC = constraints/$$($(1)_SDC_NAME)_func.sdc
+$(1)_SDC_SCAN_SHIFT = constraints/$$($(1)_SDC_NAME)_scan_shift.sdc
+$(1)_BASE_LEF ?= $$(PART_BASE_LEF)
+$(1)_BASE_LEF_SHA256 ?= $$(PART_BASE_LEF_SHA256)
 
 $(1)_make = FLOW_PART_SETTINGS=$$(abspath $$($(1)_SETTINGS)) FLOW_SDC_SCAN_SHIFT=$$(abspath $$($(1)_SDC_SCAN_SHIFT)) \
     $$(MAKE) --no-print-directory BUILD=$$($(1)_BUILD) RTL_FILES="$$(addprefix $$($(1)_SOURCE)/,$$(RTL_FILES))" \
     SDC_FUNC=$$($(1)_SDC_FUNC) SDC_SCAN_SHIFT=$$($(1)_SDC_SCAN_SHIFT) PART_SETTINGS=$$($(1)_SETTINGS) \
     SIGNOFF_CONFIG=$$($(1)_SIGNOFF_CONFIG) DESIGN_JSON=$$($(1)_DESIGN) HANDOFF_DATABASE=block \
-    SIGNOFF_PARASITICS=build/signoff/$$($(1)_NAME)/parasitics HANDOFF_BASE_LEF=$$(PART_BASE_LEF) \
-    HANDOFF_BASE_LEF_SHA256=$$(PART_BASE_LEF_SHA256) LIBERTY_KINDER_PS=3 $$($(1)_VARS)
+    SIGNOFF_PARASITICS=build/signoff/$$($(1)_NAME)/parasitics HANDOFF_BASE_LEF=$$($(1)_BASE_LEF) \
+    HANDOFF_BASE_LEF_SHA256=$$($(1)_BASE_LEF_SHA256) LIBERTY_KINDER_PS=3 $$($(1)_VARS)
 
 .PHONY: $(1) $(1)-source $(1)-signoff $(1)-ci $(1)-mutants $(1)-check-floorplan-final $(1)-reset-check
 

@@ -70,6 +70,14 @@ set macro_halo_x 1.08
 set macro_halo_y 0.54
 set min_row_width 5.0
 set pin_side_clearance 15.0
+
+# Width kept between the line buffer column and u_weights_depthwise, where a part sets it; release
+# 1.2's lane arrays take 70/152 of the core width instead
+set depthwise_region_width ""
+
+# South memories: release 1.2 leaves the strip under the line buffer column and the one east of
+# u_weights_gate_expand to blockages; a part may abut the memories instead
+set south_memories_abut 0
 set min_tap_row_width 14.0
 set signal_layers M2-M7
 set pin_layer_horizontal M4
@@ -88,6 +96,10 @@ set top_strap_width 1.6
 set top_strap_pitch 21.6
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# Bit slices: the stream logic's strip at the core's west edge, where a part derives its slice
+# columns from the array width (flow/slice_map.tcl)
+set slice_stream_width ""
 
 # Scan
 set scan_chain_count 8
@@ -116,6 +128,11 @@ set eco_setup_margin 5
 # Floorplan check: the outline is release 1.0's from 54% starting utilization of its synthesis,
 # or, with outline_exact, exactly die_width x die_height with the starting utilization reported
 set outline_exact 0
+
+# Floorplan check: a part with an outline of its own sets a ceiling on the die area (um2) and the
+# range of its height over width, which the check tests in place of the above
+set outline_goal_area ""
+set outline_goal_aspect ""
 
 # Spare cells: the mix of one group, the units that get groups of their own, and the grid
 # of groups over the whole core

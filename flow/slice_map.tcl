@@ -13,6 +13,17 @@ set slice_width 3.5
 set slice_height 37.0
 set slice_gap 1.08
 
+# Column width of an array whose memory's west edge is at memory_west (um). A part that sets
+# slice_stream_width, the strip kept for the stream logic at the core's west edge, shares the
+# width between that strip and the memory less slice_gap among the lanes instead.
+proc slice_column_width {memory_west core_west} {
+    global slice_width slice_stream_width slice_gap slice_lanes
+    if {![info exists slice_stream_width] || $slice_stream_width eq ""} {
+        return $slice_width
+    }
+    expr {($memory_west - $slice_gap - $core_west - $slice_stream_width) / $slice_lanes}
+}
+
 set slice_arrays {
     expansion {
         memory u_weights_expansion

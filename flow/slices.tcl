@@ -82,6 +82,7 @@ foreach {array spec} $slice_arrays {
         error "slices: no macro in [dict get $spec memory]"
     }
     set memory_box [$memory getBBox]
+    set slice_width [slice_column_width [expr {double([$memory_box xMin]) / $dbu}] [expr {double([$core_box xMin]) / $dbu}]]
     set west [expr {[$memory_box xMin] - round(($slice_gap + $slice_lanes * $slice_width) * $dbu)}]
     set bottom [$memory_box yMin]
     set top [expr {$bottom + round($slice_height * $dbu)}]

@@ -55,9 +55,9 @@ close $file
 set start [expr {$synth_area / ($core_width * $core_height)}]
 set start_text [format "%.1f%% at the start (%d cells and macros of %s, %.1f um2 over a %.2f x %.2f um core)" \
     [expr {100 * $start}] $counted [file tail $netlist] $synth_area $core_width $core_height]
-if {$outline_exact} {
+if {$outline_exact || $outline_goal_area ne ""} {
     if {!$counted} { result utilization 0 "no cell or macro of $netlist is in the libraries" }
-    puts "INFO  utilization: $start_text, not held to a target, since the outline is fixed"
+    puts "INFO  utilization: $start_text, not held to a target, since the outline is [expr {$outline_exact ? "fixed" : "bounded by goals"}]"
 } else {
     result utilization [expr {$counted > 0 && abs($start - $start_utilization) <= 0.005}] \
         "$start_text, target [format %.0f [expr {100 * $start_utilization}]]%"
@@ -78,8 +78,24 @@ if {$outline_exact} {
         [format "core (%.3f %.3f) to (%.3f %.3f) um, planned (%.3f %.3f) to (%.3f %.3f) um" \
             {*}[lmap value $core_box { um $value }] {*}[lmap value $planned_core { um $value }]]
 }
-set aspect [expr {$core_height / $core_width}]
-result aspect [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "core height over width %.3f, target %.2f" $aspect $aspect_ratio]
+if {$outline_goal_area ne ""} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    set aspect [expr {double([$die dy]) / [$die dx]}]
+    lassign $outline_goal_aspect aspect_low aspect_high
+    result outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && $die_area <= $outline_goal_area}] \
+        [format "die %.3f x %.3f um at (%.3f, %.3f), %.1f um2, at most %.0f" [um [$die dx]] [um [$die dy]] \
+            [um [$die xMin]] [um [$die yMin]] $die_area $outline_goal_area]
+    result outline [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+        [format "die height over width %.4f, from %.2f to %.2f" $aspect $aspect_low $aspect_high]
+    set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+        [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+    result outline [expr {[lsort -unique $margins] eq [list [expr {round($core_margin * $dbu)}]]}] \
+        [format "core %.3f x %.3f um, %s um inside the die on each side, planned %.2f" $core_width $core_height \
+            [join [lmap value $margins { format %.3f [um $value] }] /] $core_margin]
+} else {
+    set aspect [expr {$core_height / $core_width}]
+    result aspect [expr {abs($aspect - $aspect_ratio) <= 0.01}] [format "core height over width %.3f, target %.2f" $aspect $aspect_ratio]
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -279,6 +295,56 @@ foreach port [$block getBTerms] {
 }
 result pins [expr {$pin_count > 0 && ![llength $misplaced]}] \
     "[expr {$pin_count - [llength $misplaced]}] of $pin_count signal pins on their edge [join [lrange $misplaced 0 4] {, }]"
+
+# Pin order and pitch
+# Along each edge the pins keep release 1.0's order and the distances between neighbours that the
+# frozen pin placement gives, wherever the die puts the cluster.
+set pin_file [open [file join [file dirname [file dirname [file normalize [info script]]]] flow pin_placement.tcl]]
+set frozen {}
+while {[gets $pin_file line] >= 0} {
+    if {[regexp {^place_pin -pin_name \{(\S+)\} .*-location \{(\S+) (\S+)\}} $line -> name x y]} {
+        dict set frozen $name [list $x $y]
+    }
+}
+close $pin_file
+set placed_pins {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND} || ![llength [$port getBPins]]} continue
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    dict set placed_pins [$port getName] [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set order_faults {}
+foreach {edge along} {west 1 south 0} {
+    set frozen_edge {}
+    set placed_edge {}
+    dict for {name place} $frozen {
+        if {($edge eq "west") == ([lindex $place 0] < $core_margin)} {
+            lappend frozen_edge [list $name [lindex $place $along]]
+            if {![dict exists $placed_pins $name]} {
+                lappend order_faults "$name missing"
+                continue
+            }
+            lappend placed_edge [list $name [lindex [dict get $placed_pins $name] $along]]
+        }
+    }
+    set frozen_edge [lsort -real -index 1 $frozen_edge]
+    set placed_edge [lsort -real -index 1 $placed_edge]
+    if {[lmap pin $frozen_edge { lindex $pin 0 }] ne [lmap pin $placed_edge { lindex $pin 0 }]} {
+        lappend order_faults "$edge edge out of order"
+        continue
+    }
+    set offset [expr {[lindex $placed_edge 0 1] - [lindex $frozen_edge 0 1]}]
+    foreach frozen_pin $frozen_edge placed_pin $placed_edge {
+        if {abs([lindex $placed_pin 1] - [lindex $frozen_pin 1] - $offset) > 0.0005} {
+            lappend order_faults "[lindex $placed_pin 0] off its pitch by [format %.4f [expr {[lindex $placed_pin 1] - [lindex $frozen_pin 1] - $offset}]] um"
+        }
+    }
+    set edge_offset($edge) $offset
+}
+result pins [expr {[dict size $frozen] > 0 && ![llength $order_faults]}] \
+    [format "%d pins in release 1.0's order and spacing along their edges, west cluster moved %.3f um, south %.3f um %s" \
+        [dict size $frozen] [expr {[info exists edge_offset(west)] ? $edge_offset(west) : 0}] \
+        [expr {[info exists edge_offset(south)] ? $edge_offset(south) : 0}] [join [lrange $order_faults 0 4] {, }]]
 
 # Routing layers
 # Signals on M2 to M7, supply pins on M8 and M9 alone.

@@ -52,6 +52,7 @@ foreach {array spec} $slice_arrays {
     }
     if {$memory eq ""} { fail "no macro [dict get $spec memory] in $def_file" }
     set memory_box [$memory getBBox]
+    set slice_width [slice_column_width [expr {[$memory_box xMin] / double($dbu)}] [expr {[[$block getCoreArea] xMin] / double($dbu)}]]
     set west [expr {[$memory_box xMin] / double($dbu) - $slice_gap - $slice_lanes * $slice_width}]
     set bottom [expr {[$memory_box yMin] / double($dbu)}]
     set top [expr {$bottom + $slice_height}]

@@ -435,12 +435,21 @@ if not memories or any(name not in setting for name in ("slice_lanes", "slice_wi
     raise RuntimeError("picture: %s does not give the slice columns" % slice_map)
 lanes = int(setting["slice_lanes"])
 slice_width = float(setting["slice_width"])
-for memory in memories:
-    left, bottom = macro_box[memory][0], macro_box[memory][1]
-    west = left - float(setting["slice_gap"]) - lanes * slice_width
-    for lane in range(lanes):
-        add_box("slice", west + lane * slice_width, bottom,
-                west + (lane + 1) * slice_width, bottom + float(setting["slice_height"]))
+if "slices" in arguments:
+    # Columns as the slice script wrote them, for a part that derives their width from its array
+    with open(arguments["slices"]) as source:
+        rows = [line.rstrip("\n").split("\t") for line in source][1:]
+    if len(rows) != lanes * len(memories):
+        raise RuntimeError("picture: %s has %d columns, not %d" % (arguments["slices"], len(rows), lanes * len(memories)))
+    for row in rows:
+        add_box("slice", *[float(value) for value in row[2:6]])
+else:
+    for memory in memories:
+        left, bottom = macro_box[memory][0], macro_box[memory][1]
+        west = left - float(setting["slice_gap"]) - lanes * slice_width
+        for lane in range(lanes):
+            add_box("slice", west + lane * slice_width, bottom,
+                    west + (lane + 1) * slice_width, bottom + float(setting["slice_height"]))
 
 add_box("core", *core)
 add_box("die", *die)
