@@ -133,16 +133,16 @@ check-floorplan: $(RESULTS)/3_place.odb
 ci-flow: place equivalence early check-floorplan
 
 # The model's own tests, then sign-off's source checks and the flow through placement, for
-# release 1.2, the 1.25 GHz grade and release 1.4. After the model's tests, four independent
-# branches run side by side, each in folders of its own: release 1.1's sources and flow, release
-# 1.2's patched copy with its mutants, the grade and release 1.4. Run one after the other they
-# took 32.5 minutes on the development machine, over CI's 20.
+# release 1.2, the 1.25 GHz grade and releases 1.4 and 1.5. After the model's tests, five
+# independent branches run side by side, each in folders of its own: release 1.1's sources and
+# flow, release 1.2's patched copy with its mutants, the grade, release 1.4 and release 1.5. Run
+# one after the other, the first four took 32.5 minutes on the development machine, over CI's 20.
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model
 
 ci: model-test
-	$(MAKE) -j 4 ci-block ci-eco grade-ci lp-ci
+	$(MAKE) -j 5 ci-block ci-eco grade-ci lp-ci compact-ci
 
 ci-block:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
