@@ -1,0 +1,418 @@
+Peipus-SE release notes
+=======================
+
+Peipus-SE (``peipus_se``) is one flat ASAP7 macro with ten SRAMs, and every release drops
+into the same site of the NPU core.
+All releases are built from the RTL frozen at commit 83e3fc4.
+A later RTL change needs a reason from a report, a review or a failing test, and comes as a
+patch that make applies to a copy of the frozen sources:
+``eco/`` for release 1.2, ``grade/speed/`` for the 1.25 GHz grade (release 1.3) and
+``lp/power/`` for release 1.4.
+The released figures stand side by side in Peipus-SE, section Targets and results.
+
+The sign-off keeps its open items in ``signoff/pending``.
+The project's own items are under keys without a colon, each with its figure, and the sign-off
+command's own faults are under keys that start with ``tool:`` (there are none).
+The SRAM macros have typical timing and power views only, so every figure on an SRAM path,
+the SRAMs' power and the IR drop are estimates in every release.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit afabb24, the block at 893 ps (1.12 GHz).
+It adds to commit 1f82a23 a fault for the slice check's spread rule, the tool notes and the
+documents, and changes no RTL, constraint or flow script.
+A clean clone of it with an empty ``build/`` ran these commands on one routed database:
+
+.. code-block:: sh
+
+   make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"
+   make handoff NUM_CORES=8
+   make handoff-check NUM_CORES=8
+   signoff run signoff/peipus_se.toml --release -j 8 --out build/signoff_release
+   make picture
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The second line is the release run, which caught 13 of 13 faults.
+Every own check and read-back check passed (run record *Closing sign-off and release 1.0*).
+
+==================================  ==============================================
+Figure                              Release 1.0
+==================================  ==============================================
+Setup slack, ``func``, SS           +36.3 ps
+Hold slack, ``func``, SS and FF     +15.3 ps, +3.9 ps
+Insertion delay, SS                 300.1 ps (own check), 333.8 ps on the
+                                    sign-off's parasitics
+Static IR drop                      VDD 1.87% (13.1 mV), VSS 1.63% (11.4 mV)
+Power at the workload, TT           95.9 mW
+Cells                               51,971 synthesized, 69,381 placed
+==================================  ==============================================
+
+Open in release 1.0:
+
+* The DRC deck ran on 68 of the 336 windows, and 13 rules that stock blocks break were not
+  judged.
+* LVS traced metal and vias to the cells' pins with the SRAMs as black boxes and extracted
+  no device.
+* The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
+* Dynamic IR drop was not analysed.
+* Six mutants of the frozen RTL survive and change no output (Peipus-SE testbench, section
+  Mutant check).
+* Hold at FF was +3.9 ps, and the views were written from the layout tool's extraction, which
+  read input hold at FF 11.7 ps kinder than the sign-off. Release 1.1 fixes both.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 768e2ac.
+It readies the base layers for chip integration with hold margin for flat timing at the NPU
+top, timing views that agree with the sign-off, spare cells for metal-only fixes, design
+rules in the constraints and timing views of mode ``scan_shift``.
+A clean clone of it with an empty ``build/`` ran ``make signoff``, ``make handoff``,
+``make handoff-check`` and the release run at eight threads, and gave the same two verdict
+lines as release 1.0, with 14 of 14 faults caught (run record *Release 1.1*).
+
+A first closing run, on commit 17f294f, failed the release run on one fault.
+The fault ``insertion_slow_clock_trunk`` could not be planted, because its script read the
+resistor lines of ``clock_root_clk`` without the space that the sign-off's extraction writes
+at their end.
+Commit 768e2ac mends that script and changes nothing else.
+
+Closed in release 1.1:
+
+* Hold at +31.1 ps at SS and +13.2 ps at FF in both modes (release 1.0: +15.3 and +3.9 ps),
+  the worst input port at +20.5 ps at FF (+4.0 ps before) and setup at +50.3 ps at SS.
+  The flow's extraction now gives the sign-off's SPEF byte for byte, the ECO reads it before
+  the constraints and repairs hold to 12 ps, and the SRAMs' setup and hold requirements are
+  derated by 10%, as their delays are.
+* The clock trunk is drawn at the kit's 0.032 um on M6 and M7, where both extractions agree
+  (4,139 and 4,181 ohm for ``clock_root_clk``), with a second BUFx24 repeating it in the
+  middle band.
+* The views are written from the sign-off's extraction, and the hand-off set holds the
+  ``scan_shift`` views, read back like the functional ones.
+* 702 LVT spare cells in 39 groups (1.0% of the placed cells).
+* Each mode's SDC sets a maximum transition of 250 ps on data and 100 ps on the clock and a
+  maximum fanout of 24. The electrical check passes 19 of 19 items.
+* The outline and the 284 signal pins of the abstract LEF equal release 1.0's line for line.
+
+Open in release 1.1:
+
+* The Liberty views miss the aim of 3 ps either way at 6 of 564 port slacks at SS, 6 at TT
+  and 2 at FF. They read up to 9.5 ps harsher than the block (``s_axis_tdata[25]`` hold, TT),
+  because the model cannot remove clock reconvergence pessimism, and ``scan_in[7]`` hold
+  3.7 ps kinder at SS. No view reads a port more than 5 ps kinder, which is the read-back's
+  limit.
+* The sign-off's draw and four seeded draws read 178 distinct DRC windows, and the other 158
+  of the 336 were not checked.
+* The spare cells have no ``[[allow]]`` entry, since ``structure`` flags nothing on them.
+* The metal-only ECO trial was not timed by the sign-off.
+* The SRAM views are typical only, dynamic IR drop was not analysed and flat timing at the
+  NPU top was not run.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3e94420.
+It adds the descriptor bit ``irq_on_done`` (bit 66), which sets ``irq`` at the end of an
+error-free job too, as a metal-only ECO of release 1.1 built from 15 spare cells
+(Peipus-SE interface, section Errors and the status beat, and Peipus-SE plan, section
+Release 1.2: interrupt at the end of every job).
+The frozen RTL and release 1.1's scripts are unchanged.
+The change is a patch in ``eco/`` that make applies to a copy, and the ECO has its own
+sign-off configuration, ``signoff/peipus_se_eco.toml``, with the same locked limits and a
+``[frozen]`` table against release 1.1's routed database.
+``make eco`` runs the change on a copy of release 1.1's routed database, with extraction,
+timing and views, into ``build/peipus_se/eco/``, and ``make handoff`` collects the ECO's
+hand-off set into ``build/peipus_se/eco/handoff/``.
+
+Sign-off
+~~~~~~~~
+
+The figures come from ``make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"`` in a clean
+clone of 3e94420 with an empty ``build/``, followed by ``make handoff``,
+``make handoff-check`` and both release runs (run record *Release 1.2*):
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS peipus_se: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed on both databases, ``make handoff-check`` passed on the ECO's
+hand-off set, and each release run caught 14 of 14 faults.
+The commit that recorded the release (c725327) changed only documents, ``runs/`` and the DRC
+window script.
+Release 1.2 is signed off with one own aim missed, the Liberty views (below).
+
+Releases 1.0 and 1.1 stay buildable from their commits, and
+``make handoff HANDOFF_DATABASE=block`` still hands off the routed block without the change.
+
+Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* The interrupt at the end of every job, with its seven testbench cases, and six mutants of
+  the new logic killed (``make eco-mutants`` on ``tests/eco_mutants/``, also in CI).
+* The change is in metal only. No cell was added, removed, moved or resized, the abstract LEF
+  equals release 1.1's, and the base layers, pins, pin order, outline, ports and clock tree
+  are frozen.
+* The new register is stitched into chain 0 and counted by every chain check.
+* The Liberty views' harsher hold of up to 9.5 ps came from the layout tool timing the gate
+  inputs on one net as if they switched together (run record *Liberty read-back: cause of
+  the harsher and kinder ports*).
+* DRC read 258 of the 336 windows of the release GDS with no violation, over the sign-off's
+  draw and 25 seeded draws.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The Liberty views read ``scan_in[7]`` hold 3.69 ps kinder than the block at SS (3.10 ps at
+  TT), against the aim of 3 ps, because a Liberty pin holds that port's long net as one
+  capacitance. It is on ``signoff/pending`` as ``liberty_views_within_3ps``, and the
+  read-back still fails a view kinder than 5 ps or harsher than 10 ps.
+* The change's routing touches 13 layers (M1 to M7, V1 to V6), so those masks are new. Two
+  attempts to keep it below M5 or M7 failed (run record *Release 1.2 ECO: irq_on_done from
+  spare cells*).
+* The spare cells have no ``[[allow]]`` entry in the sign-off configuration, since
+  ``structure`` flags nothing on them.
+* The SRAM views are typical only, so SRAM paths, power and IR drop are estimates.
+* Six mutants of the frozen RTL survive and change no output (Peipus-SE testbench, section
+  Mutant check).
+* The sign-off's DRC reads windows, and 78 of the 336 were not read in 26 draws. The run
+  record *Release 1.2* lists them, notes the four read windows that share grid cells with
+  them, and maps them against the macros. Every one holds shapes of ours: 20 grid cells hold
+  our standard cells, 54 our wires over a macro and 8 our wires in the blocked strip east of
+  ``u_weights_gate_expand``.
+* Dynamic IR drop and flat timing at the NPU top were not run.
+* A scan of the tree for repeated code finds repeats mainly in the frozen RTL (the lane
+  modules and SRAM wrappers) and in the opening lines shared by the layout stage scripts and
+  the check scripts. They were left as they are.
+
+Release 1.3: the 1.25 GHz grade
+-------------------------------
+
+Release 1.3 is commit 9b09baa, the 1.25 GHz grade of release 1.2 (Peipus-SE plan, section
+Speed grade at 1.25 GHz (release 1.3)).
+It is release 1.2's function, the frozen RTL with release 1.2's patch and one patch for speed
+in ``grade/speed/``, laid out again at 800 ps in release 1.2's outline with its own
+configuration, ``signoff/peipus_se_1250mhz.toml``.
+``make grade-source`` applies release 1.2's patches and the patch for speed to a copy of the
+frozen sources, and ``make grade`` builds the grade into ``build/peipus_se_1250mhz/`` with
+release 1.2's stage scripts and the settings of ``flow/grade_1250mhz.tcl`` (``flow/grade.mk``).
+The hand-made mutants of the change are in ``grade/mutants/`` (``make grade-mutants``).
+
+Sign-off
+~~~~~~~~
+
+The figures come from ``make grade-signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"``,
+``make grade-handoff``, ``make grade-handoff-check`` and the grade's release run in a clean
+clone of commit 6ecf361 with an empty ``build/``, whose build inputs equal those of the
+release commit 9b09baa (run record *Release 1.3*).
+In that clone ``make signoff`` still gave ``SIGNOFF PASS`` on both of release 1.2's
+configurations, with routed DEFs byte for byte equal to a build of 3e94420.
+Then ``make grade-signoff`` gave
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with every own check passing on the grade's database, and ``make grade-handoff-check``
+passed.
+
+The grade's release run on 6ecf361 failed 7 of its 16 faults.
+Six of them did not carry the routed database into their copy of the project, and one
+expected release 1.2's constraints file in its message.
+Commit 9b09baa changes only those fault entries, and the release run repeated on the same
+build with 9b09baa checked out gave
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with 16 of 16 faults caught.
+The two faults added since release 1.2 cover the Vt check's clock tree and the exact outline.
+Until release 1.4's limits were locked (70b5aed), later commits changed only documents and
+``runs/``.
+Release 1.3 is signed off.
+
+Closed in release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at 800 ps (+27.1 ps at SS, aim +15 ps) and hold (+14.4 ps at FF) in both modes.
+* Power at the workload is 107.8 mW at TT, 1.41 mW of it leakage. There is no power limit at
+  800 ps.
+* The static drop, which failed at 2.05% with release 1.2's grid, reads 1.80% with M5 straps
+  over the SRAMs at half the pitch.
+* Insertion is 323.5 ps at SS after the trees were allowed 30 ps of skew. At 20 ps they were
+  five levels deep and reached 370 ps.
+* The Liberty views lie within 3 ps of the block at every port, corner and mode (0 of 564
+  slacks more than 3 ps apart), now that every input pin has its own buffer.
+* The clock tree is all LVT (892 cells), and SLVT is 2.8% of the cells, reported per unit.
+* The outline is held exactly, and the abstract LEF equals release 1.2's line for line.
+* The input stream's clock-gate enables come from registers. The locked testbench passes
+  unchanged, and 6 of 8 hand-made mutants of the change are killed.
+* ``s_axis_tvalid`` reads +27.1 ps of setup at SS in the sign-off, the worst path of the
+  block, and +33.2 ps of hold at FF in the layout timer. Before the input stream change the
+  layout timer read +60.9 and +23.0 ps.
+
+Release 1.2's Liberty item stays on the pending list as it was released.
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* The input stream change did not gain setup on our layouts. ``s_axis_tvalid`` read +60.9 ps
+  without it and +25.3 ps with it in the layout tool, because the port's worst path goes to
+  ``ready_q``, which the change does not touch (run record *1.25 GHz grade: input stream
+  enables, input buffers and the clock tree*).
+* Two mutants of that change survive the locked testbench and are equivalent in function.
+  Both are on ``signoff/pending``.
+* The grade's sign-off DRC read 226 of 336 windows in 11 draws (the release run's draw, the
+  sign-off's own in development and ``--seed 1`` to ``--seed 9``). The 110 unread windows lie
+  in 111 grid cells, of which 41 hold our cells, 62 our wires over a macro and 8 our wires in
+  the blocked strip east of ``u_weights_gate_expand`` (run record *Release 1.3*).
+* M6 straps at half the pitch would have taken the drop lower, but they left the router short
+  of tracks at the line buffers' pins and were not kept.
+* The bounded equivalence of the input stream before and after the change
+  (``make grade-stream-in-equivalence``) covers 16 cycles only.
+* The layout times the scan enable's tree as a functional input at 800 ps, because the flow
+  leaves ``scan_en`` free so that shift paths get hold repair, while the sign-off holds it at
+  0. So 1,043 of its 1,246 buffers and inverters are SLVT, about half of the grade's SLVT
+  cells, which the shift period of 10 ns does not need. The fix is a layout-only relaxation
+  of that input, and it was not made in this release.
+* The SRAM views are typical only, and dynamic IR drop and flat timing at the NPU top were not
+  run.
+* The grade's constraints repeat release 1.2's except for the period and their title line. A
+  scan of the tree for repeated code also finds the two copies of ``stream_in`` in the
+  equivalence harness and the opening lines shared by the fault scripts, which were left as
+  they are.
+* ``make grade-handoff-check`` fails in a clone that has built only the grade, because it
+  compares the grade's abstract with release 1.2's file. Release 1.4 fixes this (section
+  Part checks in a clone of their own).
+
+Release 1.4: power recovery at 1.12 GHz
+---------------------------------------
+
+Release 1.4 is commit b09958b, release 1.2's function at 893 ps with the SRAMs' clock pins
+and one register bank gated for power, in release 1.2's site (Peipus-SE plan, section Power
+recovery at 1.12 GHz (release 1.4)).
+It is the frozen RTL with release 1.2's patch and one patch for power in ``lp/power/``, laid
+out again with its own configuration, ``signoff/peipus_se_lp.toml``, which includes the locked
+limits with a goal of 72 mW.
+It is a part of the same kind as the grade (``flow/part.mk``, ``flow/power_recovery.mk``), built
+into ``build/peipus_se_lp/`` with the settings of ``flow/power_recovery.tcl``, and its targets
+are the grade's with the prefix ``lp-``.
+The hand-made mutants of the power patch are in ``lp/mutants/`` (``make lp-mutants``), and
+``make lp-reset-check`` also checks the assertion that the records' clock gate is open in
+reset.
+
+Sign-off
+~~~~~~~~
+
+The figures come from ``make lp-signoff NUM_CORES=6 SIGNOFF_FLAGS="--record -j 6"``,
+``make lp-handoff``, ``make lp-handoff-check`` and the release run in a clean clone of
+b09958b with an empty ``build/`` that built only release 1.4 (run record *Release 1.4*).
+Beside it, clean clones of the same commit built only release 1.2 and only the grade.
+The sign-off gave ``SIGNOFF PASS`` with 29 checks, and the release run gave
+``SIGNOFF PASS peipus_se_lp: 30 passed`` with 17 of 17 faults caught.
+The added fault puts two clock gates in series.
+Release 1.2's two configurations and the grade passed from the same commit, and their routed
+DEFs equal those of their releases byte for byte.
+The DRC figure adds draws ``--seed 1`` to ``--seed 9`` of the same release GDS to the release
+run's draw.
+Later commits change only documents, ``runs/`` and the order in which CI runs its parts
+(``make ci``), and add release 1.5's locked limits, which no build reads yet.
+Release 1.4 is signed off.
+
+Closed in release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+* Power is 63.9 mW at TT over the workload (1.38 mW of it leakage), against the goal of 72 mW
+  and release 1.2's 97.0 mW. Each of the 14 SRAM clock pins has a clock gate, enabled by its
+  port's enable, in place of the pin's BUFx12. A gate on the 672 flops of
+  ``u_pool_gate.record_q`` has its enable registered a cycle ahead and is open in reset. The
+  power per group and memory before and after is in the Peipus-SE plan, section Where the
+  power goes.
+* The power of release 1.2 is broken down by group, memory, clock pin and register bank (run
+  record *Release 1.2: where the power goes*).
+* No sink is behind two gates, and insertion is 334.0 ps at SS.
+* Every gate enable has more than +116 ps of setup at SS.
+* The layout times the scan enable at the shift period, so its 932-cell tree is all LVT.
+* The Liberty views lie within 3 ps of the block, and none is kinder. They are harsher by at
+  most 0.68 ps at SS, 0.62 ps at TT and 0.44 ps at FF.
+* The static drop is 1.09% with release 1.2's grid.
+* The outline is held exactly, and the abstract LEF equals release 1.2's line for line.
+* The locked testbench passes unchanged, and 7 of 10 hand-made mutants of the power patch are
+  killed.
+* ``s_axis_tvalid`` reads +106.8 ps of setup at SS and +23.0 ps of hold at FF in the block
+  reference of ``make lp-handoff-check``. The worst port hold at FF is +19.5 ps
+  (``s_axis_tdata[99]``).
+* A part's hand-off check and release run now work in a clone that built only that part,
+  where release 1.3's LEF comparison needed release 1.2's build (below).
+
+Part checks in a clone of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the review of release 1.3, ``make grade-handoff-check`` failed in a clone that had built
+only the grade, because it compared the grade's abstract with release 1.2's file, and the
+grade's release run failed one fault there.
+A run in such a clone of 70b5aed reproduced it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL peipus_se_1250mhz: 29 passed; failed: faults
+
+``handoff_lef_pin_moved`` failed because its command fails without the fault (the file is
+missing), and the check's own message was lost.
+A part's abstract is now compared with release 1.2's SHA-256, which ``flow/part.mk`` holds,
+and also with release 1.2's file where it is built.
+A missing file without a checksum fails with a line that names it.
+In the release run of b09958b, the clone that built only the grade gave
+``SIGNOFF PASS peipus_se_1250mhz: 30 passed`` with 16 of 16 faults caught, and the clone that
+built only release 1.4 gave ``SIGNOFF PASS peipus_se_lp: 30 passed`` with 17 of 17.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* The memories' saving (31.5 of the 33.0 mW) rests on the macros' typical-only views, which
+  charge a deselected clock edge as much as a read. With compiled memories it would be
+  smaller.
+* Three mutants of the power patch survive the locked testbench and are on
+  ``signoff/pending``. A gate stuck open changes only power. The pooled-sum memory's gate with
+  its test enable at 0 cannot be seen by the testbench, which holds ``scan_en`` at 0.
+  Removing the line buffers' X mask changes only data that no consumer reads.
+* The other register banks were not gated, because none shows 0.3 mW to gain outside an
+  existing gate (run record *Release 1.2: where the power goes*).
+* Each memory gate is 17.7 ps slower than the BUFx12 it replaces, so insertion at SS rose from
+  323.4 to 334.0 ps.
+* 114 of the 336 DRC windows were not read by the ten draws of the release GDS (222 read, no
+  violation). The run record *Release 1.4* maps them: 44 grid cells with our cells, 63 with
+  our wires over a macro and 8 with our wires only.
+* The SRAM views are typical only, and dynamic IR drop and flat timing at the NPU top were not
+  run.
+* The part's constraints repeat release 1.2's except for their title line and the layout's
+  scan enable branch, and the new clock gate report shares its opening lines with the other
+  check scripts.
+
+CI after the release
+~~~~~~~~~~~~~~~~~~~~
+
+With release 1.4, ``make ci`` has four independent branches after the model's tests.
+Run one after the other, they took 32.5 minutes on the development machine (clean clone of
+9e38a22, empty HOME), over the 20 minutes that CI is kept to.
+Since commit 21d87bf they run side by side (``make -j 4``), each in folders of its own, and
+``.ci/run`` took 11.7 minutes there (clean clone of 21d87bf, empty HOME).
+The three placed DEFs were equal to those of the serial run byte for byte.
+
+Release 1.5: smaller outline
+----------------------------
+
+Release 1.5 is to harden release 1.4's function again at 893 ps in a die 12.5% smaller than
+release 1.2's.
+Its limits are locked in ``signoff/peipus_se_compact.limits.toml`` (commit 20e4828).
+They are release 1.4's, with the outline bounded to at most 28,000 um2 and a height to width
+ratio of 1.28 to 1.32 (long side west) in place of release 1.2's exact die.
+Nothing of release 1.5 has been built or signed off yet.
