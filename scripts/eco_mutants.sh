@@ -1,5 +1,5 @@
 #!/bin/sh
-# Mutants of the release 1.2 change against the change's testbench
+# Mutants of the release 1.2 change against the change's testbench and the scan-enable gate test
 # Usage: eco_mutants.sh DESIGN_JSON WORK_FOLDER MUTANT.patch...
 
 design=$1
@@ -15,6 +15,14 @@ period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clock
 runs=$(python3 -c 'import json, sys
 runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
 print("\n".join(sorted(runs, key=lambda run: "+test=irq" not in run.split())))' "$design")
+
+# The scan-enable gate test must pass on the unmutated sources before it may kill a mutant
+if ! python3 scripts/scan_gate_test.py "$design" "$work/unmutated" > "$work/unmutated.log" 2>&1; then
+    grep '^SCAN GATE' "$work/unmutated.log"
+    echo "FAIL eco_mutants: the scan-enable gate test does not pass on the unmutated sources, see $work/unmutated.log"
+    exit 1
+fi
+echo "unmutated: $(grep 'clock gates checked' "$work/unmutated.log")"
 
 total=0
 killed=0
@@ -55,6 +63,17 @@ for mutant in "$@"; do
     done <<EOF
 $runs
 EOF
+
+    # The bench holds scan_en at 0, so a survivor still meets the scan-enable gate test
+    if [ "$verdict" = SURVIVED ]; then
+        python3 scripts/scan_gate_test.py "$design" "$copy/scan_gate" "$copy" > "$copy/scan_gate.log" 2>&1
+        case $? in
+            0) ;;
+            1) verdict="killed by the scan-enable gate test: $(grep -m 1 '^SCAN GATE FAIL' "$copy/scan_gate.log")"
+               killed=$((killed + 1)) ;;
+            *) verdict="SURVIVED, and the scan-enable gate test could not run, see $copy/scan_gate.log" ;;
+        esac
+    fi
     echo "$name $verdict"
 done
 
