@@ -449,3 +449,69 @@ the same names above.
        those views.
      - The sign-off's ``power`` goal on the part's routed database, with the groups before and
        after in the plan (run record "Release 1.2: where the power goes").
+
+Change review of release 1.5
+----------------------------
+
+Release 1.5 is release 1.4 laid out again in a die of at most 28,000 um2 with a height to width
+ratio of 1.28 to 1.32 (Peipus-SE plan, section Area recovery at 1.12 GHz (release 1.5)).
+The review read the requirements and the plan with that section, and the plan already carries
+the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - Row
+     - Case
+     - Rating
+     - Fix
+     - Covered by
+   * - A1
+     - A draft took the width from the MAC arrays (56 to 51 um) and the depthwise region (40 to
+       35 um). ``u_line_buffer_3`` and ``u_pool_scale`` face ``u_weights_depthwise`` across that
+       region, which needs 15 + 8.36 + 15 = 38.4 um, so the floorplan stopped with "the macro
+       columns do not fit".
+     - serious
+     - The region keeps 39.1 um (``depthwise_region_width``), because ``u_pool_scale`` stands
+       only where an M5 track runs 18 nm inside its pins, and the lane arrays take the rest
+       (slice columns 2.94 um, derived from the array width).
+     - The part's floorplan check (15 um of open rows before every pin side, 15.31 um before
+       ``u_weights_depthwise`` on the routed part) and the slice check's lane spread on the
+       routed database (``make compact-check-slices``).
+   * - A2
+     - Line buffers 0 to 2 stack to 100.8 um over the 84 um south memories. In a 185.6 um core
+       the 2.16 um macro grid puts ``u_line_buffer_2`` at y 84.24, so its pin side faces the
+       back of ``u_weights_reduce`` for 1.92 um.
+     - serious
+     - The core is 693 rows (187.11 um) tall and 2,627 sites wide, counted on the placement
+       grid: a 146.178 x 191.430 um die, 27,983 um2, ratio 1.310. ``u_line_buffer_2`` stands at
+       y 86.4, above the memories' top at 86.16.
+     - The part's floorplan check (outline goals, keep-outs, orientation) and the sign-off's
+       goals ``die_area_um2`` and ``die_aspect``.
+   * - A3
+     - The compact core closes the open rows under ``u_line_buffer_2``, the column's only
+       crossing below M5, beside the M6 channel that overflowed in release 1.4's first routes.
+     - serious
+     - The crossings were counted in release 1.4's routed database (743 nets, 28 of them through
+       that window), and the map was tried at global route with the density target (0.70) above
+       the fill. The first try kept one track of M6 overflow at ``u_weights_expansion``'s pin
+       side, and the outline was adopted only after the south memories were abutted, which gave
+       the blockages' 1,311 um2 back to placement and took the overflow away.
+     - Run records "Release 1.5: nets across the line buffer column" and "Release 1.5: macro map
+       and global route tries" (overflow per try, congestion maps), and the router's violations
+       on the routed database (sign-off ``routing``).
+   * - A4
+     - At 54% the 16,502 um2 of cells and macros need a 30,559 um2 core, more than the whole
+       28,000 um2 die, and the floorplan check tested either 54% or an exact die.
+     - note
+     - The part starts at 62.2%, its own target, and release 1.2 keeps 54%. With
+       ``outline_goal_area`` and ``outline_goal_aspect`` the floorplan check tests the outline
+       goals and reports the starting utilization.
+     - The part's floorplan check in CI (``make compact-ci``) and on the routed part (faults
+       ``floorplan_die_widened`` and ``floorplan_pins_out_of_order``).
+
+The review also read these and found them sound: the stream pins stand in a cluster at 0.096 um
+pitch, so the shorter west edge keeps their pitch and only moves the cluster (by 5.952 um, with the
+middle of the edge), and the static drop, insertion delay, setup, FF hold and power had room in
+release 1.4.

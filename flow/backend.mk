@@ -4,7 +4,7 @@ CHECK_CORNERS = slow typical fast
 check_environment = FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(abspath $(LOGS)) \
     REPORTS=$(abspath $(REPORTS)) FLOW_SDC=$(abspath $(SDC_FUNC)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: check-insertion check-vt-mix check-slices scan-flush check-scale-latency checks
+.PHONY: check-insertion check-vt-mix check-slices check-slices-placement scan-flush check-scale-latency checks
 
 check-insertion: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	status=0; \
@@ -28,6 +28,13 @@ check-slices: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	$(check_environment) openroad -exit -no_init scripts/check_slices.tcl > $(REPORTS)/slices.rpt 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL) slices|accumulate-path|outside its column' $(REPORTS)/slices.rpt || { echo "FAIL slices: no verdict"; status=1; }; \
 	exit $$status
+
+# The lane spread estimated at placement, with ideal clocks and placement wires: a report, not the
+# check, whose limit holds on the routed block
+check-slices-placement: $(RESULTS)/3_place.odb | $(REPORTS)
+	$(check_environment) CHECK_DEF=$(abspath $(RESULTS)/3_place.def) CHECK_SPEF=placement \
+	    openroad -exit -no_init scripts/check_slices.tcl > $(REPORTS)/slices_placement.rpt 2>&1 || true
+	grep -E 'accumulate-path|slices:' $(REPORTS)/slices_placement.rpt || { echo "FAIL slices at placement: no estimate"; exit 1; }
 
 scan-flush: $(RESULTS)/6_final.odb
 	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_flush.tcl $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv $(BUILD)/scan_flush

@@ -16,9 +16,15 @@ if {[catch {
     foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
     foreach lib $slow_libs { read_liberty $lib }
     read_def $def_file
-    set ::clock_tree_built 1
+    set ::clock_tree_built [expr {$spef_file ne "placement"}]
     read_sdc $sdc_func
-    read_spef $spef_file
+    # CHECK_SPEF=placement estimates the wires of a placed DEF instead, for the spread at placement
+    if {$spef_file eq "placement"} {
+        set_flow_rc
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef_file
+    }
 } message]} {
     fail "cannot run: $message"
 }
