@@ -28,7 +28,7 @@ set outline_goal_aspect {1.28 1.32}
 set port_buffers_at_pins 1
 
 # Bit slices: the columns share the width between the stream logic's 13.4 um and the memory,
-# about 2.95 um each in this core, where release 1.2's 3.5 um came from a 56 um array
+# 2.905 um each in this core (a 46.5 um array), where release 1.2 has 3.5 um (56 um)
 set slice_stream_width 13.4
 
 # Placement
