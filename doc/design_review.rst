@@ -475,7 +475,7 @@ the fixes below.
      - serious
      - The region keeps 39.1 um (``depthwise_region_width``), because ``u_pool_scale`` stands
        only where an M5 track runs 18 nm inside its pins, and the lane arrays take the rest
-       (slice columns 2.94 um, derived from the array width).
+       (slice columns 2.905 um, derived from the array width).
      - The part's floorplan check (15 um of open rows before every pin side, 15.31 um before
        ``u_weights_depthwise`` on the routed part) and the slice check's lane spread on the
        routed database (``make compact-check-slices``).

@@ -7,7 +7,8 @@ Its die is 157.4 x 203.3 um around a core of 153.0 x 199.0 um, with the long sid
 where the two streams enter and leave.
 It has one clock, ``core_clk``, at 893 ps, and one synchronous reset.
 Release 1.3 adds a grade of the same block at 800 ps, in the same site and with views of its own
-(section Release 1.3: the 1.25 GHz grade).
+(section Release 1.3: the 1.25 GHz grade), and release 1.5 the same block as release 1.4 in a
+smaller site of its own, a 146.178 x 191.430 um die (section Release 1.5: a smaller site).
 The block's function is described in the Peipus-SE plan, and its ports and packets in the
 Peipus-SE interface.
 
@@ -719,6 +720,121 @@ The worst input at FF is ``s_axis_tdata[99]`` with +19.5 ps of hold, and ``s_axi
 Each input pin drives one buffer at the pin, as in the grade, and the read-back found every view
 of both modes within 3 ps of the block at every port and corner, none kinder, with the largest
 harsher difference 0.68 ps at SS, 0.62 ps at TT and 0.44 ps at FF.
+
+Release 1.5: a smaller site
+---------------------------
+
+Release 1.5 is release 1.4 laid out again in a smaller site, for cores that can give the block
+less room: the same function, ports, clock, modes and port budgets, and the same power goal, in
+a die of 146.178 x 191.430 um (27,983 um2, 12.5% below release 1.2's).
+Port behaviour is release 1.4's cycle for cycle, and the locked testbench passes on it unchanged.
+It does not drop into release 1.2's site: the die, the pin coordinates and the supply straps all
+move, and its abstract defines a new site.
+
+=================  ======================  ===============================  =====================================
+``core_clk``       Set                     Built by                         Folder
+=================  ======================  ===============================  =====================================
+893 ps (1.12 GHz)  Release 1.5, compact    ``make compact-signoff``, then   ``build/peipus_se_compact/handoff``
+                                           ``make compact-handoff``
+=================  ======================  ===============================  =====================================
+
+Take this set only for a site of release 1.5's size. Its files are those of release 1.2's set
+(section Views), each written from release 1.5's own routed block, and every view of one
+instance must come from one set. Its scan chains are release 1.4's in length (13,515 flops in
+8 chains) but stitched on its own placement, so shift patterns must come from its own chain
+table. Its spare map lists 666 spare cells in 37 groups, all free.
+The figures below come from the sign-off run and the own checks of release 1.5's release build
+and are marked "release".
+
+Pins of release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+The pins keep their edges, layers, sizes and order, and their spacing along each edge.
+The west edge's cluster moved down by 5.952 um with the middle of the edge (now y 95.715), and the
+south edge's stays at its west end.
+
+==================  ==============================================  ===========  ========================
+Interface           Ports                                           Edge, layer  Position (um)
+==================  ==============================================  ===========  ========================
+Input stream        ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,     West, M4     y 109.356 to 127.404
+                    ``s_axis_tlast``, ``s_axis_tready``
+Output stream       ``m_axis_tdata[127:0]``, ``m_axis_tvalid``,     West, M4     y 70.380 to 93.612
+                    ``m_axis_tlast``, ``m_axis_tready``
+Scan inputs         ``scan_in[7:0]``                                South, M5    x 4.236 to 4.908
+Reset               ``core_rst_n``                                  South, M5    x 13.836
+Interrupt, done     ``irq``, ``irq_clear``, ``done``                South, M5    x 16.524, 16.908, 17.196
+Scan outputs        ``scan_out[7:0]``                               South, M5    x 33.228 to 39.756
+Scan enable         ``scan_en``                                     South, M5    x 41.388
+Clock               ``core_clk``                                    South, M5    x 45.324
+==================  ==============================================  ===========  ========================
+
+The abstract LEF gives the position of each bit. ``s_axis_tvalid`` is at y 113.292 and
+``m_axis_tvalid`` at y 91.884.
+
+Power of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are straps 1.6 um wide with release 1.2's pitch and offsets from the core's
+corner, on the smaller die:
+
+=====  =====  ==========  ==================================  =========================
+Layer  Net    Direction   Centres                             Length
+=====  =====  ==========  ==================================  =========================
+M9     VDD    vertical    x 9.36 + 21.6 k, k = 0 to 6         y 2.151 to 189.279
+M9     VSS    vertical    x 6.16 + 21.6 k, k = 0 to 6         y 2.151 to 189.279
+M8     VDD    horizontal  y 9.36 + 21.6 k, k = 0 to 8         x 2.160 to 144.018
+M8     VSS    horizontal  y 6.16 + 21.6 k, k = 0 to 8         x 2.160 to 144.018
+=====  =====  ==========  ==================================  =========================
+
+============================  ===========  ===========  ========
+Group                         Release 1.5  Release 1.4  Run
+============================  ===========  ===========  ========
+SRAM macros                   34.1 mW      34.2 mW      release
+Registers                     14.9 mW      14.8 mW      release
+Combinational logic           8.3 mW       8.3 mW       release
+Clock network                 6.4 mW       6.5 mW       release
+Block                         63.7 mW      63.9 mW      release
+Of the block, leakage         1.39 mW      1.38 mW      release
+Energy of the workload        1,534 nJ     1,539 nJ     release
+============================  ===========  ===========  ========
+
+The SRAM figure includes the 21.8 mW that the limits add for the macros, and the memories'
+saving rests on their typical-only views, as for release 1.4 (section SRAM models).
+The static drop from the M9 pins is 0.95% (6.7 mV) on VDD and 0.92% (6.5 mV) on VSS, both at
+``clock_east`` near (113.8, 95.9) um (release).
+
+Clock and timing of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ===================  ==============  ====================  ========
+Corner  Latest clock pin     Register mean   Port registers,       Run
+                                             farthest from mean
+======  ===================  ==============  ====================  ========
+SS      344.6 ps             327.4 ps        9.1 ps                release
+TT      254.1 ps             247.2 ps        5.3 ps                release
+FF      204.9 ps             200.7 ps        5.7 ps                release
+======  ===================  ==============  ====================  ========
+
+The latest pins at SS are the clock pins of ``u_weights_projection`` and ``u_weights_expansion``.
+The register mean at SS is 5.1 ps later than release 1.4's, so a core must take the arrivals of
+release 1.5's own views and delivered SDC.
+
+===================  ============================================  ========
+Check                Slack                                         Run
+===================  ============================================  ========
+Setup, SS            +101.7 ps, inside a depthwise lane            release
+Setup, TT and FF     +216.0 ps and +277.5 ps                       release
+Hold, SS             +40.1 ps                                      release
+Hold, FF             +14.3 ps in both modes                        release
+Worst input, SS      +105.3 ps setup at ``s_axis_tvalid``          release
+===================  ============================================  ========
+
+Every port's slack comes from the block reference of the Liberty read-back,
+``make compact-handoff-check``. The worst input at FF is ``s_axis_tdata[9]`` with +19.1 ps of
+hold, and ``s_axis_tvalid`` has +105.3 ps of setup at SS and +21.9 ps of hold at FF.
+Each input pin drives one buffer at the pin, and the read-back found every view of both modes
+within 3 ps of the block at every port and corner, none kinder, with the largest harsher
+difference 0.82 ps at SS, 0.59 ps at TT and 0.48 ps at FF.
 
 SRAM models
 -----------

@@ -1309,6 +1309,156 @@ With release 1.2's grid the drop is 1.09% (7.7 mV) on VDD, against 1.86% in rele
 the macros and registers draw less.
 The 21.8 mW that the limits add for the macros stays in the figure.
 
+Area recovery at 1.12 GHz (release 1.5)
+---------------------------------------
+
+Release 1.5 is release 1.4 laid out again in a die of at most 28,000 um2, 12.5% below release
+1.2's 31,992 um2, still 1.28 to 1.32 times as tall as it is wide, for NPU cores that give the
+engine less room.
+Its sources are release 1.4's (the frozen RTL with the ``irq_on_done`` patch and
+``lp/power/clock_gates.patch``), with no RTL change, and it reads release 1.4's constraints.
+The part is its own build in ``build/peipus_se_compact`` (``flow/area_recovery.mk``), made by the
+same stage scripts: ``make compact`` builds it, ``make compact-signoff`` signs it off with
+``signoff/peipus_se_compact.toml`` and runs the own checks, and ``make compact-handoff`` collects
+its hand-off set.
+Its settings are in ``flow/area_recovery.tcl``.
+Everything of release 1.4 stays but the outline and what follows from it: the die, the macro
+map, the pin coordinates, the strap positions, the slice columns and the spare groups, so its
+abstract defines a new site.
+
+The figures below come from these runs.
+
+====================  ==========================================================================
+Run                   What it is
+====================  ==========================================================================
+crossing count        Run record "Release 1.5: nets across the line buffer column", on release
+                      1.4's routed database
+tries                 Run record "Release 1.5: macro map and global route tries"
+release               Release record of release 1.5: ``make compact-signoff``, the hand-off and
+                      its check, and the release run on a clean clone
+====================  ==========================================================================
+
+Outline
+~~~~~~~
+
+The core is counted on the placement grid, so that the die lands inside the goal rather than on
+it: 2,627 sites of 0.054 um and 693 rows of 0.27 um make a 141.858 x 187.110 um core (26,543 um2),
+and release 1.2's margin of 2.16 um on each side a die of 146.178 x 191.430 um.
+That is 27,982.9 um2 and a ratio of 1.3096.
+The height follows from the line buffer column. Line buffers 0 to 2 stack down from the top edge
+on the macros' 2.16 um grid, and at 693 rows ``u_line_buffer_2`` ends at y 86.4, clear of the south
+memories' top at 86.16, so its pin side never faces the back of ``u_weights_reduce``.
+
+The synthesized cells and macros take 16,510.7 um2, 62.2% of the core at the start, which is the
+part's own target (release 1.2 keeps 54%, since 54% would need a 30,559 um2 core).
+Placement ends at 67.6% with taps, buffers and repair (``make compact-check-floorplan`` on the placed
+database, whose DEF is the same in the release clone).
+
+Macro map
+~~~~~~~~~
+
+==========================  ==================  ===========  ====================================
+Macro                       Lower left (um)     Orientation  Neighbours
+==========================  ==================  ===========  ====================================
+``u_weights_expansion``     63.126, 103.680     R0           expansion array on its pin side
+``u_weights_projection``    63.126, 2.160       R0           projection array on its pin side
+``u_line_buffer_0``         79.846, 155.520     MY           abuts ``u_weights_expansion``
+``u_line_buffer_1``         79.846, 120.960     MY           abuts ``u_weights_expansion``
+``u_line_buffer_2``         79.846, 86.400      MY           above ``u_weights_reduce``
+``u_weights_reduce``        79.846, 2.160       MY           abuts ``u_weights_projection``
+``u_pool_scale``            103.626, 88.560     R0           15.42 um after the column
+``u_line_buffer_3``         103.626, 131.760    R0           on ``u_pool_scale``
+``u_weights_depthwise``     127.298, 103.680    R0           abuts the east core edge
+``u_weights_gate_expand``   127.298, 2.160      R0           abuts the east core edge
+==========================  ==================  ===========  ====================================
+
+The depthwise region between the column (pin edge at x 88.206) and ``u_weights_depthwise`` is
+39.09 um: 15 um of rows in front of the column, ``u_pool_scale`` (8.36 um) and 15 um in front of
+it, plus the steps that put M5 tracks 18 nm inside the pins of ``u_pool_scale`` and of the line
+buffers. The lane arrays take the rest, 60.97 um west of the weight memories, so the 16 slice
+columns are 2.905 um wide (46.5 um of array, against 56 um in release 1.2), after the stream
+logic's 13.4 um.
+The south memories abut, so only 82.5 um2 of hard blockage is left, in seven thin strips between
+macros or to the top edge (release 1.2: 1,396 um2), and the gate channel between the two gate
+memories is 30.7 um wide.
+
+Crossings and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact core closes the open rows under ``u_line_buffer_2``.
+In release 1.4's routed database 743 nets cross the line buffer column, 28 of them through that
+window (8 on M4, 20 on M6), and the rest on M6 over the macros, where a third of the tracks are
+used (crossing count).
+The map was tried at global route with a placement density target of 0.70 above the fill of
+the open rows (minimum feasible 0.611):
+
+====  ====================================  ===========================  ================
+Try   Change                                Global route                 Detailed route
+====  ====================================  ===========================  ================
+1     plan's first cut                      1 track over on M6           not run
+2     south memories abutted                no overflow                  1,171 violations
+3     column on an M5 track                 no overflow                  0 violations
+====  ====================================  ===========================  ================
+
+The overflow of try 1 stood at the pin side of ``u_weights_expansion``, where depthwise logic that
+found no room east of the column crossed the memory on M6. Abutting the south memories gave
+1,311 um2 of blocked rows back to placement, and the depthwise array then fits east of the column.
+Try 2's faults were all at the line buffers' pins, whose nearest M5 track ran 12 nm inside, and
+the column moved one site east to put a track 18 nm inside (tries).
+
+Slices
+~~~~~~
+
+The slice script derives the column width from the array (``slice_stream_width`` in the part's
+settings). At placement, with ideal clocks, the accumulate paths spread 27.9 ps over the
+expansion lanes and 40.6 ps over the projection lanes (release 1.4's placement, same estimate:
+35.8 and 42.8 ps), and the ECO's lane floors bring the routed spread to 14.1 and 15.5 ps
+(release; release 1.4: 17.4 and 19.4 ps).
+
+Clock, timing and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` still enters on the south edge at x 45.324 under the projection array, and the trunk
+and H-tree are built on the smaller core (centre at 73.1, 95.7 um).
+The trunk is 6 um shorter, but it does not set the insertion, since the branch balancing pads
+every branch to the latest gated tree: the target at placement rose from 351.6 to 355.6 ps, and
+on the sign-off's parasitics the pins of ``u_weights_projection`` and ``u_weights_expansion`` come
+last, 344.6 and 340.6 ps at SS.
+Insertion is 344.6, 254.1 and 204.9 ps at SS, TT and FF (release 1.4: 334.0, 254.5, 208.0), with
+5.4 ps left under the 350 ps cap at SS, and the port registers within 9.1 ps of the mean (release).
+
+Setup at SS is +101.7 ps (release 1.4: +89.2), on a depthwise lane's accumulator; hold is +40.1 ps
+at SS and +14.3 ps at FF in both modes (release).
+Power is 63.7 mW at TT over the workload with 1.39 mW of leakage (release 1.4: 63.9 and 1.38):
+
+===========================  ===========  ===========
+Group, mW                    Release 1.4  Release 1.5
+===========================  ===========  ===========
+SRAM macros, views           12.43        12.34
+Added per macro, limits      21.80        21.80
+Registers                    14.79        14.83
+Clock buffers                6.43         6.31
+Clock gates                  0.07         0.07
+Combinational logic          8.29         8.26
+Spare cells                  0.11         0.10
+Total                        63.93        63.72
+===========================  ===========  ===========
+
+The grid keeps release 1.4's pitches and widths, placed again on the new die. The static drop is
+0.95% (6.7 mV) on VDD and 0.92% on VSS, at ``clock_east`` (release 1.4: 1.04% and 1.09%); the shorter straps
+outweigh the higher power density.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare script keeps release 1.2's mix, its four groups for each of the four units and its 5 x 5
+grid over the core. That gives 666 cells in 37 groups (0.94% of the placed cells, release 1.2: 702
+in 39), 1.39 groups per 1,000 um2 of core against 1.31. Three grid cells are mostly macro in the
+smaller core and get no group. Per unit, the density counted over each unit's placed region moves
+with the placement (sequencer 3.98 against 5.36 in release 1.4, stream input 8.42 against 5.34,
+pooling and gate 1.46 against 2.27, stream output 10.52 against 10.29), so it is not held equal unit
+by unit.
+
 Clocking
 --------
 

@@ -382,7 +382,9 @@ Open in release 1.4
   smaller.
 * Three mutants of the power patch survive the locked testbench and are on
   ``signoff/pending``. A gate stuck open changes only power. The pooled-sum memory's gate with
-  its test enable at 0 cannot be seen by the testbench, which holds ``scan_en`` at 0.
+  its test enable at 0 cannot be seen by the testbench, which holds ``scan_en`` at 0. Since
+  release 1.5 a scan-enable test of every clock gate runs with the mutants and kills it, so
+  ``make lp-mutants`` kills 8 of 10 (run record *Release 1.4: scan-enable test of the clock gates*).
   Removing the line buffers' X mask changes only data that no consumer reads.
 * The other register banks were not gated, because none shows 0.3 mW to gain outside an
   existing gate (run record *Release 1.2: where the power goes*).
@@ -410,9 +412,81 @@ The three placed DEFs were equal to those of the serial run byte for byte.
 Release 1.5: smaller outline
 ----------------------------
 
-Release 1.5 is to harden release 1.4's function again at 893 ps in a die 12.5% smaller than
-release 1.2's.
-Its limits are locked in ``signoff/peipus_se_compact.limits.toml`` (commit 20e4828).
-They are release 1.4's, with the outline bounded to at most 28,000 um2 and a height to width
-ratio of 1.28 to 1.32 (long side west) in place of release 1.2's exact die.
-Nothing of release 1.5 has been built or signed off yet.
+Release 1.5 is commit a88b03f, release 1.4's function at 893 ps laid out again in a die of
+146.178 x 191.430 um (27,983 um2, height to width 1.310), 12.5% below release 1.2's site
+(Peipus-SE plan, section Area recovery at 1.12 GHz (release 1.5)).
+It is release 1.4's sources and constraints with no RTL change, built as a part
+(``flow/area_recovery.mk``, ``flow/area_recovery.tcl``) with its own configuration,
+``signoff/peipus_se_compact.toml``, which includes the locked limits: at most 28,000 um2, a
+ratio of 1.28 to 1.32, and release 1.4's power goal of 72 mW.
+Its abstract defines a new site, and the integration notes give its pins and straps.
+
+Sign-off
+~~~~~~~~
+
+A clean clone of a88b03f that built only release 1.5 (5 threads) ran
+``make compact-signoff NUM_CORES=5 SIGNOFF_FLAGS="--record -j 5"``, ``make compact-handoff``,
+``make compact-handoff-check`` and the release run (release record *Release 1.5*):
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks, the hand-off and its check exited 0, and the release run caught 18 of 18 faults.
+Clones of the same commit signed off release 1.2, the grade and release 1.4 again with routed
+DEFs equal to their releases' (acb15666b32d and 36a024362359, 89114dad3df1, d8dbcf2615ef).
+The routed DEF of release 1.5 is 14bd184e460849c3 (SHA-256).
+
+Closed in release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+* The outline goals are met with the core counted on the placement grid, 2,627 sites by 693
+  rows. The part starts at 62.2%, its own target, and placement ends at 67.6%.
+* The crossings of the line buffer column were counted in release 1.4's routed database (743
+  nets, 28 through the open rows that the compact core closes), and the macro map was tried at
+  global route three times (run records *Release 1.5: nets across the line buffer column* and
+  *Release 1.5: macro map and global route tries*). The first cut kept one track of M6
+  overflow; abutting the south memories removed it, and putting the line buffer column on an
+  M5 track removed the router's 1,171 faults at the line buffers' pins.
+* Setup at SS is +101.7 ps (aim +15), hold +40.1 ps at SS and +14.3 ps at FF in both modes.
+  ``s_axis_tvalid`` has +105.3 ps of setup at SS and +21.9 ps of hold at FF, and the worst port
+  hold at FF is +19.1 ps (``s_axis_tdata[9]``), in the block reference of the hand-off check.
+* Power is 63.7 mW at TT (goal 72, release 1.4 63.9), leakage 1.39 mW, and the static drop
+  0.95% on VDD (release 1.4: 1.09% on VSS).
+* The lane spread is 14.1 ps (expansion) and 15.5 ps (projection) on the routed block, from
+  27.9 and 40.6 ps estimated at placement, with slice columns of 2.905 um derived from the array
+  width.
+* SLVT is 1.1% of 70,879 cells, the clock tree (1,034 cells) and the scan-enable tree (947) all
+  LVT.
+* The Liberty views lie within 3 ps of the block, none kinder, and harsher by at most 0.82 ps
+  at SS, 0.59 ps at TT and 0.48 ps at FF.
+* Pins keep their edges, order and spacing (the west cluster moves 5.952 um with the middle of
+  the edge), which the floorplan check tests, and the hand-off check compares the abstract with
+  the part's own GDS and pins.
+* The locked testbench passes unchanged (15 of 15, coverage 98.8% and 98.9%, mutants 26 of 30
+  and 18 of 20, gate simulation 24 of 24), and ``make compact-mutants`` kills 8 of 10 mutants
+  of the power patch with the scan-enable gate test.
+* Four DRC draws of the release GDS (the release run's own and seeds 1 to 3) found no violation
+  in a judged rule, in 150 of the die's 300 windows.
+
+Open in release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+* Insertion rose to 344.6 ps at SS (release 1.4: 334.0), 5.4 ps under the 350 ps cap. The
+  trunk is 6 um shorter, but the balancing pads every branch to the latest gated tree, whose
+  target rose 4 ps at placement, and the clock pins of ``u_weights_projection`` and
+  ``u_weights_expansion`` arrive last on the sign-off's parasitics.
+* The spare groups keep release 1.2's rule (four groups per unit and a 5 x 5 grid), which gives
+  666 cells in 37 groups and 1.39 groups per 1,000 um2 of core (release 1.2: 1.31). The density
+  over each unit's placed region is not held equal to release 1.2's (plan, section Area recovery
+  at 1.12 GHz (release 1.5)).
+* Two mutants of the power patch survive ``make compact-mutants`` as in release 1.4
+  (``weight_gate_stuck_open``, ``line_buffer_x_mask_removed``), and are on ``signoff/pending``.
+* 150 of the 300 DRC windows were not read by the four draws. The release record maps them: 72
+  grid cells with our cells and 78 with our wires over a macro, 16 of them only power grid and
+  pins. Three more draws were ended unfinished to free memory during the release runs.
+* The SRAM views are typical only, so the memories' power saving and the paths through them are
+  estimates, and dynamic IR drop and flat timing at the NPU top were not run.
+* The scan-enable gate test's bench declares the block's ports in the same 21 lines as the scan
+  flush bench, which the repeated-code check reports; each bench is kept self-contained.

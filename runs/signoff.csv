@@ -31,6 +31,23 @@ peipus_se_1250mhz,setup_slack_ns,0.027104
 peipus_se_1250mhz,synth_cells,54266
 peipus_se_1250mhz,timed_endpoints,56452
 peipus_se_1250mhz,wire_length_um,419256
+peipus_se_compact,bench_block_cycles,26421
+peipus_se_compact,bench_job_cycles,26827
+peipus_se_compact,bench_lanes,16
+peipus_se_compact,block_cycles_at_16_lanes,26421
+peipus_se_compact,cell_area_um2,10528.7
+peipus_se_compact,core_area_um2,26543.1
+peipus_se_compact,die_area_um2,27982.9
+peipus_se_compact,die_aspect,1.30957
+peipus_se_compact,excepted_endpoints,0
+peipus_se_compact,exceptions,2
+peipus_se_compact,hold_slack_ns,0.014345
+peipus_se_compact,period_ns,0.893
+peipus_se_compact,power_mw,63.7178
+peipus_se_compact,setup_slack_ns,0.101652
+peipus_se_compact,synth_cells,52774
+peipus_se_compact,timed_endpoints,56486
+peipus_se_compact,wire_length_um,418477
 peipus_se_eco,bench_block_cycles,26421
 peipus_se_eco,bench_job_cycles,26827
 peipus_se_eco,bench_lanes,16

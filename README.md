@@ -5,52 +5,52 @@ It runs one INT8 inverted-residual block with squeeze-excitation in two passes o
 Pass 1 computes the 1x1 expansion and the 3x3 depthwise convolution and keeps a pooled sum per channel,
 a gate MLP turns the sums into per-channel scales, and pass 2 recomputes both, applies the scales and runs the 1x1 projection.
 Packets come in and results go out on 128-bit AXI4-Stream ports.
-The block is one flat ASAP7 macro with ten SRAMs, and every release drops into the same site:
+The block is one flat ASAP7 macro with ten SRAMs. Releases 1.2 to 1.4 drop into the same site:
 release 1.2 with `core_clk` at 893 ps (1.12 GHz), release 1.3 at 800 ps (1.25 GHz),
 and release 1.4 at 893 ps with the SRAMs' clocks gated in their idle cycles.
+Release 1.5 is release 1.4 in a smaller site of its own, a 146.178 x 191.430 um die (12.5% less area).
 The RTL is frozen at commit 83e3fc4, and each release's change is a patch on a copy of it.
 
 <img src="doc/peipus_se_layout.png" width="420" alt="Floorplan of the routed peipus_se: SRAM macros, cells coloured by unit, slice columns, spare cells">
 
-The picture shows the routed block of release 1.2 (153.0 x 199.0 um core, west edge on the left): the ten SRAM macros,
-the cells coloured by unit, the 16 slice columns of the expansion and projection arrays, the 39 spare-cell groups
+The picture (`make picture`, from the ECO's routed DEF of commit 3e94420) shows release 1.2 with the west edge on the left:
+the ten SRAM macros, the cells coloured by unit, the slice columns of the two MAC arrays, the spare-cell groups
 and, in magenta, the 15 spare cells that the release 1.2 change connected.
-`make picture` draws it (`scripts/layout_picture.py`) from the ECO's routed DEF (commit 3e94420).
-`make grade-picture` draws [the 1.25 GHz grade](doc/peipus_se_1250mhz_layout.png) with its SLVT cells marked,
-and `make lp-picture` [release 1.4](doc/peipus_se_lp_layout.png) with its 14 SRAM clock gates and 11 other clock gates.
+`make grade-picture`, `make lp-picture` and `make compact-picture` draw [release 1.3](doc/peipus_se_1250mhz_layout.png),
+[release 1.4](doc/peipus_se_lp_layout.png) and [release 1.5](doc/peipus_se_compact_layout.png).
 
 ## Targets and results
 
 Each column comes from that release's own run in a clean clone of its commit (commands and records in the [release notes](doc/release_notes.rst)).
 The SRAMs have typical views only, so figures on their paths are estimates. Slack is in ps.
 
-| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Release 1.5 | Measured by |
+| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Release 1.5, 893 ps, compact | Measured by |
 |---|---|---|---|---|---|---|
-| Setup at SS, mode `func` | 893 / 800 ps period | +50.3 | +27.1 (aim +15) | +89.2 | | sign-off `slack` |
-| Hold at SS and FF, both modes, ports included | +8 ps | +31.7 SS, +13.2 FF, input ports +15.5 FF | +29.8 SS, +14.4 FF | +35.8 SS, +14.4 FF | | sign-off `slack` |
-| `s_axis_tvalid` setup SS / hold FF | none | +51.0 (plan) / not quoted | +27.1 (sign-off) / +33.2 (layout) | +106.8 / +23.0 (hand-off check) | | sign-off `slack` |
-| Scan shift, mode `scan_shift` | 10 ns | +6.52 ns | +6.59 ns | +6.57 ns | | sign-off `slack` |
-| Port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 FF | | sign-off `clocks` |
-| Insertion delay, SS / TT / FF | 350 ps | 323.4 / 245.9 / 201.3 ps | 323.5 / 240.7 / 197.1 ps | 334.0 / 254.5 / 208.0 ps | | `make check-insertion` |
-| SLVT share of cells | 32%, clock tree LVT | 0.3% | 2.8%, tree all LVT (892) | 0.9%, tree all LVT (1,051), scan-enable tree LVT (932) | | `make check-vt-mix` |
-| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV) | 1.09% (7.7 mV) | | sign-off `ir` |
-| Power at the workload, TT | 72 mW (1.4, 1.5) | 97.0 mW | 107.8 mW | 63.9 mW | | sign-off `power` |
-| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | | sign-off `bench`, goal `block_cycles_at_16_lanes` |
-| Scale SRAM address to projection operand | 8 cycles | 7 | 7 | 7 | | `make check-scale-latency` |
-| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | | `make check-slices` |
-| Accumulate slack spread, expansion / projection | 25 ps | 21.4 / 12.7 ps | 13.9 / 16.9 ps | 17.4 / 19.4 ps | | `make check-slices` |
-| Starting utilization | 54% (1.2), reported | 54.2% | 54.6% | 54.2% | | `make check-floorplan` |
-| Outline | 1.2's die exactly (1.3, 1.4), at most 28,000 um2 and height/width 1.28 to 1.32 (1.5) | 157.356 x 203.310 um die | the same, LEF equal to 1.2's | the same, LEF equal to 1.2's | | sign-off goals, hand-off check |
-| Cells, synthesized / placed | 98,000 | 52,700 / 70,300 | 54,266 / 72,052 | 52,774 / 70,848 | | sign-off `size`, `placement` |
-| Routing layers | signals M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | | sign-off `routing` |
-| DRC, LVS | clean | 0 in 258 of 336 windows, LVS clean | 0 in 226 of 336, LVS clean | 0 in 222 of 336, LVS clean | | sign-off `drc`, `lvs` |
-| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | | `make scan-flush` |
-| Control outputs known after reset | none unknown | pass | pass | pass, with the records' gate assertion | | `make -f tools/sim.mk reset-check` |
-| Coverage, lines / branches | 90% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | | sign-off `coverage` |
-| Mutants killed, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same, and 6 of 8 of the change | the same, and 7 of 10 of the change | | sign-off `mutants`, `make grade-mutants`, `make lp-mutants` |
-| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | | spare map |
-| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 more than 3 ps apart | none kinder, harsher at most 0.68 ps | | `make handoff-check` |
-| Own checks failing on a bad input | every own check | 14 of 14 | 16 of 16 | 17 of 17 | | sign-off `faults` |
+| Setup at SS, mode `func` | 893 / 800 ps period | +50.3 | +27.1 (aim +15) | +89.2 | +101.7 (aim +15) | sign-off `slack` |
+| Hold at SS and FF, both modes, ports included | +8 ps | +31.7 SS, +13.2 FF, input ports +15.5 FF | +29.8 SS, +14.4 FF | +35.8 SS, +14.4 FF | +40.1 SS, +14.3 FF, input ports +19.1 FF | sign-off `slack` |
+| `s_axis_tvalid` setup SS / hold FF | none | +51.0 (plan) / not quoted | +27.1 (sign-off) / +33.2 (layout) | +106.8 / +23.0 (hand-off check) | +105.3 / +21.9 (hand-off check) | sign-off `slack` |
+| Scan shift, mode `scan_shift` | 10 ns | +6.52 ns | +6.59 ns | +6.57 ns | +6.57 ns | sign-off `slack` |
+| Port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 FF | 9.1 ps SS, 5.7 FF | sign-off `clocks` |
+| Insertion delay, SS / TT / FF | 350 ps | 323.4 / 245.9 / 201.3 ps | 323.5 / 240.7 / 197.1 ps | 334.0 / 254.5 / 208.0 ps | 344.6 / 254.1 / 204.9 ps | `make check-insertion` |
+| SLVT share of cells | 32%, clock tree LVT | 0.3% | 2.8%, tree all LVT (892) | 0.9%, tree all LVT (1,051), scan-enable tree LVT (932) | 1.1%, tree all LVT (1,034), scan-enable tree LVT (947) | `make check-vt-mix` |
+| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV) | 1.09% (7.7 mV) | 0.95% (6.7 mV) | sign-off `ir` |
+| Power at the workload, TT | 72 mW (1.4, 1.5) | 97.0 mW | 107.8 mW | 63.9 mW | 63.7 mW | sign-off `power` |
+| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
+| Scale SRAM address to projection operand | 8 cycles | 7 | 7 | 7 | 7 | `make check-scale-latency` |
+| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
+| Accumulate slack spread, expansion / projection | 25 ps | 21.4 / 12.7 ps | 13.9 / 16.9 ps | 17.4 / 19.4 ps | 14.1 / 15.5 ps | `make check-slices` |
+| Starting utilization | 54% (1.2), reported | 54.2% | 54.6% | 54.2% | 62.2%, its own target; 67.6% placed | `make check-floorplan` |
+| Outline | 1.2's die exactly (1.3, 1.4), at most 28,000 um2 and height/width 1.28 to 1.32 (1.5) | 157.356 x 203.310 um die | the same, LEF equal to 1.2's | the same, LEF equal to 1.2's | 146.178 x 191.430 um die, 27,983 um2, 1.310 | sign-off goals, hand-off check |
+| Cells, synthesized / placed | 98,000 | 52,700 / 70,300 | 54,266 / 72,052 | 52,774 / 70,848 | 52,774 / 70,879 | sign-off `size`, `placement` |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off `routing` |
+| DRC, LVS | clean | 0 in 258 of 336 windows, LVS clean | 0 in 226 of 336, LVS clean | 0 in 222 of 336, LVS clean | 0 in 150 of 300 windows, LVS clean | sign-off `drc`, `lvs` |
+| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | 13,515 flops, flush passes | `make scan-flush` |
+| Control outputs known after reset | none unknown | pass | pass | pass, with the records' gate assertion | pass | `make -f tools/sim.mk reset-check` |
+| Coverage, lines / branches | 90% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | sign-off `coverage` |
+| Mutants killed, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same, and 6 of 8 of the change | the same, and 7 of 10 of the change (8 of 10 with the scan-enable gate test) | 26 of 30 / 18 of 20, and 8 of 10 of the change | sign-off `mutants`, `make grade-mutants`, `make lp-mutants` |
+| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | 666 in 37 groups | spare map |
+| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 more than 3 ps apart | none kinder, harsher at most 0.68 ps | none kinder, harsher at most 0.82 ps | `make handoff-check` |
+| Own checks failing on a bad input | every own check | 14 of 14 | 16 of 16 | 17 of 17 | 18 of 18 | sign-off `faults` |
 
 ## Status
 
@@ -61,9 +61,9 @@ The SRAMs have typical views only, so figures on their paths are estimates. Slac
 | 1.2 | 3e94420 | block PASS 29 and 30, ECO PASS 30 and 31, 14 of 14 each | Liberty views 3.69 ps kinder at `scan_in[7]`, 78 DRC windows unread | [1.2](doc/release_notes.rst#release-1-2) |
 | 1.3 | 9b09baa | PASS 29, PASS 30, 16 of 16 | SLVT scan-enable tree, 2 mutants survive, 110 DRC windows unread | [1.3](doc/release_notes.rst#release-1-3-the-1-25-ghz-grade) |
 | 1.4 | b09958b | PASS 29, PASS 30, 17 of 17 | SRAM saving rests on typical views, 3 mutants survive, 114 DRC windows unread | [1.4](doc/release_notes.rst#release-1-4-power-recovery-at-1-12-ghz) |
-| 1.5 | | limits locked (20e4828), not built | | [1.5](doc/release_notes.rst#release-1-5-smaller-outline) |
+| 1.5 | a88b03f | PASS 29, PASS 30, 18 of 18 | insertion 344.6 ps (cap 350), 2 mutants survive, 150 DRC windows unread | [1.5](doc/release_notes.rst#release-1-5-smaller-outline) |
 
-Releases 1.0 to 1.4 are signed off, release 1.2 with one own aim missed (the Liberty views).
+Releases 1.0 to 1.5 are signed off, release 1.2 with one own aim missed (the Liberty views). Release 1.5's figures come from its release run of commit a88b03f; later commits change only documents and records.
 In every release the SRAM views are typical only, and dynamic IR drop and flat timing at the NPU top were not run.
 `signoff/pending` holds the open items that the sign-off tracks, each with its figure.
 
@@ -73,12 +73,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-After the model's own tests it runs four branches side by side (`make -j 4`), each in folders of its own:
-release 1.1's block (`make ci-block`), release 1.2's patched copy (`make eco-source`) with its mutants (`make ci-eco`), the grade (`make grade-ci`) and release 1.4 (`make lp-ci`).
-The block, the grade and release 1.4 run `signoff run CONFIG --only lock,design,bench,coverage` (with `mutants` for the block),
+After the model's own tests it runs five branches side by side (`make -j 5`), each in folders of its own:
+release 1.1's block (`make ci-block`), release 1.2's patched copy (`make eco-source`) with its mutants (`make ci-eco`), the grade (`make grade-ci`), release 1.4 (`make lp-ci`) and release 1.5 (`make compact-ci`).
+The block, the grade and releases 1.4 and 1.5 run `signoff run CONFIG --only lock,design,bench,coverage` (with `mutants` for the block),
 then their flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` and the floorplan check.
 Release 1.2's copy runs `--only design,bench,coverage` and `make eco-mutants`.
-Side by side they take 11.7 minutes, within the 20 that CI is kept to.
+Side by side they took 13.1 minutes on commit a88b03f, within the 20 that CI is kept to.
 
 | Target | Does |
 |---|---|
@@ -86,13 +86,12 @@ Side by side they take 11.7 minutes, within the 20 that CI is kept to.
 | `make final views`, `make eco-paths` | release 1.1's layout and views alone, and the timing of the paths that the change made |
 | `make handoff`, `make handoff-check` | the ECO's hand-off set with its manifest, after `make signoff`, and its read-back (LEF, Liberty views against the block's port slacks, netlist with each SDC). `HANDOFF_DATABASE=block` takes release 1.1's database |
 | `signoff run CONFIG --release` | the release bars and every fault of the configuration |
-| `make grade-TARGET`, `make lp-TARGET` | any target on the 1.25 GHz grade (`flow/grade.mk`) or release 1.4 (`flow/part.mk`), in a build folder of its own |
+| `make grade-TARGET`, `make lp-TARGET`, `make compact-TARGET` | any target on the 1.25 GHz grade (`flow/grade.mk`), release 1.4 (`flow/power_recovery.mk`) or release 1.5 (`flow/area_recovery.mk`), each a part of `flow/part.mk` in a build folder of its own |
+| `make congestion-map`, `make check-slices-placement` | the global route's M6 congestion as a picture in the reports, and the lane spread estimated at placement (with a part's prefix, on that part) |
 | `make drc-draws`, `make drc-coverage` | sign-off DRC draws of a GDS side by side (the grade's unless `DRC_CONFIG` and `DRC_DEF` name another), and a map of the windows none of them read |
 
-A part's hand-off check compares its LEF with release 1.2's SHA-256 (in `flow/part.mk`), so it also runs in a clone that built only that part.
-`scripts/power_breakdown.py` splits a sign-off run's power by group, memory, clock pin and register bank,
-and `scripts/gate_report.tcl` reports every clock gate's enable slack, the memory gates' delays and the SRAM pins' timing.
-The [integration notes](doc/integration.rst) describe the hand-off set.
+The hand-off check of the grade and release 1.4 compares their LEF with release 1.2's SHA-256 (in `flow/part.mk`), so it also runs in a clone that built only that part. Release 1.5 defines a new site, so its LEF is compared with its own GDS only.
+The [integration notes](doc/integration.rst) describe the hand-off sets.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator, Python 3 with NumPy
 and the machine's sign-off command `signoff`, whose SIGNOFF PASS alone counts as signed off.
@@ -104,7 +103,7 @@ are described in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/`, `model/`, `tests/` | frozen RTL, testbench, reference model, cases, faults and mutants |
-| `eco/`, `grade/`, `lp/` | the changes of releases 1.2, 1.3 and 1.4: patches, design descriptions, mutants |
+| `eco/`, `grade/`, `lp/`, `compact/` | the changes of releases 1.2, 1.3 and 1.4 (patches, design descriptions, mutants) and release 1.5's design description |
 | `constraints/`, `flow/`, `scripts/` | SDC per mode and release, layout stages, own checks and the picture |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/`, `runs/` | plan, interface, design review, integration and release notes, run records |
