@@ -80,12 +80,16 @@ Bits       Field                 Range
 64         ``relu_expansion``    ReLU after the expansion requantizer
 65         ``relu_depthwise``    ReLU after the depthwise requantizer
 66         ``irq_on_done``       Set ``irq`` at the end of the job, from release 1.2
+71         ``gate_bypass``       Plain block without squeeze-excitation, from release 1.6
 76:72      ``pool_shift``        Shift S of the pooled-sum mean
 95:80      ``pool_multiplier``   Multiplier M of the pooled-sum mean
 =========  ====================  ===============================================
 
 All other descriptor bits are ignored.
+Before release 1.6 bit 71 is ignored too, and the driver writes it as 0.
 A field outside its range, or a ``length`` other than 1, is a bad job.
+In a plain job (``gate_bypass`` = 1) ``cr``, ``pool_shift`` and ``pool_multiplier`` are
+ignored, so ``cr`` is not checked and ``cr`` = 0 does not make a bad job.
 The ``JOB`` starts a new job: every earlier job state is dropped, and pooled sums start
 from zero.
 Memory contents are kept.
@@ -168,7 +172,14 @@ was received                                   job's status beat has been accept
                                                the next job
 ``LOAD`` or ``STRIP`` with no job running      Discarded without a status beat
 ``STRIP`` other than the one expected          Order error
-Any header after the running job's last       Held (``s_axis_tready`` low) until the running
+``STRIP`` with pass bit 1 in a plain job       Expected, if its ``index`` is the next one
+``STRIP`` with pass bit 0 in a plain job       Order error, whatever its ``index``
+``LOAD`` between strips of a plain job         Held until the datapath is idle, then written
+                                               as between the strips of an SE job
+``JOB`` while a plain job still expects        Order error: the plain job is aborted, and the
+strips                                         new ``JOB`` is held until its status beat has
+                                               been accepted, then starts the next job
+Any header after the running job's last        Held (``s_axis_tready`` low) until the running
 strip was received                             job's status beat has been accepted, then
                                                treated as with no job running
 Any other type                                 Bad type error
@@ -185,19 +196,73 @@ Words 0 to 175 of ``u_pool_scale`` belong to the engine: a ``LOAD`` that covers 
 accepted, but its writes to those words are dropped.
 The order of memory reads and ``LOAD`` writes needs no further rule.
 
+Plain jobs
+~~~~~~~~~~
+
+A job whose descriptor has ``gate_bypass`` at 1 is a plain block: one pass of expansion,
+depthwise and projection, with every scale at 256.
+Its packets are one ``JOB``, any number of ``LOAD`` packets, then strips 0 to ``strips`` - 1,
+each with the pass bit at 1.
+Each strip runs as a pass-2 strip of an SE job does: it gives its output packet and ends
+with its row of internal pixels and one more, and the one-strip merge of pass 1 into pass 2
+never applies.
+The status beat, ``done`` and ``irq`` come as for any job, and errors, aborts and held
+headers follow the table above.
+
+A plain job never starts the gate, so it reads and writes fewer memory words than an SE job.
+
+====================================  =========================================  ==========================================
+Memory words                          SE job                                     Plain job
+====================================  =========================================  ==========================================
+``u_pool_scale`` 0 to 127 (sums)      Written in pass 1, read by the gate        Not accessed
+``u_pool_scale`` 128 to 175 (scales)  Written by the gate, read in pass 2        Not accessed
+``u_pool_scale`` 176 to 207 (Rproj)   Read after the gate, and again at the      Read when a strip starts without them:
+                                      first output pixel after any ``LOAD``      the job's first strip and the first strip
+                                                                                 after any ``LOAD``
+``u_pool_scale`` 208 to 239 (Rred)    Read by the gate                           Not accessed
+``u_weights_depthwise`` 120 to 143    Read by the gate                           Not accessed
+``u_weights_reduce``                  Read by the gate                           Not accessed
+``u_weights_gate_expand``             Read by the gate                           Not accessed
+====================================  =========================================  ==========================================
+
+The Rproj reads take about 20 cycles (about 36 with ``cout`` above 16) and end before the
+strip's first output pixel is started, so they add no stall.
+A ``LOAD`` of words 176 to 207 between two strips of a plain job therefore changes the
+outputs of the next strip and of every later one.
+
+Every ``JOB`` starts afresh, so jobs of either kind may follow each other in any order.
+
+=============================================  ================================================
+Sequence                                       Outcome
+=============================================  ================================================
+Plain job after an SE job, without a reset     Runs as with no job before it: none of the SE
+                                               job's scales is used, and the Rproj records are
+                                               read again at its first strip
+SE job after a plain job, without a reset      Runs as with no job before it: pooled sums start
+                                               from zero and the gate runs as usual
+Plain job whose ``JOB`` header is accepted     Runs as any plain job. The reset sets
+in the first cycle after a reset               ``gate_bypass`` to 0, and the descriptor sets it
+Reset during a plain job                       As during any job
+Plain job aborted in mid-strip, then an SE     The strip is completed with zero pixels and its
+job                                            output packet closes with its full count; the
+                                               status beat carries the error. The SE job's
+                                               ``JOB`` is held until that beat is accepted and
+                                               then runs as with no job before it
+=============================================  ================================================
+
 Errors and the status beat
 --------------------------
 
 Packets act as they arrive, so an error cannot undo what a packet has already done.
 Any error aborts the job.
-A short ``STRIP`` is completed with zero pixels, so that a pass-2 output packet that has
-already started still closes with its full count and ``tlast``; pass-2 strips not yet
-started produce no output packet.
+A short ``STRIP`` is completed with zero pixels, so that an output packet that has
+already started still closes with its full count and ``tlast``. Strips not yet started
+produce no output packet.
 Once the job is aborted, every input packet is discarded up to the next ``JOB`` header,
 the status beat is sent, ``done`` pulses and ``irq`` is set.
 
 The status beat is a packet of one beat, sent after the last output packet of the job
-(after the last pass-2 packet, or at an abort, after any open packet is closed).
+(after the packet of its last strip, or at an abort, after any open packet is closed).
 
 =========  ====================================================================
 Bits       Field
@@ -237,8 +302,9 @@ Three properties of the input side make one register enough:
 Output packets
 --------------
 
-Every pass-2 strip gives one output packet, whose beats are the strip's output pixels in
-raster order (row 0 first, left to right over the output columns).
+Every pass-2 strip, and every strip of a plain job, gives one output packet, whose beats
+are the strip's output pixels in raster order (row 0 first, left to right over the output
+columns).
 Each output pixel has ceil(``cout``/16) beats, and beat ``k`` holds output channel 16k + j
 in byte j as a signed INT8.
 Bytes of channels at or above ``cout`` are 0.
@@ -278,6 +344,8 @@ reads ``x`` at row r+dr and column c+dc, for dr and dc in -1..1, and a position 
 the map reads 0.
 The accumulators are signed 32 bits and wrap; no shape within the limits reaches that.
 A saturated gate gives exactly 256, so ``d`` = -128 stays -128.
+A plain job computes no pooled sums, means or gate, and its scale is 256 for every
+channel, so that ``p[e] = d[e]``.
 
 Memory maps
 -----------
@@ -345,4 +413,11 @@ finished while the first row of pass 2 streams in.
 With more than one strip, each strip is finished before the next strip starts.
 The workload (14 x 14 pixels, ``cin`` 16, ``cexp`` 64, ``cr`` 16, ``cout`` 16, one strip, output
 always ready, input never idle) finishes within 27,000 cycles from the first pass-1
+``STRIP`` header beat to the last output beat.
+
+A plain job streams its input once.
+The same shape as a plain job in one strip takes about 13,600 cycles: 196 pixels x 64
+cycles = 12,544, the tail of 15 pixel slots (960 cycles) after the last input, and about
+100 cycles of pipeline fill.
+It must finish within 14,000 cycles at 16 lanes, counted the same way from the first
 ``STRIP`` header beat to the last output beat.
