@@ -19,3 +19,15 @@ reset-check:
 	  test $$status -eq 0 \
 	    && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/reset_check.log \
 	    && test "$$(tail -n 1 $(BENCH_BUILD)/reset_check.log)" = "BENCH PASS"
+
+# One testbench run for scripts outside tools/: the file list SIM_FILES, the simulator's
+# seed SIM_SEED and the plusargs SIM_ARGS, with the log in SIM_LOG. The exit status is the
+# simulator's; the caller reads the log.
+SIM_FILES ?=
+SIM_SEED ?= 1
+SIM_ARGS ?=
+SIM_LOG ?= $(BENCH_BUILD)/sim_run.log
+
+.PHONY: sim-run
+sim-run:
+	poppy sim -f $(SIM_FILES) --top peipus_se_tb --timescale 1ns/1ps --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_LOG) 2>&1
