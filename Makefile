@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/power_recovery.mk
 -include flow/area_recovery.mk
+-include flow/bypass.mk
 -include flow/drc.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
@@ -133,16 +134,17 @@ check-floorplan: $(RESULTS)/3_place.odb
 ci-flow: place equivalence early check-floorplan
 
 # The model's own tests, then sign-off's source checks and the flow through placement, for
-# release 1.2, the 1.25 GHz grade and releases 1.4 and 1.5. After the model's tests, five
+# release 1.2, the 1.25 GHz grade and releases 1.4 to 1.6. After the model's tests, six
 # independent branches run side by side, each in folders of its own: release 1.1's sources and
-# flow, release 1.2's patched copy with its mutants, the grade, release 1.4 and release 1.5. Run
+# flow, release 1.2's patched copy with its mutants, the grade, releases 1.4 and 1.5, and release
+# 1.6's patched copy with the mutants of its change. Run
 # one after the other, the first four took 32.5 minutes on the development machine, over CI's 20.
 model-test:
 	python3 model/make_cases.py --coverage > /dev/null
 	python3 -m unittest discover model
 
 ci: model-test
-	$(MAKE) -j 5 ci-block ci-eco grade-ci lp-ci compact-ci
+	$(MAKE) -j 6 ci-block ci-eco grade-ci lp-ci compact-ci ci-bypass
 
 ci-block:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -173,6 +175,7 @@ signoff: final report views
 # or names a cell that is not a spare of the DEF.
 # PICTURE_VT names a Vt (only SLVT) whose logic cells are marked and counted in the legend.
 # PICTURE_GATES, when not empty, marks the clock gates, those in the SRAM wrappers in a colour of their own.
+# PICTURE_NEW can name the change table of a functional ECO, whose added cells are then marked.
 # The picture shows the database that ships, the release 1.2 ECO's, with the spares that it used.
 # A speed grade's build (GRADE_SETTINGS set, as in 'make grade-picture') draws its own routed
 # database instead, to doc/BUILD_layout.png, with its SLVT cells marked.
@@ -189,12 +192,14 @@ PICTURE_OUT ?= doc/$(notdir $(BUILD))_layout.png
 PICTURE_USED ?=
 PICTURE_VT ?= SLVT
 PICTURE_SLICES ?=
+PICTURE_NEW ?=
 endif
 
 picture: $(PICTURE_DATABASE)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(PICTURE_DEF) -rd out=$(PICTURE_OUT) \
 	    $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) $(if $(PICTURE_VT),-rd vt=$(PICTURE_VT)) \
-	    $(if $(PICTURE_GATES),-rd gates=1) $(if $(PICTURE_SLICES),-rd slices=$(PICTURE_SLICES))
+	    $(if $(PICTURE_GATES),-rd gates=1) $(if $(PICTURE_SLICES),-rd slices=$(PICTURE_SLICES)) \
+	    $(if $(PICTURE_NEW),-rd new=$(PICTURE_NEW))
 
 # Congestion map of the placed block's global route on one layer (M6 by default), as a picture in
 # the reports. The router's own route stops on overflow, so this one is allowed to keep it.

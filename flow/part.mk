@@ -16,6 +16,8 @@
 #   PREFIX_MUTANTS    hand-made mutants of its patches
 #   PREFIX_VARS       more variables for its makes (optional)
 #   PREFIX_SDC_NAME   the name of the constraints it reads, where it shares another part's (optional)
+#   PREFIX_CI_FLOW    the flow targets that CI runs on it (optional; by default the flow through
+#                     placement, and empty for a part that starts from another's routed block)
 #   PREFIX_BASE_LEF   an abstract that its own must equal, with PREFIX_BASE_LEF_SHA256 (optional; by
 #                     default release 1.2's, and empty for a part with an outline of its own)
 
@@ -32,6 +34,7 @@ $(1)_SOURCE = $$($(1)_BUILD)/source
 $(1)_ALL_PATCHES = $$(ECO_PATCHES) $$($(1)_PATCHES)
 $(1)_SIGNOFF_CONFIG = signoff/$$($(1)_NAME).toml
 $(1)_SDC_NAME ?= $$($(1)_NAME)
+$(1)_CI_FLOW ?= ci-flow
 $(1)_SDC_FUNC = constraints/$$($(1)_SDC_NAME)_func.sdc
 $(1)_SDC_SCAN_SHIFT = constraints/$$($(1)_SDC_NAME)_scan_shift.sdc
 $(1)_BASE_LEF ?= $$(PART_BASE_LEF)
@@ -72,7 +75,7 @@ $(1)-signoff: $(1)
 # sign-off and the floorplan check
 $(1)-ci: $(1)-source
 	signoff run $$($(1)_SIGNOFF_CONFIG) --only lock,design,bench,coverage
-	@$$($(1)_make) ci-flow
+	$$(if $$($(1)_CI_FLOW),@$$($(1)_make) $$($(1)_CI_FLOW))
 
 # Mutants of the part's RTL patches, each built in its own copy of the part's sources
 $(1)-mutants: $$($(1)_SOURCE)/applied
