@@ -9,9 +9,10 @@ check_environment = FLOW_HOME=$(FLOW_HOME) RESULTS=$(abspath $(RESULTS)) LOGS=$(
 check-insertion: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef | $(REPORTS)
 	status=0; \
 	for corner in $(CHECK_CORNERS); do \
-	    $(check_environment) CHECK_CORNER=$$corner openroad -exit -no_init scripts/check_insertion.tcl \
+	    $(check_environment) CHECK_CORNER=$$corner $(if $(CHECK_CHANGE),CHECK_CHANGE=$(abspath $(CHECK_CHANGE))) \
+	        openroad -exit -no_init scripts/check_insertion.tcl \
 	        > $(REPORTS)/insertion_$$corner.rpt 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL) insertion' $(REPORTS)/insertion_$$corner.rpt || { echo "FAIL insertion $$corner: no verdict"; status=1; }; \
+	    grep -E '^(PASS|FAIL) insertion|^Registers added' $(REPORTS)/insertion_$$corner.rpt || { echo "FAIL insertion $$corner: no verdict"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -225,8 +225,32 @@ if {![llength $memory_gates]} {
     }
 }
 
-set verdict [expr {$worst <= $insertion_limit && $port_worst <= $port_register_limit && $series_pin eq "" ? "PASS" : "FAIL"}]
+# Registers that a functional change added must hang on an ungated leaf, so that their clock never
+# waits for an enable that their own function does not open. CHECK_CHANGE names its change table.
+set gated_new {}
+set new_count 0
+if {[info exists ::env(CHECK_CHANGE)]} {
+    set table [open $::env(CHECK_CHANGE)]
+    gets $table header
+    if {[lrange [split $header \t] 0 2] ne {kind name cell}} { fail "$::env(CHECK_CHANGE) has no change table header" }
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] kind name
+        if {$kind ne "added"} continue
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {![llength $clock_pin]} continue
+        incr new_count
+        set pin [get_full_name $clock_pin]
+        if {![dict exists $sink_gates $pin]} { fail "new register $name has no traced clock pin" }
+        if {[llength [dict get $sink_gates $pin]]} { lappend gated_new "$name behind [join [dict get $sink_gates $pin] {, }]" }
+    }
+    close $table
+    puts "Registers added by the change: $new_count, [llength $gated_new] behind a clock gate"
+}
+
+set verdict [expr {$worst <= $insertion_limit && $port_worst <= $port_register_limit && $series_pin eq ""
+    && ![llength $gated_new] ? "PASS" : "FAIL"}]
 set series_text ""
+if {[llength $gated_new]} { append series_text ", new registers on gated clocks: [join $gated_new {; }]" }
 if {$series_pin ne ""} {
     set gates [dict get $sink_gates $series_pin]
     set series_text ", [llength $gates] clock gates in series before $series_pin: [join $gates {, }] (limit 1)"

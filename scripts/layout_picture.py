@@ -59,6 +59,20 @@ if vt is not None and vt not in vt_suffix:
     raise RuntimeError("picture: vt=%s is not a Vt that the picture marks, give vt=%s or leave it out"
                        % (vt, " or vt=".join(sorted(vt_suffix))))
 
+# Cells that a functional change added, from its change table (columns kind, name and cell)
+new_path = arguments.get("new")
+new_cells = []
+if new_path is not None:
+    if not os.path.isfile(new_path):
+        raise RuntimeError("picture: change table %s not found" % new_path)
+    with open(new_path) as source:
+        rows = [line.rstrip("\n").split("\t") for line in source]
+    if not rows or rows[0][:3] != ["kind", "name", "cell"]:
+        raise RuntimeError("picture: change table %s needs the columns kind, name and cell" % new_path)
+    new_cells = [row[1] for row in rows[1:] if row[0] == "added"]
+    if not new_cells:
+        raise RuntimeError("picture: change table %s adds no cells" % new_path)
+
 # Clock gates to mark
 gates_option = arguments.get("gates", "0")
 if gates_option not in ("0", "1"):
@@ -222,6 +236,9 @@ if not_spare:
     raise RuntimeError("picture: %s names cells that are not spares: %s" % (used_path, " ".join(not_spare)))
 for name in sorted(used):
     print("picture: used spare %s (%s), %s" % (name, cells[cell_index[name]][1], used[name]))
+missing = sorted(name for name in new_cells if name not in cell_index)
+if missing:
+    raise RuntimeError("picture: %s adds cells that %s lacks: %s" % (new_path, def_path, " ".join(missing)))
 
 # Unit of every cell
 # Synthesis flattened the block, so most logic cells carry only a number. Such a cell takes the unit of the
@@ -358,6 +375,7 @@ style("die", None, 0x000000, 1, 1)
 style("pin", 0x000000)
 style("spare", None, 0x000000, 1, 1)
 style("used", 0xff00ff, 0x000000, 0, 1)
+style("new", 0xff00ff, 0x000000, 0, 1)
 if vt is not None:
     style("vt", 0x00ff00)
 if gates:
@@ -485,6 +503,12 @@ for name in used:
     x_centre, y_centre = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
     add_box("used", x_centre - 3.5 * pixel, y_centre - 3.5 * pixel, x_centre + 3.5 * pixel, y_centre + 3.5 * pixel)
 
+# Cells of the change, marked as used spares are
+for name in new_cells:
+    box = cells[cell_index[name]][2]
+    x_centre, y_centre = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    add_box("new", x_centre - 3.5 * pixel, y_centre - 3.5 * pixel, x_centre + 3.5 * pixel, y_centre + 3.5 * pixel)
+
 # Clock gates
 # A line buffer's read and write gates are placed side by side at its clock pins, so their squares
 # can merge into one mark. The legend's count still gives both.
@@ -509,6 +533,8 @@ entries += [("macro", "SRAM macro"), ("blockage", "Blockage"), ("slice", "Slice 
 entries += [("spare", "Spare cells")]
 if used:
     entries += [("used", "Spare cells used by\nthe release 1.2 change")]
+if new_cells:
+    entries += [("new", "Cells added by the\nrelease 1.6 change (%d)" % len(new_cells))]
 for key, name in entries:
     if key == "pin":
         add_box(key, x, y - swatch / 2 - 0.4, x + swatch, y - swatch / 2 + 0.4)
