@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/power_recovery.mk
 -include flow/area_recovery.mk
 -include flow/drc.mk
+-include flow/gate_bypass_tests.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
