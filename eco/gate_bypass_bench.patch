@@ -11,7 +11,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Checks in every run
  -------------------
  
-@@ -116,6 +119,31 @@
+@@ -116,6 +119,32 @@
         While a status beat is held, the next ``JOB`` header is offered and ``s_axis_tready``
         must stay low.
         ``irq`` must be low again before the second job's status beat of the back-to-back step.
@@ -31,10 +31,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       plain, strips with the pass bit at 0 in a plain job, ``LOAD`` between the strips of a
 +       plain job, ``JOB`` while a plain job expects a strip, a plain strip cut short followed
 +       by an SE job, and Rproj words written by an aborted job.
-+     -
-+   * - ``+test=stress +seed=4 +case=plain_modes``
++     - Every ``JOB`` header after the first, an order-error ``JOB`` included, is not taken
++       before the status beats of all jobs before it. The same holds in ``plain_limits``.
++   * - ``+test=plain_stress +seed=4``
 +     - The ``plain_modes`` case under the traffic of ``stress``.
-+     -
++     - As for ``plain_modes``.
 +   * - ``+test=plain_reset``
 +     - A plain job cut by a minimum reset inside its strip, twice, followed once by a plain
 +       job and once by an SE job from the first cycle after the reset. Then the steps of
@@ -107,7 +108,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      for (int i = 0; i < warmup; i++) begin
        @(negedge core_clk);
        if (input_taken_raw)
-@@ -950,6 +950,50 @@
+@@ -950,6 +950,74 @@
      report_counts();
    endtask
  
@@ -145,6 +146,30 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +    $display("FIGURE lanes 16");
 +  endtask
 +
++  // Plain and SE jobs back to back. Every JOB header after the first, an order-error JOB
++  // included, must wait until the status beats of all jobs before it have been taken.
++  task automatic run_plain_case(input string name);
++    int stimulus_first;
++    int expected_first;
++    int jobs;
++    append_case(name, stimulus_first, expected_first);
++    jobs = 0;
++    for (int i = stimulus_first; i < stimulus_count; i++)
++      if (job_descriptor[i]) begin
++        if (job_wait[i - 1] < jobs)
++          job_wait[i - 1] = jobs;
++        jobs++;
++      end
++    if (status_beat(expected_first, expected_count, jobs - 1) < 0 || status_beat(expected_first, expected_count, jobs) >= 0)
++      fail($sformatf("%s: the case does not have one status beat for each of its %0d jobs", name, jobs));
++    open_windows(stimulus_first, stimulus_count, expected_first, expected_count);
++    add_budget(stimulus_count, expected_count, traffic_bursts ? 4 : 1);
++    apply_reset();
++    wait_case_end();
++    settle(64);
++    report_counts();
++  endtask
++
 +  // A plain job cut by a reset, then a plain and an SE job in the first cycle after it, and
 +  // the random reset test on a plain job.
 +  task automatic run_plain_reset();
@@ -158,7 +183,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
    // Monitor and driver state as at time zero. A run that repeats a test calls this again,
    // so that each pass starts with the bench unjudged until its first reset, as a new run does.
    task automatic start_state();
-@@ -1038,19 +1082,22 @@
+@@ -1038,19 +1106,27 @@
          clear_random = 1'b1;
          run_case(case_name);
        end
@@ -179,7 +204,12 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
        "reset_known": run_reset_known();
        "irq": run_irq();
 +      "plain_block": run_plain_block();
-+      "plain_limits", "plain_modes": run_case(test_name);
++      "plain_limits", "plain_modes": run_plain_case(test_name);
++      "plain_stress": begin
++        traffic_bursts = 1'b1;
++        clear_random = 1'b1;
++        run_plain_case("plain_modes");
++      end
 +      "plain_reset": run_plain_reset();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
