@@ -1,17 +1,18 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -19,6 +19,9 @@
+@@ -19,6 +19,10 @@
  The thirteenth run, ``reset_known``, is run by the four-state reset check
  (``make -f tools/sim.mk reset-check``) in the four-state simulator.
  
 +Release 1.6 adds five runs of plain jobs (descriptor bit 71), which read the ``plain_*``
-+cases and need the RTL of ``eco/gate_bypass.patch``.
++cases and need the RTL of ``eco/gate_bypass.patch``, and ``plain_all``, which makes the five
++in one run.
 +
  Checks in every run
  -------------------
  
-@@ -116,6 +119,32 @@
+@@ -116,6 +120,36 @@
         While a status beat is held, the next ``JOB`` header is offered and ``s_axis_tready``
         must stay low.
         ``irq`` must be low again before the second job's status beat of the back-to-back step.
@@ -41,6 +42,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       job and once by an SE job from the first cycle after the reset. Then the steps of
 +       ``reset_random`` on a small plain job.
 +     - As for ``reset_mid`` and ``reset_random``.
++   * - ``+test=plain_all +seed=4``
++     - The five plain runs above one after the other in one run, each from its own reset,
++       for a design description that has no room for five runs.
++     - As for each of them.
     * - ``+test=reset_known``
       - Registers that start unknown, a minimum reset, 32 idle cycles and a small job.
         Run only by the four-state reset check.
@@ -183,7 +188,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
    // Monitor and driver state as at time zero. A run that repeats a test calls this again,
    // so that each pass starts with the bench unjudged until its first reset, as a new run does.
    task automatic start_state();
-@@ -1038,19 +1106,27 @@
+@@ -1038,19 +1106,40 @@
          clear_random = 1'b1;
          run_case(case_name);
        end
@@ -211,6 +216,19 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +        run_plain_case("plain_modes");
 +      end
 +      "plain_reset": run_plain_reset();
++      "plain_all": begin
++        run_plain_block();
++        start_state();
++        run_plain_case("plain_limits");
++        start_state();
++        run_plain_case("plain_modes");
++        start_state();
++        traffic_bursts = 1'b1;
++        clear_random = 1'b1;
++        run_plain_case("plain_modes");
++        start_state();
++        run_plain_reset();
++      end
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
  
