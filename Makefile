@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/area_recovery.mk
 -include flow/bypass.mk
 -include flow/drc.mk
+-include flow/gate_bypass_tests.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
