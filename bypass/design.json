@@ -61,7 +61,7 @@
       "+test=stress +seed=3 +case=errors +cases=build/peipus_se_bypass/source/tests/cases",
       "+test=reset_mid +cases=build/peipus_se_bypass/source/tests/cases",
       "+test=reset_random +seed=1 +seeds=2 +cases=build/peipus_se_bypass/source/tests/cases",
-      "+test=irq +cases=build/peipus_se_bypass/source/tests/cases"
+      "+test=irq +then=plain_all +cases=build/peipus_se_bypass/source/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,3 +26,14 @@ foreach number [array names patch_register] {
     puts "gate bypass: $name on leaf [$leaf getName]"
     eco_stitch $flop $point
 }
+
+# Slack of the paths through the forced scale bit into scaled_q, at the first timing of the routed change
+proc eco_report {} {
+    global eco_forced_cells
+    foreach name $eco_forced_cells {
+        set pin [get_pins $name/Y]
+        puts [format "gate bypass: forced scale bit %s, setup slack %.1f ps, hold slack %.1f ps" $name \
+            [get_property $pin slack_max] [get_property $pin slack_min]]
+        report_checks -path_delay max -through $pin -format full -digits 1
+    }
+}

@@ -1,18 +1,20 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -19,6 +19,10 @@
+@@ -19,6 +19,12 @@
  The thirteenth run, ``reset_known``, is run by the four-state reset check
  (``make -f tools/sim.mk reset-check``) in the four-state simulator.
  
 +Release 1.6 adds five runs of plain jobs (descriptor bit 71), which read the ``plain_*``
 +cases and need the RTL of ``eco/gate_bypass.patch``, and ``plain_all``, which makes the five
-+in one run.
++in one run. The sign-off takes at most twelve runs, so release 1.6's design description runs
++``plain_all`` after the interrupt test in one run (``+test=irq +then=plain_all``): ``+then=TEST``
++runs a second test from its own reset once the first has passed.
 +
  Checks in every run
  -------------------
  
-@@ -116,6 +120,36 @@
+@@ -116,6 +122,36 @@
         While a status beat is held, the next ``JOB`` header is offered and ``s_axis_tready``
         must stay low.
         ``irq`` must be low again before the second job's status beat of the back-to-back step.
@@ -52,7 +54,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 --- a/tb/peipus_se_tb.sv
 +++ b/tb/peipus_se_tb.sv
-@@ -636,7 +636,7 @@
+@@ -133,6 +133,7 @@
+   int unsigned random_state;
+ 
+   string test_name;
++  string then_name;
+   string case_name;
+   string case_folder;
+   int    seed;
+@@ -636,7 +637,7 @@
  
    // Job A is cut by a minimum reset in mid pass-2 STRIP while results are coming out,
    // then job B is offered in the first cycle after the reset.
@@ -61,7 +71,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int a_stimulus_first;
      int a_expected_first;
      int b_stimulus_first;
-@@ -646,21 +646,21 @@
+@@ -646,21 +647,21 @@
      int received;
      bit trigger;
  
@@ -87,7 +97,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
  
      apply_reset();
      held_since = -1;
-@@ -705,7 +705,7 @@
+@@ -705,7 +706,7 @@
  
    // From an arbitrary state a minimum reset, job B, then B again cut by a reset while an
    // output beat waits on a low m_axis_tready, then B once more.
@@ -96,7 +106,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int stimulus_first [3];
      int expected_first [3];
      int warmup;
-@@ -714,14 +714,14 @@
+@@ -714,14 +715,14 @@
      int stalled_cycles;
  
      for (int copy = 0; copy < 3; copy++)
@@ -113,7 +123,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      for (int i = 0; i < warmup; i++) begin
        @(negedge core_clk);
        if (input_taken_raw)
-@@ -950,6 +950,74 @@
+@@ -950,6 +951,88 @@
      report_counts();
    endtask
  
@@ -177,6 +187,20 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +
 +  // A plain job cut by a reset, then a plain and an SE job in the first cycle after it, and
 +  // the random reset test on a plain job.
++  task automatic run_plain_all();
++    run_plain_block();
++    start_state();
++    run_plain_case("plain_limits");
++    start_state();
++    run_plain_case("plain_modes");
++    start_state();
++    traffic_bursts = 1'b1;
++    clear_random = 1'b1;
++    run_plain_case("plain_modes");
++    start_state();
++    run_plain_reset();
++  endtask
++
 +  task automatic run_plain_reset();
 +    run_reset_mid("plain_reset_a", "plain_reset_b");
 +    start_state();
@@ -188,7 +212,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
    // Monitor and driver state as at time zero. A run that repeats a test calls this again,
    // so that each pass starts with the bench unjudged until its first reset, as a new run does.
    task automatic start_state();
-@@ -1038,19 +1106,40 @@
+@@ -1038,22 +1121,41 @@
          clear_random = 1'b1;
          run_case(case_name);
        end
@@ -216,19 +240,20 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +        run_plain_case("plain_modes");
 +      end
 +      "plain_reset": run_plain_reset();
-+      "plain_all": begin
-+        run_plain_block();
-+        start_state();
-+        run_plain_case("plain_limits");
-+        start_state();
-+        run_plain_case("plain_modes");
-+        start_state();
-+        traffic_bursts = 1'b1;
-+        clear_random = 1'b1;
-+        run_plain_case("plain_modes");
-+        start_state();
-+        run_plain_reset();
-+      end
++      "plain_all": run_plain_all();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
  
++    // A second test in the same run, after the first, so that the plain tests need no run of their own
++    if (!failed && $value$plusargs("then=%s", then_name)) begin
++      start_state();
++      $display("test %s, seed %0d", then_name, seed);
++      case (then_name)
++        "plain_all": run_plain_all();
++        default: fail($sformatf("unknown test '%s'", then_name));
++      endcase
++    end
++
+     if (!failed) begin
+       $display("BENCH PASS");
+       $finish;

@@ -301,73 +301,140 @@ foreach net [$block getNets] {
 }
 puts "logic eco: [llength $eco_new_cells] cells added, [dict size $eco_swept] swept: [dict keys $eco_swept]"
 
-# New cells start at the mean of the cells that they connect to, then are legalized with every
-# cell that was there before locked
-eco_place_new_cells
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $eco_new_cells {
-    lassign [eco_centre $inst] x y
-    puts [format "logic eco: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-# Wires of every net whose pins changed
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
-        lappend rerouted [$net getName]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-puts "logic eco: [llength $rerouted] nets to route again: $rerouted"
-
-# Fill again, then route the touched nets
+# Legalizing, with every cell that was there before the round locked, so that only new and resized
+# cells move; then the wires of every net whose pins changed or whose cells are new or resized go,
+# and the router takes them again
 set fill_cells {}
 foreach flavour {L SL} {
     lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
     foreach size {1 2 4 6 10} { lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour }
 }
-filler_placement $fill_cells
-global_connect
-global_route -end_incremental
-
-# Detailed route
-# On a routed block the router can stop with DRT-1231, a pin without an access point, on a
-# net that the change did not touch. The wires of every net on that pin's cell are then
-# destroyed and the route runs once more.
-set route_options [list -output_drc $eco_dir/7_logic_eco_drc.rpt -or_seed $random_seed -verbose 1]
-if {[catch { detailed_route {*}$route_options } message]} {
-    if {![regexp {DRT-1231} $message]} { error $message }
-    set nets {}
-    foreach name [lsort -unique [regexp -all -inline {[^ /]+(?=/[A-Za-z0-9]+\M)} $message]] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend nets [$net getName]
-            }
+set rerouted {}
+proc eco_route {round} {
+    global block eco_dir random_seed fill_cells rerouted round_cells round_pins
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $round_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {![llength $nets]} { error "logic eco: no cell named in the router's stop: $message" }
-    puts "logic eco: DRT-1231, [llength $nets] nets routed again"
-    detailed_route {*}$route_options
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $round_cells $name] || [dict get $round_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            dict set changed_cells $name 1
+        }
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+        set touched [expr {![dict exists $round_pins [$net getName]] || [dict get $round_pins [$net getName]] ne $pins}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set touched 1 }
+        }
+        if {!$touched} continue
+        if {[lsearch -exact $rerouted [$net getName]] < 0} { lappend rerouted [$net getName] }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+    }
+    puts "logic eco: round $round, [dict size $changed_cells] cells new, moved or resized, $count nets to route again"
+
+    filler_placement $fill_cells
+    global_connect
+    global_route -end_incremental
+
+    # On a routed block the router can stop with DRT-1231, a pin without an access point, on a
+    # net that the change did not touch. The wires of every net on that pin's cell are then
+    # destroyed and the route runs once more.
+    set route_options [list -output_drc $eco_dir/7_logic_eco_drc_$round.rpt -or_seed $random_seed -verbose 1]
+    if {[catch { detailed_route {*}$route_options } message]} {
+        if {![regexp {DRT-1231} $message]} { error $message }
+        set nets {}
+        foreach name [lsort -unique [regexp -all -inline {[^ /]+(?=/[A-Za-z0-9]+\M)} $message]] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    lappend nets [$net getName]
+                }
+            }
+        }
+        if {![llength $nets]} { error "logic eco: no cell named in the router's stop: $message" }
+        puts "logic eco: DRT-1231, [llength $nets] nets routed again"
+        detailed_route {*}$route_options
+    }
+    set report [open $eco_dir/7_logic_eco_drc_$round.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    puts "logic eco: round $round, $violations violations left by the router"
+    if {$violations > 0} { error "logic eco: the router left $violations violations" }
 }
-set report [open $eco_dir/7_logic_eco_drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
-puts "logic eco: $violations violations left by the router"
+
+# Cells and pins at the start of a round
+proc eco_round_start {} {
+    global block round_cells round_pins
+    set round_cells {}
+    foreach inst [$block getInsts] {
+        dict set round_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set round_pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set round_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+}
+
+# Extraction and timing of the routed block as it stands
+proc eco_timing {label} {
+    global eco_dir platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $eco_dir/7_logic_eco_$label.spef
+    read_spef $eco_dir/7_logic_eco_$label.spef
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "logic eco: %s, worst setup slack %.1f ps, hold %.1f ps" $label $setup $hold]
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    return [list $setup $hold]
+}
+
+# Round 1: the change's cells next to their logic
+set round_cells $cells_before
+set round_pins $pins_before
+eco_place_new_cells
+eco_route change
+foreach inst $eco_new_cells {
+    lassign [eco_centre $inst] x y
+    puts [format "logic eco: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+lassign [eco_timing change] setup_slack hold_slack
+if {[info procs eco_report] ne ""} { eco_report }
+
+# Round 2: repair of what misses the layout's margins, which only the change's paths can do after
+# round 1. Sizes keep their footprint and no cell moves, so that release 1.5's placement stays;
+# hold repair pads only the ends that miss.
+set hold_margin 12
+if {$setup_slack < $eco_setup_margin || $hold_slack < $hold_margin} {
+    eco_round_start
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_slack < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_cell_moves
+    }
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_cell_moves
+    eco_route repair
+    lassign [eco_timing repair] setup_slack hold_slack
+}
 
 # Database, DEF and the chain table
 write_db $eco_dir/7_logic_eco.odb
@@ -377,12 +444,21 @@ puts $table $chain_header
 foreach row [lsort -index 1 -integer [lsort -index 0 -integer $chain_rows]] { puts $table [join $row \t] }
 close $table
 
-# Change record: cells added and swept, nets routed again
+# Change record: cells added, removed and resized, nets routed again
 set record [open $eco_dir/change.tsv w]
 puts $record "kind\tname\tcell"
-foreach inst $eco_new_cells { puts $record "added\t[$inst getName]\t[[$inst getMaster] getName]" }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} continue
+    if {![dict exists $cells_before $name]} {
+        puts $record "added\t$name\t$master"
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master} {
+        puts $record "resized\t$name\t$master"
+    } elseif {[lrange [dict get $cells_before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        puts $record "moved\t$name\t$master"
+    }
+}
 dict for {name master} $eco_swept { puts $record "removed\t$name\t$master" }
 foreach name $rerouted { puts $record "rerouted\t$name\t" }
 close $record
-
-if {$violations > 0} { error "logic eco: the router left $violations violations" }

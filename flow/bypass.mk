@@ -2,9 +2,9 @@
 #
 # A part (flow/part.mk) with release 1.5's sources and three more patches in eco/: the RTL change,
 # its model and case generator, and its testbench. It has no placement of its own. Its routed
-# database is release 1.5's with the change of eco/gate_bypass.tcl made by flow/7_logic_eco.tcl,
-# and the 6_eco stage then repairs what the change left, so that 'make bypass' builds release 1.5
-# (when its database is missing), the change, the repair, final timing and views.
+# database is release 1.5's with the change of eco/gate_bypass.tcl made, and the paths that it made
+# repaired, by flow/7_logic_eco.tcl in place of the routing and repair stages, so that 'make bypass'
+# builds release 1.5 (when its database is missing), the change, final timing and views.
 
 bypass_NAME = $(DESIGN_TOP)_bypass
 bypass_PATCHES = $(lp_PATCHES) eco/gate_bypass.patch $(wildcard eco/gate_bypass_model.patch eco/gate_bypass_bench.patch)
@@ -30,15 +30,17 @@ BYPASS_STAGE = $(bypass_BUILD)/change
 BYPASS_SCRIPT = eco/gate_bypass.tcl
 BYPASS_INPUTS = $(BYPASS_START)/6_final.odb $(BYPASS_START)/6_final.def $(BYPASS_START)/6_final.spef \
     $(BYPASS_START)/scan_chains.tsv $(BYPASS_START)/spare_map.tsv $(BYPASS_START)/slices.tsv \
-    $(BYPASS_START)/slice_registers.tsv $(bypass_RESULTS)/1_synth.v flow/7_logic_eco.tcl $(BYPASS_SCRIPT) \
+    $(BYPASS_START)/slice_registers.tsv $(bypass_RESULTS)/1_synth.v flow/7_logic_eco.tcl $(BYPASS_SCRIPT) scripts/eco_patch.py \
     flow/settings.tcl $(bypass_SETTINGS) $(bypass_SDC_FUNC)
 
 .PHONY: bypass-start bypass-change ci-bypass
 
-# CI: the part's sources and tests and the mutants of the change. The change itself needs release
+# CI: the part's sources and tests, the patched model's tests and cases, the check that no earlier
+# case sets descriptor bit 71 (and its fault), and the mutants of the change. The change itself needs release
 # 1.5's routed block, so it runs in 'make bypass-signoff' and not in CI.
 ci-bypass:
 	$(MAKE) bypass-ci
+	$(MAKE) plain-model-test plain-cases-check descriptor-bit-check descriptor-bit-fault
 	$(MAKE) bypass-mutants
 
 bypass: bypass-start
@@ -46,16 +48,16 @@ bypass: bypass-start
 bypass-start: compact-source
 	@$(compact_make) final $(BYPASS_START)/6_final.spef
 
-# The change, in the part's own make, where it stands in for the routing stage
+# The change, in the part's own make, where it stands in for the routing and repair stages
 bypass-change: bypass-start bypass-source
-	@$(bypass_make) $(bypass_RESULTS)/5_route.odb
+	@$(bypass_make) $(bypass_RESULTS)/6_eco.odb
 
 $(bypass_RESULTS)/change.inputs: $(BYPASS_INPUTS) FORCE
 	@mkdir -p $(bypass_RESULTS)
 	@sha256sum $(BYPASS_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(bypass_RESULTS)/5_route.odb: $(bypass_RESULTS)/change.inputs
+$(bypass_RESULTS)/6_eco.odb: $(bypass_RESULTS)/change.inputs
 	@echo "functional ECO of release 1.6, log in $(BYPASS_STAGE)/7_logic_eco.log"
 	@found=$$(sha256sum < $(BYPASS_START)/6_final.def | cut -d' ' -f1); \
 	    test "$$found" = $(BYPASS_START_DEF_SHA256) \
@@ -68,7 +70,7 @@ $(bypass_RESULTS)/5_route.odb: $(bypass_RESULTS)/change.inputs
 	@ECO_DIR=$(abspath $(BYPASS_STAGE)) ECO_CHANGE=$(abspath $(BYPASS_SCRIPT)) ECO_SYNTH=$(abspath $(bypass_RESULTS)/1_synth.v) \
 	    $(call layout_command,7_logic_eco) > $(BYPASS_STAGE)/7_logic_eco.log 2>&1 \
 	    || { tail -20 $(BYPASS_STAGE)/7_logic_eco.log; exit 1; }
-	@cp $(BYPASS_STAGE)/7_logic_eco.def $(bypass_RESULTS)/5_route.def
+	@cp $(BYPASS_STAGE)/7_logic_eco.def $(bypass_RESULTS)/6_eco.def
 	@cp $(BYPASS_STAGE)/scan_chains.tsv $(BYPASS_STAGE)/change.tsv $(bypass_RESULTS)/
 	@cp $(BYPASS_START)/spare_map.tsv $(BYPASS_START)/slices.tsv $(BYPASS_START)/slice_registers.tsv $(bypass_RESULTS)/
 	@cp $(BYPASS_STAGE)/7_logic_eco.odb $@
