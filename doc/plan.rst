@@ -1421,8 +1421,8 @@ Clock, timing and power
 ``core_clk`` still enters on the south edge at x 45.324 under the projection array, and the trunk
 and H-tree are built on the smaller core (centre at 73.1, 95.7 um).
 The trunk is 6 um shorter, but it does not set the insertion, since the branch balancing pads
-every branch to the latest gated tree: the target at placement rose from 351.6 to 355.6 ps, and
-on the sign-off's parasitics the pins of ``u_weights_projection`` and ``u_weights_expansion`` come
+every branch to the latest branch without a pad. That target rose from 351.6 to 355.6 ps at
+placement, and on the sign-off's parasitics the pins of ``u_weights_projection`` and ``u_weights_expansion`` come
 last, 344.6 and 340.6 ps at SS.
 Insertion is 344.6, 254.1 and 204.9 ps at SS, TT and FF (release 1.4: 334.0, 254.5, 208.0), with
 5.4 ps left under the 350 ps cap at SS, and the port registers within 9.1 ps of the mean (release).
@@ -1447,6 +1447,115 @@ Total                        63.93        63.72
 The grid keeps release 1.4's pitches and widths, placed again on the new die. The static drop is
 0.95% (6.7 mV) on VDD and 0.92% on VSS, at ``clock_east`` (release 1.4: 1.04% and 1.09%); the shorter straps
 outweigh the higher power density.
+
+Insertion delay of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 has 5.4 ps left under the 350 ps cap at SS. Its two latest pins are the clock pins of
+``u_weights_projection`` and ``u_weights_expansion``, at 344.6 and 340.6 ps at SS, 253.7 and
+254.1 ps at TT and 200.6 and 203.5 ps at FF (insertion check of the release).
+To see what sets them, we read the release clone's databases again at SS with the open layout
+tool, on copies: the clock tree DEF (``4_cts.def``) on the flow's placement parasitics, and the
+routed DEF (14bd184e460849c3) on the build's ``6_final.spef``, which is the sign-off's SS
+extraction with another date in its header.
+An arrival here is the mean of early and late, as the insertion check takes it.
+The load of an SRAM clock pin comes from the typical-only views, so the arrivals at the SRAM pins
+are estimates.
+
+Each memory gate stands at its SRAM clock pin and hangs on the H-tree arm of its half.
+The branch balancing then pads every branch with BUFx2 cells in front of its head, until it ends
+within about half a pad of the latest branch that has no pad.
+In release 1.5 that branch is the south-east tap (690 registers), at 355.5 ps on placement
+parasitics (the build log gives 355.6 ps, from a sample of its registers).
+Every branch but the two east taps got pads, and the two late memory branches got the most:
+
+========================  ===========  ===========  ===========  ===========
+Stage at SS (ps)          Projection,  Projection,  Expansion,   Expansion,
+                          placement    sign-off     placement    sign-off
+========================  ===========  ===========  ===========  ===========
+West arm output           124.2        117.8        124.2        117.8
+Wire to the first pad     5.2          3.8          20.6         14.5
+Pads (9 and 8 BUFx2)      171.3        168.0        158.1        153.9
+Gate (ICGx4)              52.4         51.9         52.8         52.4
+Gate to SRAM pin          2.6          3.1          2.1          2.0
+SRAM clock pin            355.8        344.6        357.8        340.6
+========================  ===========  ===========  ===========  ===========
+
+Every branch arrives earlier on the sign-off's parasitics than on the placement estimate, but by
+very different amounts (a register branch is given as the mean over its registers):
+
+==================================  ======  ====  =========  ========  =====
+Branch                              Driver  Pads  Placement  Sign-off  Drop
+==================================  ======  ====  =========  ========  =====
+South-east tap, the target          east    0     355.5      319.3     36.2
+``u_weights_depthwise`` gate        east    5     357.1      316.0     41.1
+``u_weights_reduce`` gate           east    7     363.4      334.8     28.6
+Expansion lane gate                 centre  4     358.7      335.7     23.0
+North-west tap                      west    2     352.5      327.8     24.7
+``u_weights_expansion`` gate        west    8     357.8      340.6     17.2
+``u_weights_projection`` gate       west    9     355.8      344.6     11.2
+==================================  ======  ====  =========  ========  =====
+
+The flow estimates every clock wire as M5 (``set_wire_rc -clock -layer M5`` in ``set_flow_rc``).
+The router kept the trunk and the west arm on M5 (82.5 of 84.1 um and 52.5 of 75.8 um), but put
+the net from the centre repeater to the arms and the east arm on M7 and M6 (97.6 of 104.5 um and
+215.8 of 217.3 um), whose resistance per um is 0.65 and 0.61 times that of M5 in the platform's
+wire settings.
+So the east arm's output comes at 134.8 ps at sign-off against 155.7 ps at placement, while the
+west arm's gains only 6.4 ps.
+The target branch hangs on the east arm and is mostly wire and tree, so it lands 36 ps under its
+estimate.
+The two late branches hang on the west arm and are mostly cells (220 and 206 ps of pads and gate
+at SS), which the estimate gets nearly right.
+The projection branch was balanced to 355.8 ps, 5.8 ps above the cap, and lands 11.2 ps lower,
+which is where the 5.4 ps margin comes from.
+Across the 29 branches the drop runs from 11.2 to 46.1 ps, so the margin rests on the branch
+with the smallest one.
+
+A larger gate or other pin positions should gain nothing in a rebuild, because the pads take up
+any change in a padded branch.
+Along the tree, counted cell to cell through the centre repeater and the west arm, the projection
+pin is 135.7 um from the root and the expansion pin 216.5 um, so the projection branch is last
+because its wire is short.
+Swapped in place on the routed database with the routes as they are, ICGx5 takes 48.3 ps,
+ICGx6p67DC 36.1 ps and ICGx8DC 33.6 ps against the 51.9 ps of ICGx4, and the projection pin
+comes at 341.0, 336.9 and 334.4 ps (the DC cells' larger clock input slows the last pad by 8 ps).
+As a fix on release 1.5's database that gains at most 7.2 ps, since the next pin, a result
+register of ``u_expansion_array`` lane 9, comes at 337.4 ps.
+
+Two changes act on the target itself:
+
+* Clock wires estimated as M7. The placement arrivals of all 29 branches then lie within -6.4
+  and +4.1 ps of the sign-off's, against -46.1 to -11.2 ps with M5, and the south-east tap, still
+  the target, comes at 324.0 ps. Routing the trunk and the west arm on M7 too would keep the
+  estimate true there and take a few ps off every branch (the centre repeater's input is
+  estimated at 41.7 ps on M7, against 44.3 ps at sign-off on M5).
+* Memory gates on buffers of their own. Two BUFx16f beside the arms, driven by the centre
+  repeater, take the fourteen memory branches, so that each arm drives only its two taps. The
+  east arm carries 14 loads and 43.4 fF today. On placement parasitics the south-east tap then
+  comes at 337.9 ps with M5 wires and 307.6 ps with M7.
+
+We estimated the outcome by giving every branch the pad count that the flow's rule would give it
+at the new target, and adding to each branch the difference between estimate and sign-off that it
+showed in release 1.5. On the tree as built, this count gives back every pad count but the
+north-east tap's, which has none where the count gives it one, and the 344.6 ps of the release.
+
+===========================================  ==========  ============  =====
+Rebuild, ps at SS                            Target      Latest pin    Gain
+===========================================  ==========  ============  =====
+As built, clock wires estimated as M5        355.6       344.6
+Memory gates on buffers of their own         337.9       333.0         11.6
+Clock wires estimated as M7                  324.0       333.0         11.6
+Both                                         307.6       324.1         20.5
+===========================================  ==========  ============  =====
+
+Either change alone leaves about 17 ps under the cap, and both together about 26 ps, with the
+registers behind the column delay gate latest.
+These gains are estimates. A rebuild routes the tree again and builds new trees below the taps,
+so the drops will move, TT and FF were not estimated, and hold at the memory pins was not looked
+at. Both changes belong in the clock tree script and the settings, where only this part may turn
+them on, because releases 1.2 to 1.4 must keep their routed DEFs. They need a new layout of the
+part with a new routed DEF.
 
 Spare cells
 ~~~~~~~~~~~
