@@ -474,9 +474,15 @@ Open in release 1.5
 ~~~~~~~~~~~~~~~~~~~
 
 * Insertion rose to 344.6 ps at SS (release 1.4: 334.0), 5.4 ps under the 350 ps cap. The
-  trunk is 6 um shorter, but the balancing pads every branch to the latest gated tree, whose
-  target rose 4 ps at placement, and the clock pins of ``u_weights_projection`` and
-  ``u_weights_expansion`` arrive last on the sign-off's parasitics.
+  balancing pads every branch to the latest branch without a pad (the south-east tap, 355.6 ps on
+  placement parasitics, which take every clock wire as M5). The clock pins of
+  ``u_weights_projection`` and ``u_weights_expansion`` arrive last on the sign-off's parasitics,
+  because their branches are mostly pads and gate, which that estimate gets nearly right, while
+  the east half of the tree runs on M7 and M6 and lands up to 46 ps under it (plan, section
+  Insertion delay of the compact part). Estimating the clock wires as M7 and hanging the memory
+  gates on buffers of their own should together bring the latest pin to about 324 ps in a new
+  layout of the part, an estimate. No tree change in release 1.6, which is an ECO on release
+  1.5's routed database and keeps its clock tree.
 * The spare groups keep release 1.2's rule (four groups per unit and a 5 x 5 grid), which gives
   666 cells in 37 groups and 1.39 groups per 1,000 um2 of core (release 1.2: 1.31). The density
   over each unit's placed region is not held equal to release 1.2's (plan, section Area recovery
