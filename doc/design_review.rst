@@ -515,3 +515,74 @@ The review also read these and found them sound: the stream pins stand in a clus
 pitch, so the shorter west edge keeps their pitch and only moves the cluster (by 5.952 um, with the
 middle of the edge), and the static drop, insertion delay, setup, FF hold and power had room in
 release 1.4.
+
+Change review of release 1.6
+----------------------------
+
+Release 1.6 adds the ``JOB`` field ``gate_bypass`` for plain blocks, made as a functional ECO on
+release 1.5's routed database (Peipus-SE plan, section Plain blocks as a functional ECO (release
+1.6)). The review read the requirements and the plan with that section, release 1.5's
+specification, plan, the RTL of the touched units, the case generator and release 1.2's ECO, and
+the plan already carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - Row
+     - Case
+     - Rating
+     - Fix
+     - Covered by
+   * - B1
+     - The case generator ORs random values into the descriptor's ignored bits. Job 302 of the
+       ``shapes`` case sets bits 67 to 70, so a field there would turn a locked SE job into a
+       plain job, and the locked testbench would fail.
+     - serious
+     - The field is bit 71, which no locked case sets. The patched generator takes bit 71 out of
+       its mask, and every case file it writes again is equal to the committed one.
+     - The locked testbench on the patched RTL (sign-off ``bench``, workload 26,421 cycles), the
+       port trace comparison of every locked run on release 1.5's and the patched RTL
+       (``scripts/port_trace_compare.py``), ``make descriptor-bit-check`` with its fault
+       (``make descriptor-bit-fault``, sign-off fault ``descriptor_bit_71_set_in_locked_case``)
+       and ``make plain-cases-check``.
+   * - B2
+     - ``job_start`` clears ``records_valid`` and ``gate_done``, and the reload request waits for
+       ``gate_done``, which only the gate sets, so a plain job would stop at its first output
+       pixel until a reset. The reload also reads record words 176 to 207 of ``u_pool_scale``.
+     - serious
+     - The reload request takes ``gate_done`` or ``gate_bypass`` and rises as soon as a plain
+       job's strip runs. The pass-2 scale reads are suppressed in a plain job, and only the two
+       gate memories stay idle.
+     - The plain workload (``FIGURE plain_block_cycles``, goal
+       ``plain_block_cycles_at_16_lanes``) and the plain jobs of every shape in the testbench
+       patch (``+then=plain_all``).
+   * - B3
+     - A new flop placed by the descriptor logic on a leaf behind a slot gate of ``stream_in``
+       (or behind ``u_partial_gate`` or ``u_record_gate`` in ``pool_gate``) keeps its old value,
+       because those gates never open while a descriptor comes in.
+     - serious
+     - The ECO hangs the new register on the nearest leaf net with no clock gate on its path
+       (``clknet_leaf_25_clock_north_west_clk``). It is a port register of
+       ``s_axis_tdata[71]`` and sits within 30 ps of the mean arrival, with its hold repaired.
+     - The insertion check with the change record (no added register behind a gate; fault
+       ``insertion_new_register_gated``), gate-level simulation of the ECO's netlist with the
+       plain tests (sign-off ``gatesim``) and the sign-off's clocks check.
+   * - B4
+     - A bypass term in the sequencer's issue decision would change ``advance``, which loads
+       about 60 registers, and copying their logic would take most of the sequencer's 1,242
+       cells.
+     - note
+     - No such term. The patch is limited to the bypass register and ``cr`` check, the expected
+       pass, the reload request, the scale reads and the forced scale, and the ECO copies only
+       the gates between the new register and the nets that it changes.
+     - The change record of the ECO run (cells added, removed, resized and nets rerouted) and
+       the sign-off's ``frozen`` check.
+   * - B5
+     - A multiplexer in front of the operand register would load lane j+1's value into lane j,
+       because ``depthwise_result`` has moved on by then.
+     - note
+     - The scale is forced to 256 ahead of the product into ``scaled_q``. In the routed block
+       this is one AND gate on bit 8 of the scale and the three field selects held off.
+     - The plain tests (every lane, channel counts that are not multiples of 16) and the
+       forced-scale path's slack at the ECO's first timing run (run record of the first ECO run).
