@@ -1,0 +1,13 @@
+A plain job's reload is raised without a running strip, so it starts as soon as any LOAD is accepted and reads the records while the LOAD is still writing them.
+
+--- a/rtl/sequencer.sv
++++ b/rtl/sequencer.sv
+@@ -430,7 +430,7 @@
+ 
+     assign gate_start = gate_start_q;
+     // A plain job has no gate, so its records are read as soon as a strip runs
+-    assign reload_request = run_q && (gate_bypass || (pixel_start && second_output && gate_done))
++    assign reload_request = (gate_bypass || (run_q && pixel_start && second_output && gate_done))
+                          && !records_valid && !gate_busy;
+     assign idle = !run_q && output_busy_q == 8'd0 && !gate_busy && !gate_hold && !gate_start_q;
+ 
