@@ -31,4 +31,5 @@ Record                              Date        Stage      WNS    TNS    Hold   
 2026-12-24-grade-grid.rst           2026-12-24  sign-off   \+34   0      \+14   0         0      19,250
 2026-12-24-grade-input-stream.rst   2026-12-24  sign-off   \+27   0      \+14   0         0      19,273
 2026-12-24-release-1.3.rst          2026-12-24  sign-off   \+27   0      \+14   0         0      19,273
+2026-12-25-release-1.6-rtl.rst      2026-12-25  RTL
 ==================================  ==========  =========  =====  =====  =====  ========  =====  ==========
