@@ -50,4 +50,5 @@ Record                                        Date        Stage         WNS     
 2026-12-25-release-1.5-floorplan.rst          2026-12-25  routing       \+76          0             \+15          0             1,171         not measured
 2026-12-25-release-1.5-floorplan.rst          2026-12-25  routing       \+79          0             \+15          0             0             not measured
 2026-12-25-release-1.5.rst                    2026-12-25  sign-off      \+102         0             \+14          0             0             19,152
+2026-12-25-release-1.6-rtl.rst                2026-12-25  RTL           not measured  not measured  not measured  not measured  not measured  not measured
 ============================================  ==========  ============  ============  ============  ============  ============  ============  ============
