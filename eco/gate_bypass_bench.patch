@@ -14,7 +14,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Checks in every run
  -------------------
  
-@@ -116,6 +122,38 @@
+@@ -116,6 +122,36 @@
         While a status beat is held, the next ``JOB`` header is offered and ``s_axis_tready``
         must stay low.
         ``irq`` must be low again before the second job's status beat of the back-to-back step.
@@ -23,9 +23,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       always ready and input never idle.
 +     - Prints ``FIGURE plain_block_cycles`` and ``FIGURE lanes``. The window is that of
 +       ``block_cycles``, from the edge that takes the first ``STRIP`` header beat to the edge
-+       that takes the last result beat. A monitor bound to the model of ``u_pool_scale``
-+       counts reads of its scale words (128 to 175), and the run fails if the plain job makes
-+       any.
++       that takes the last result beat.
 +   * - ``+test=plain_limits``
 +     - Five plain jobs: the largest shape in one and in two strips, heights 1 and 2, channel
 +       counts that are not multiples of 16, every ReLU setting, ``cr`` 0 and above 32, and
@@ -56,34 +54,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 --- a/tb/peipus_se_tb.sv
 +++ b/tb/peipus_se_tb.sv
-@@ -1,6 +1,26 @@
- // Self-checking top-level testbench of peipus_se, driven by the cases in tests/cases
- `timescale 1ns/1ps
- 
-+// Reads of u_pool_scale's scale words (128 to 175), counted while a test forbids them. The monitor
-+// is bound to the memory's model, so that it sees the same pins in the RTL and in a netlist.
-+package scale_reads;
-+  bit watch;
-+  int count;
-+endpackage
-+
-+module scale_read_monitor (
-+  input logic       clk,
-+  input logic       ce_in,
-+  input logic       we_in,
-+  input logic [7:0] addr_in
-+);
-+  always @(posedge clk)
-+    if (scale_reads::watch && ce_in && !we_in && addr_in >= 8'd128 && addr_in < 8'd176)
-+      scale_reads::count++;
-+endmodule
-+
-+bind fakeram7_256x32 scale_read_monitor u_scale_read_monitor (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in));
-+
- module peipus_se_tb;
- 
-   localparam int DEPTH = 16384;
-@@ -133,6 +153,7 @@
+@@ -133,6 +133,7 @@
    int unsigned random_state;
  
    string test_name;
@@ -91,7 +62,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
    string case_name;
    string case_folder;
    int    seed;
-@@ -636,7 +657,7 @@
+@@ -636,7 +637,7 @@
  
    // Job A is cut by a minimum reset in mid pass-2 STRIP while results are coming out,
    // then job B is offered in the first cycle after the reset.
@@ -100,7 +71,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int a_stimulus_first;
      int a_expected_first;
      int b_stimulus_first;
-@@ -646,21 +667,21 @@
+@@ -646,21 +647,21 @@
      int received;
      bit trigger;
  
@@ -126,7 +97,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
  
      apply_reset();
      held_since = -1;
-@@ -705,7 +726,7 @@
+@@ -705,7 +706,7 @@
  
    // From an arbitrary state a minimum reset, job B, then B again cut by a reset while an
    // output beat waits on a low m_axis_tready, then B once more.
@@ -135,7 +106,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int stimulus_first [3];
      int expected_first [3];
      int warmup;
-@@ -714,14 +735,14 @@
+@@ -714,14 +715,14 @@
      int stalled_cycles;
  
      for (int copy = 0; copy < 3; copy++)
@@ -152,7 +123,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      for (int i = 0; i < warmup; i++) begin
        @(negedge core_clk);
        if (input_taken_raw)
-@@ -950,6 +971,93 @@
+@@ -950,6 +951,88 @@
      report_counts();
    endtask
  
@@ -182,14 +153,9 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +    $display("plain_block: first STRIP header beat %0d, last result beat %0d", mark_strip_index, mark_result_index);
 +    open_windows(stimulus_first, stimulus_count, expected_first, expected_count);
 +    add_budget(stimulus_count, expected_count, 1);
-+    scale_reads::count = 0;
-+    scale_reads::watch = 1'b1;
 +    apply_reset();
 +    wait_case_end();
 +    settle(64);
-+    scale_reads::watch = 1'b0;
-+    if (scale_reads::count != 0)
-+      fail($sformatf("plain_workload: %0d reads of scale words of u_pool_scale in a plain job", scale_reads::count));
 +    report_counts();
 +    $display("FIGURE plain_block_cycles %0d", result_cycle - strip_cycle + 1);
 +    $display("FIGURE lanes 16");
@@ -246,7 +212,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
    // Monitor and driver state as at time zero. A run that repeats a test calls this again,
    // so that each pass starts with the bench unjudged until its first reset, as a new run does.
    task automatic start_state();
-@@ -1038,22 +1146,41 @@
+@@ -1038,22 +1121,41 @@
          clear_random = 1'b1;
          run_case(case_name);
        end

@@ -16,6 +16,7 @@
 #   PREFIX_MUTANTS    hand-made mutants of its patches
 #   PREFIX_VARS       more variables for its makes (optional)
 #   PREFIX_SDC_NAME   the name of the constraints it reads, where it shares another part's (optional)
+#   PREFIX_MUTANT_ENV variables for its mutant runs, such as a monitor (optional)
 #   PREFIX_CI_FLOW    the flow targets that CI runs on it (optional; by default the flow through
 #                     placement, and empty for a part that starts from another's routed block)
 #   PREFIX_BASE_LEF   an abstract that its own must equal, with PREFIX_BASE_LEF_SHA256 (optional; by
@@ -80,7 +81,7 @@ $(1)-ci: $(1)-source
 # Mutants of the part's RTL patches, each built in its own copy of the part's sources
 $(1)-mutants: $$($(1)_SOURCE)/applied
 	@rm -rf $$($(1)_BUILD)/mutants && mkdir -p $$($(1)_BUILD)/mutants
-	@sh scripts/eco_mutants.sh $$($(1)_DESIGN) $$($(1)_BUILD)/mutants $$($(1)_MUTANTS)
+	@$$($(1)_MUTANT_ENV) sh scripts/eco_mutants.sh $$($(1)_DESIGN) $$($(1)_BUILD)/mutants $$($(1)_MUTANTS)
 
 # Floorplan check on the part's routed database, and the four-state reset check on its RTL
 $(1)-check-floorplan-final: $(1)-source

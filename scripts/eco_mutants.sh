@@ -1,6 +1,8 @@
 #!/bin/sh
 # Mutants of the release 1.2 change against the change's testbench and the scan-enable gate test
 # Usage: eco_mutants.sh DESIGN_JSON WORK_FOLDER MUTANT.patch...
+# MUTANT_MONITOR can name a monitor source that the testbench is built with for one more run of a
+# survivor, MUTANT_MONITOR_RUN, which kills it by printing MONITOR FAIL.
 
 design=$1
 work=$2
@@ -23,6 +25,30 @@ if ! python3 scripts/scan_gate_test.py "$design" "$work/unmutated" > "$work/unmu
     exit 1
 fi
 echo "unmutated: $(grep 'clock gates checked' "$work/unmutated.log")"
+
+# A monitor build of the bench: $1 the copy, $2 its files
+monitor_build() {
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module peipus_se_tb \
+        --Mdir "$1/obj_monitor" -o bench $2 "$MUTANT_MONITOR" > "$1/monitor_build.log" 2>&1
+}
+
+# The monitor must stay quiet on the unmutated sources before it may kill a mutant
+if [ -n "${MUTANT_MONITOR:-}" ]; then
+    mkdir -p "$work/unmutated"
+    if ! monitor_build "$work/unmutated" "$files"; then
+        echo "FAIL eco_mutants: the monitor build failed, see $work/unmutated/monitor_build.log"
+        exit 1
+    fi
+    timeout 120 "$work/unmutated/obj_monitor/bench" $MUTANT_MONITOR_RUN "+period_ns=$period" > "$work/unmutated/monitor.log" 2>&1
+    if grep -q 'MONITOR FAIL\|BENCH FAIL' "$work/unmutated/monitor.log" \
+            || [ "$(grep -v '^- ' "$work/unmutated/monitor.log" | tail -n 1)" != "BENCH PASS" ]; then
+        echo "FAIL eco_mutants: the monitor run does not pass on the unmutated sources, see $work/unmutated/monitor.log"
+        exit 1
+    fi
+    echo "unmutated: the monitor run passes ($MUTANT_MONITOR_RUN)"
+fi
 
 total=0
 killed=0
@@ -73,6 +99,18 @@ EOF
                killed=$((killed + 1)) ;;
             *) verdict="SURVIVED, and the scan-enable gate test could not run, see $copy/scan_gate.log" ;;
         esac
+    fi
+    # A survivor that changes no port can still break what the monitor watches
+    if [ "$verdict" = SURVIVED ] && [ -n "${MUTANT_MONITOR:-}" ]; then
+        if ! monitor_build "$copy" "$copied"; then
+            verdict="SURVIVED, and the monitor build failed, see $copy/monitor_build.log"
+        else
+            timeout 120 "$copy/obj_monitor/bench" $MUTANT_MONITOR_RUN "+period_ns=$period" > "$copy/monitor.log" 2>&1
+            if grep -q 'MONITOR FAIL' "$copy/monitor.log"; then
+                verdict="killed by the monitor run: $(grep -m 1 'MONITOR FAIL' "$copy/monitor.log")"
+                killed=$((killed + 1))
+            fi
+        fi
     fi
     echo "$name $verdict"
 done
