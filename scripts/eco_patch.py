@@ -2,7 +2,7 @@
 """Functional ECO patch: the logic that differs between a routed block and a new synthesis, as edits.
 
 Both netlists are simulated on the same random values of their registers, ports and memory
-outputs. Every register, memory input and output port whose next value differs is a change.
+outputs, drawn with a bias of their own in each segment of the patterns. Every register, memory input and output port whose next value differs is a change.
 The new registers are copied with their input logic. Where the new logic reads a new register,
 we walk forward from it to the first nets whose value, with the new registers at 0, is that of a
 net of the routed block: those are the changed nets. The gates between the new registers and the
@@ -17,7 +17,24 @@ import random
 import re
 import sys
 
-WIDTH = 4096
+WIDTH = 16384
+SEGMENT = 1024
+
+
+# Random bits in segments of their own bias, so that wide conditions of many ones or many zeros
+# come true in some patterns and two nets that differ only there are told apart
+def biased_bits():
+    value = 0
+    for segment in range(WIDTH // SEGMENT):
+        depth = random.choice((1, 1, 2, 2, 4, 8))
+        invert = random.random() < 0.5
+        bits = (1 << SEGMENT) - 1
+        for _ in range(depth):
+            bits &= random.getrandbits(SEGMENT)
+        if depth > 1 and invert:
+            bits ^= (1 << SEGMENT) - 1
+        value |= bits << (segment * SEGMENT)
+    return value
 
 
 # Liberty: pin directions and output functions, and which cells hold state
@@ -290,7 +307,7 @@ class Simulator:
         if key in self.fixed:
             return self.fixed[key]
         if key not in self.sources:
-            self.sources[key] = random.getrandbits(WIDTH)
+            self.sources[key] = biased_bits()
         return self.sources[key]
 
     def value(self, net):
