@@ -13,10 +13,12 @@ bypass_SETTINGS = $(compact_SETTINGS)
 bypass_DESIGN = bypass/design.json
 bypass_MUTANTS ?= $(wildcard eco/bypass_mutants/*.patch)
 bypass_CI_FLOW =
+bypass_SIGNOFF_MORE = bypass-mutants
 # A scale read in a plain job changes no port, so the survivors run once more with a monitor of
-# u_pool_scale's reads, in the plain workload alone
+# u_pool_scale's reads, in the plain workload alone. Five mutants run side by side, to keep CI short.
 bypass_MUTANT_ENV = MUTANT_MONITOR=tests/bypass_scale_reads.sv \
-    MUTANT_MONITOR_RUN="+test=plain_block +cases=build/$(DESIGN_TOP)_bypass/source/tests/cases"
+    MUTANT_MONITOR_RUN="+test=plain_block +cases=build/$(DESIGN_TOP)_bypass/source/tests/cases" \
+    MUTANT_JOBS=5 MUTANT_BUILD_JOBS=2
 bypass_VARS = PICTURE_VT= PICTURE_GATES=1 PICTURE_SLICES=build/$(DESIGN_TOP)_bypass/results/slices.tsv \
     PICTURE_NEW=build/$(DESIGN_TOP)_bypass/results/change.tsv CHECK_CHANGE=build/$(DESIGN_TOP)_bypass/results/change.tsv
 

@@ -17,6 +17,7 @@
 #   PREFIX_VARS       more variables for its makes (optional)
 #   PREFIX_SDC_NAME   the name of the constraints it reads, where it shares another part's (optional)
 #   PREFIX_MUTANT_ENV variables for its mutant runs, such as a monitor (optional)
+#   PREFIX_SIGNOFF_MORE  more targets that its sign-off runs after the own checks (optional)
 #   PREFIX_CI_FLOW    the flow targets that CI runs on it (optional; by default the flow through
 #                     placement, and empty for a part that starts from another's routed block)
 #   PREFIX_BASE_LEF   an abstract that its own must equal, with PREFIX_BASE_LEF_SHA256 (optional; by
@@ -69,7 +70,7 @@ $(1): $(1)-source
 $(1)-signoff: $(1)
 	status=0; \
 	signoff run $$($(1)_SIGNOFF_CONFIG) $$(SIGNOFF_FLAGS) || status=1; \
-	$$(MAKE) --no-print-directory $(1)-checks $(1)-check-floorplan-final || status=1; \
+	$$(MAKE) --no-print-directory $(1)-checks $(1)-check-floorplan-final $$($(1)_SIGNOFF_MORE) || status=1; \
 	exit $$$$status
 
 # The part's checks in CI: its sources, the flow through placement, equivalence, the early
