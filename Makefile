@@ -12,6 +12,7 @@ include tools/tools.mk
 -include flow/bypass.mk
 -include flow/drc.mk
 -include flow/gate_bypass_tests.mk
+-include flow/memory_busy.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
