@@ -1196,23 +1196,36 @@ workload run.
 Gating each pin with its port's own enable leaves 3.0 mW times the busy share, and the gates
 save 31.5 mW.
 
-===========================  ==========  ============  =========  ========
-Memory                       Pins        Busy          Before mW  After mW
-===========================  ==========  ============  =========  ========
-``u_weights_expansion``      clk         93.3%         3.27       3.06
-``u_weights_depthwise``      clk         90.9%         3.38       3.21
-``u_weights_projection``     clk         46.8%         3.15       1.54
-``u_weights_reduce``         clk         0.5%          3.14       0.14
-``u_weights_gate_expand``    clk         0.5%          3.14       0.14
-``u_line_buffer_0``          rclk, wclk  17.2%, 3.1%   6.16       0.75
-``u_line_buffer_1``          rclk, wclk  17.2%, 3.1%   6.16       0.75
-``u_line_buffer_2``          rclk, wclk  16.1%, 2.9%   6.19       0.72
-``u_line_buffer_3``          rclk, wclk  16.1%, 2.9%   6.16       0.71
-``u_pool_scale``             clk         41.2%         3.22       1.40
-All memories                                           43.97      12.43
-===========================  ==========  ============  =========  ========
+===========================  ==========  ============  ============  =========  ========
+Memory                       Pins        Busy          Plain job     Before mW  After mW
+===========================  ==========  ============  ============  =========  ========
+``u_weights_expansion``      clk         93.3%         90.3%         3.27       3.06
+``u_weights_depthwise``      clk         90.9%         91.1%         3.38       3.21
+``u_weights_projection``     clk         46.8%         90.3%         3.15       1.54
+``u_weights_reduce``         clk         0.5%          0%            3.14       0.14
+``u_weights_gate_expand``    clk         0.5%          0%            3.14       0.14
+``u_line_buffer_0``          rclk, wclk  17.2%, 3.1%   17.2%, 3.2%   6.16       0.75
+``u_line_buffer_1``          rclk, wclk  17.2%, 3.1%   17.2%, 3.2%   6.16       0.75
+``u_line_buffer_2``          rclk, wclk  16.1%, 2.9%   16.1%, 2.9%   6.19       0.72
+``u_line_buffer_3``          rclk, wclk  16.1%, 2.9%   16.1%, 2.9%   6.16       0.71
+``u_pool_scale``             clk         41.2%         0.2%          3.22       1.40
+All memories                                                         43.97      12.43
+===========================  ==========  ============  ============  =========  ========
 
 Before is release 1.2 (run "release 1.2 power"), after is release 1.4 (run "release").
+
+The plain-job column is release 1.6's RTL in the plain workload (``+test=plain_block``, a 14x14
+block with 16, 64 and 16 channels in one strip, run as a plain job).
+``make bypass-memory-busy`` builds the part's testbench in Verilator with a monitor bound to the
+three macro models, and counts for every port the cycles in which its enable is 1 over the whole
+run (13,966 cycles, reset and the testbench's closing cycles included).
+On the SE workload the same count gives the Busy column's figures on all fourteen pins to the
+tenth of a percent, so the two columns compare directly.
+Over the window of ``FIGURE plain_block_cycles`` (13,601 cycles) the shares are up to 2.0 points
+higher, because the ``JOB`` and ``LOAD`` packets, reset and closing cycles fall outside it.
+In a plain job the two gate memories are never accessed, so their gates stay closed.
+``u_pool_scale`` is read only by the records' reload (16 reads of words 176 to 191), after the
+``LOAD`` that writes those words.
 
 The SRAM part of this saving rests on the macros' typical-only views, which charge a deselected
 edge as much as a read.
