@@ -11,7 +11,7 @@ DRC_DRAW_CORES ?= 2
 DRC_DRAWS ?= build/drc_draws/$(notdir $(basename $(DRC_CONFIG)))
 PYTHON_EXE ?= python3
 
-.PHONY: drc-draws drc-coverage $(addprefix drc-draw-,$(DRC_SEEDS))
+.PHONY: drc-draws drc-coverage drc-new-cells $(addprefix drc-draw-,$(DRC_SEEDS))
 
 drc-draws: $(addprefix drc-draw-,$(DRC_SEEDS))
 
@@ -23,3 +23,10 @@ $(addprefix drc-draw-,$(DRC_SEEDS)): drc-draw-%:
 drc-coverage:
 	PYTHON_EXE=$(PYTHON_EXE) sh scripts/drc_coverage.sh $(DRC_DEF) $(DRC_DRAWS)/coverage \
 	    $(sort $(wildcard $(DRC_DRAWS)/seed_*/drc))
+
+# For a functional change: whether the windows that hold its new cells were read (DRC_CHANGE names
+# its change table), from the list that drc-coverage wrote
+DRC_CHANGE ?=
+drc-new-cells:
+	@test -n "$(DRC_CHANGE)" || { echo "FAIL drc-new-cells: give DRC_CHANGE, a change table"; exit 1; }
+	python3 scripts/drc_new_cells.py $(DRC_DEF) $(DRC_CHANGE) $(DRC_DRAWS)/coverage/windows.txt
