@@ -526,8 +526,21 @@ dict for {name count} $scan_flops {
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-result chains [expr {![llength $chain_faults] && $unchained == 0 && $doubled == 0 && $longest - $shortest <= 1 && $shortest > 0}] \
-    "[llength $lengths] chains of $shortest to $longest flops, $unchained scan flops outside every chain, $doubled in two [join $chain_faults {, }]"
+
+# The stitcher balances the chains to one flop. A functional change's new scan flops join the
+# chain of their nearest flop, so each may add one more to the spread (its change table counts them).
+set added_flops 0
+if {[file exists $results_dir/change.tsv]} {
+    set table [open $results_dir/change.tsv]
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] kind name cell
+        if {$kind eq "added" && [string match SDF* $cell]} { incr added_flops }
+    }
+    close $table
+}
+set spread_limit [expr {1 + $added_flops}]
+result chains [expr {![llength $chain_faults] && $unchained == 0 && $doubled == 0 && $longest - $shortest <= $spread_limit && $shortest > 0}] \
+    "[llength $lengths] chains of $shortest to $longest flops (spread at most $spread_limit, $added_flops added by a change), $unchained scan flops outside every chain, $doubled in two [join $chain_faults {, }]"
 
 # Scan enable reaches the SE pin of every scan flop, through repeaters and uninverted
 set enables [reached [[$block findBTerm scan_en] getNet] SDFH* SE]
