@@ -10,7 +10,9 @@ The block is one flat ASAP7 macro with ten SRAMs, clocked by ``core_clk`` at 893
 (1.12 GHz).
 A second grade of the same block runs at 800 ps in the same site (section Speed grade at 1.25 GHz
 (release 1.3)), and a third build at 893 ps gates the memories' clocks for power (section Power
-recovery at 1.12 GHz (release 1.4)).
+recovery at 1.12 GHz (release 1.4)). Release 1.5 lays that build out in a smaller site (section
+Area recovery at 1.12 GHz (release 1.5)), and release 1.6 adds plain blocks to it by a functional
+ECO (section Plain blocks as a functional ECO (release 1.6)).
 Everything that can be seen at the ports is fixed in the Peipus-SE interface.
 This plan describes how the block is built behind those ports.
 
@@ -1581,6 +1583,148 @@ with the placement (sequencer 3.98 against 5.36 in release 1.4, stream input 8.4
 pooling and gate 1.46 against 2.27, stream output 10.52 against 10.29), so it is not held equal unit
 by unit.
 
+Plain blocks as a functional ECO (release 1.6)
+----------------------------------------------
+
+Release 1.6 lets a job be a plain block, one pass of expansion, depthwise and projection with
+every scale at 256, so that the NPU can run the inverted-residual blocks without
+squeeze-excitation here too. A ``JOB`` with ``gate_bypass`` (descriptor bit 71) at 1 takes strips
+with the pass bit at 1 only, and the projection operand is then exactly the depthwise output,
+since (d x 256 + 128) >> 8 = d. With the bit at 0 every job runs as in release 1.5, cycle for
+cycle at the ports.
+The change is ``eco/gate_bypass.patch`` on release 1.5's sources, with its model, case
+generator and testbench changes as patches beside it. Its layout is release 1.5's routed
+database with the change made by a functional ECO, so release 1.5's closure, site and abstract
+carry over: ``make bypass`` builds it in ``build/peipus_se_bypass``, ``make bypass-signoff``
+signs it off with ``signoff/peipus_se_bypass.toml`` and runs the own checks and the mutants of
+the change, and ``make bypass-handoff`` collects its hand-off set.
+
+====================  ==========================================================================
+Run                   What it is
+====================  ==========================================================================
+RTL                   Run record "Release 1.6: RTL of plain blocks"
+first ECO run         Run record "Release 1.6: the functional ECO on release 1.5's routed block"
+release               Release record of release 1.6: ``make bypass-signoff``, the hand-off and
+                      its check, and the release run on a clean clone
+====================  ==========================================================================
+
+Cycles of a plain block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A plain job runs pass 2 alone, with no gate between the passes, so the plain workload (14x14,
+16 input, 64 expanded and 16 output channels, one strip) takes one pass of the workload's
+budget (section Throughput):
+
+==========================================================  ==============
+Part                                                        Cycles
+==========================================================  ==============
+196 pixels x 64                                             12,544
+Tail after the last input, 15 pixel slots x 64              960
+Pipeline fill and status beat                               about 100
+Total                                                       about 13,600
+==========================================================  ==============
+
+The records' reload (16 words of ``u_pool_scale``) runs while the first strip fills the line
+buffers, so it adds no stall. The plain workload measures 13,601 cycles (``FIGURE
+plain_block_cycles``, same window as ``block_cycles``) against the goal of 14,000 at 16 lanes,
+and the SE workload still 26,421 (release).
+
+Changed nets
+~~~~~~~~~~~~
+
+The change touches ``stream_in`` (the new register ``gate_bypass``, the ``cr`` check and the
+expected pass), the sequencer's reload request and ``pool_gate`` (the scale reads and the
+scale). The sequencer's issue decision gets no term, because ``merge_point`` and the gate hold
+already need a pass-1 strip, which a plain job never runs. In the routed block the change is
+nine nets, found by comparing release 1.5's routed DEF with the synthesis of the patched RTL
+(``scripts/eco_patch.py``, first ECO run):
+
+============  =================================  ===============================================
+Net           Feeds                              Change
+============  =================================  ===============================================
+``_046602_``  ``u_stream_in`` job start, errors  ``cr`` check off in a plain job
+``_047490_``  ``u_stream_in.pass_q``             Expected pass starts at 1
+``_047240_``  ``u_pool_gate.gate_state_q``       Reload request without ``gate_done``
+``_047501_``  ``u_pool_gate.gate_full_q``        Reload request without ``gate_done``
+``_041360_``  ``pool_address``, ``pool_enable``  Scale reads off
+``_043720_``  ``scaled_q``                       Scale field select held off
+``_043722_``  ``scaled_q``                       Scale field select held off
+``_043725_``  ``scaled_q``                       Scale field select held off
+``_043825_``  ``scaled_q``                       Scale bit 8 forced low while the register is 1
+============  =================================  ===============================================
+
+The new cells are the gates between the new register and these nets, not their cones, and the
+gates that the change leaves without a load are swept:
+
+=====================================  ==========  ========
+Figure                                 Value       Run
+=====================================  ==========  ========
+Cells added by the change              56          release
+Cells added by the repair round        4           release
+Cells swept                            23          release
+Cells resized in place                 9           release
+Cells moved                            0           release
+Nets routed again                      183         release
+=====================================  ==========  ========
+
+The new register is a scan flop (``SDFHx1``) on ``clknet_leaf_25_clock_north_west_clk``, the
+nearest of the 248 leaf nets with no clock gate on the path from ``core_clk``, because the gates
+near the descriptor logic never open while a ``JOB`` descriptor comes in. It joins scan chain 2
+in front of its nearest stitched flop, so the chains hold 13,516 flops and chain 2 gets one more
+inversion from there on, which the chain table records. The spare cells stay free.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the first timing of the routed change the forced-scale path, from ``gate_bypass`` through
+the forced bit into ``u_pool_gate.scaled_q[15]``, had -72.0 ps at SS, and the new register's
+``D`` -7.9 ps of hold (first ECO run). The register stands in ``stream_in`` and drives
+``pool_gate`` across the core through x1 gates. The stage's repair round, with sizes that keep
+their footprint and hold padding only at the ends that miss, took them to +29.3 ps and +14.4 ps
+on the layout's timer with 9 sizes and 4 buffers. The flow's own repair stage would have padded
+1,496 more ends that already met hold.
+
+On the sign-off's parasitics (release) the forced-scale path is still the worst setup path of
+the block, +37.4 ps at SS into ``u_pool_gate.scaled_q[14]`` against the aim of +15 ps. Release
+1.5's worst path, inside a depthwise lane (+101.7 ps), is unchanged. Setup is +217.6 ps at TT and
++277.5 ps at FF, and hold is +37.3 ps at SS and +14.1 ps at FF in both modes (release 1.5: +40.1
+and +14.3 ps).
+
+The tree is release 1.5's with one sink more. Insertion is 344.7, 254.1 and 205.0 ps at SS, TT
+and FF (release 1.5: 344.6, 254.1 and 204.9), no sink has two gates in front of it, and the new
+register has none (``make bypass-check-insertion`` with the change record). The port registers,
+the new one among them, lie within 9.3, 5.4 and 5.7 ps of the mean arrival (sign-off ``clocks``).
+SLVT is 1.1% of 70,916 cells, with the clock tree (1,034 cells) and the scan-enable tree (947)
+all LVT, and the lane spread 14.2 ps in the expansion array and 15.5 ps in the projection array.
+
+Power at TT over the SE workload is 63.73 mW (release), as release 1.5's within 0.01 mW:
+
+===========================  ===========  ===========
+Group, mW                    Release 1.5  Release 1.6
+===========================  ===========  ===========
+SRAM macros, views           12.34        12.34
+Added per macro, limits      21.80        21.80
+Registers                    14.83        14.83
+Clock buffers                6.31         6.31
+Clock gates                  0.07         0.07
+Combinational logic          8.26         8.27
+Spare cells                  0.10         0.10
+Total                        63.72        63.73
+===========================  ===========  ===========
+
+The sign-off's power check reads the activity of the workload run only, so the plain
+workload's power was not computed. Its memory ports are busy as the SE workload's pass 2, with
+the gate memories idle (section Where the power goes). The static drop is 0.95% (6.66 mV) on VDD
+and 0.92% on VSS at ``clock_east``, as release 1.5's.
+
+Insertion delay analysis for a rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps release 1.5's tree, so its insertion and its 5.4 ps of margin carry over, with
+the new register on an existing leaf. What sets the latest gated branch, and what a rebuild of
+the part would change to gain at least 15 ps, is in section Insertion delay of the compact part.
+Release 1.6 makes no tree change, and the item stays open.
+
 Clocking
 --------
 
@@ -1764,6 +1908,9 @@ Lane balance            Accumulate-path worst setup slack within 25 ps  Slice ch
 Throughput              Workload within 27,000 cycles at 16 lanes       Sign-off goal
                                                                         ``block_cycles_at_16_lanes``, from the
                                                                         workload run
+Plain block             Plain workload within 14,000 cycles at 16       Sign-off goal
+                        lanes (release 1.6)                             ``plain_block_cycles_at_16_lanes``,
+                                                                        from the plain workload
 Function                Results bit-exact against the reference model   Sign-off (bench, gatesim, coverage,
                                                                         mutants)
 Equivalence             Final netlist equal to the RTL                  Sign-off (equiv, rtl), and the
