@@ -836,6 +836,74 @@ Each input pin drives one buffer at the pin, and the read-back found every view 
 within 3 ps of the block at every port and corner, none kinder, with the largest harsher
 difference 0.82 ps at SS, 0.59 ps at TT and 0.48 ps at FF.
 
+Release 1.6: plain blocks
+-------------------------
+
+Release 1.6 is release 1.5 with one more ``JOB`` field, ``gate_bypass`` in descriptor bit 71,
+which runs a job as a plain block (one pass, no squeeze-excitation). Its layout is release
+1.5's with the change made as an ECO, so it drops into release 1.5's site: the die, pins,
+straps, ports and abstract LEF are release 1.5's (the hand-off check compares the abstract's
+SHA-256, c07f3446...). With the bit at 0 every job behaves as in release 1.5, cycle for cycle at
+the ports. Before release 1.6 the bit is ignored, and a driver that writes it as 0 needs no
+change.
+
+=================  ======================  ===============================  =====================================
+``core_clk``       Set                     Built by                         Folder
+=================  ======================  ===============================  =====================================
+893 ps (1.12 GHz)  Release 1.6, bypass     ``make bypass-signoff``, then    ``build/peipus_se_bypass/handoff``
+                                           ``make bypass-handoff``
+=================  ======================  ===============================  =====================================
+
+Take this set for release 1.5's site where plain blocks are wanted. Its files are those of
+release 1.5's set (section Views), written from release 1.6's routed block, and every view of
+one instance must come from one set. Its scan chains have one flop more than release 1.5's
+(13,516 in 8 chains, chain 2 with 1,691), so shift patterns must come from its own chain table.
+Its spare map is release 1.5's: 666 spare cells in 37 groups, all free.
+
+A plain job is one ``JOB`` packet with ``gate_bypass`` at 1, any ``LOAD`` packets, and then
+strips 0 to ``strips`` - 1 with the ``STRIP`` pass bit at 1, in the order of a pass-2 stream.
+``cr``, ``pool_shift`` and ``pool_multiplier`` are ignored, and a strip with the pass bit at 0 is
+an order error. Each strip returns its output packet, and the job ends with the status beat,
+``done`` and, with ``irq_on_done``, ``irq``, as any job does. The Peipus-SE interface gives the
+outcomes of mode changes, resets and aborts.
+A plain 14x14 block with 16, 64 and 16 channels in one strip takes 13,601 cycles from the first
+``STRIP`` header beat to the last output beat, against 26,421 for the same block with
+squeeze-excitation.
+
+Clock and timing of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ===================  ==============  ====================  ========
+Corner  Latest clock pin     Register mean   Port registers,       Run
+                                             farthest from mean
+======  ===================  ==============  ====================  ========
+SS      344.7 ps             327.4 ps        9.3 ps                release
+TT      254.1 ps             247.2 ps        5.4 ps                release
+FF      205.0 ps             200.7 ps        5.7 ps                release
+======  ===================  ==============  ====================  ========
+
+===================  ============================================  ========
+Check                Slack                                         Run
+===================  ============================================  ========
+Setup, SS            +37.4 ps, ``gate_bypass`` to ``scaled_q``     release
+Setup, TT and FF     +217.6 ps and +277.5 ps                       release
+Hold, SS             +37.3 ps                                      release
+Hold, FF             +14.1 ps in both modes                        release
+Worst input, SS      +107.6 ps setup at ``s_axis_tvalid``           release
+===================  ============================================  ========
+
+Every port's slack comes from the block reference of the Liberty read-back,
+``make bypass-handoff-check``. The worst input at FF is now ``s_axis_tdata[71]``, the new field's
+bit, with +15.3 ps of hold after the change's repair round, and ``s_axis_tvalid`` has +107.6 ps of
+setup at SS and +21.9 ps of hold at FF. The read-back found every view of both modes within 3 ps
+of the block at every port and corner, none kinder, with the largest harsher difference 0.81 ps
+at SS, 0.59 ps at TT and 0.48 ps at FF. The abstract LEF equals release 1.5's line for line.
+
+Power at TT over the SE workload is 63.7 mW, as release 1.5's, and the static drop 0.95% on VDD
+and 0.92% on VSS (release). The plain workload's power was not computed, because the sign-off's
+power check reads the SE workload's activity only.
+
+
 SRAM models
 -----------
 

@@ -8,8 +8,9 @@ compares release 1.5's DEF with the new synthesis (``scripts/eco_patch.py``), ad
 register and the gates between it and the nets that it changes, sweeps the gates left without a
 load, legalizes the new cells with every old cell locked and routes the touched nets again. A
 second round repairs what misses the layout's margins, with sizes that keep their footprint and
-hold padding only at the ends that miss. Both runs below were at 8 and 6 threads on the
-development machine, from commits ee42868 and 8c34810.
+hold padding only at the ends that miss. The first run below was at 8 threads from commit
+ee42868, the corrected one at 6 threads from commit be02386, whose sign-off ran on 8c34810 (a
+configuration change only) on the development machine.
 
 Changed nets
 ------------
