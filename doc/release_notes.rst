@@ -1,13 +1,13 @@
 Peipus-SE release notes
 =======================
 
-Peipus-SE (``peipus_se``) is one flat ASAP7 macro with ten SRAMs, and every release drops
-into the same site of the NPU core.
+Peipus-SE (``peipus_se``) is one flat ASAP7 macro with ten SRAMs. Releases 1.0 to 1.4 drop
+into one site of the NPU core, and releases 1.5 and 1.6 into a smaller one.
 All releases are built from the RTL frozen at commit 83e3fc4.
 A later RTL change needs a reason from a report, a review or a failing test, and comes as a
 patch that make applies to a copy of the frozen sources:
 ``eco/`` for release 1.2, ``grade/speed/`` for the 1.25 GHz grade (release 1.3) and
-``lp/power/`` for release 1.4.
+``lp/power/`` for release 1.4 and ``eco/gate_bypass.patch`` for release 1.6.
 The released figures stand side by side in Peipus-SE, section Targets and results.
 
 The sign-off keeps its open items in ``signoff/pending``.
@@ -496,3 +496,100 @@ Open in release 1.5
   estimates, and dynamic IR drop and flat timing at the NPU top were not run.
 * The scan-enable gate test's bench declares the block's ports in the same 21 lines as the scan
   flush bench, which the repeated-code check reports; each bench is kept self-contained.
+
+Release 1.6: plain blocks
+-------------------------
+
+Release 1.6 is commit 0df6db2, release 1.5 with the ``JOB`` field ``gate_bypass`` (descriptor
+bit 71), which runs a job as a plain block: one pass of expansion, depthwise and projection with
+every scale at 256 (Peipus-SE plan, section Plain blocks as a functional ECO (release 1.6)).
+The RTL change is ``eco/gate_bypass.patch`` on release 1.5's sources, with the model, the case
+generator and the testbench changed by patches beside it, and new cases in ``tests/cases``.
+Its layout is a functional ECO on release 1.5's routed database (``make bypass``), so release
+1.5's site and abstract carry over. The part has its own configuration,
+``signoff/peipus_se_bypass.toml``, which includes the locked limits (release 1.5's, and at most
+14,000 cycles for the plain block at 16 lanes) and freezes release 1.5's placement, pins, pin
+order, outline, ports and clock tree and the supply layers above the signal layers.
+
+Sign-off
+~~~~~~~~
+
+Three clean clones of 0df6db2 built only their own parts (release record *Release 1.6*). The
+one for release 1.6 (6 threads) ran ``make bypass-signoff NUM_CORES=6 SIGNOFF_FLAGS="--record -j
+6"``, which builds release 1.5 to its routed block, makes the change and signs the part off,
+``make bypass-handoff``, ``make bypass-handoff-check`` and the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se_bypass: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_bypass: 31 passed; not applicable: antenna, rebuilt, levels   (faults 20/20, record 21/21)
+
+The own checks, the mutants of the change, the hand-off and its check exited 0, and the release run caught 20 of 20 faults.
+Release 1.5's routed DEF there is 14bd184e460849c3 and release 1.6's d6568123010be4ae (SHA-256).
+The other clones signed off release 1.2 again (both configurations PASS, routed DEFs
+acb15666b32d and 36a024362359 as released) and rebuilt the grade and release 1.4 to their
+routed DEFs (89114dad3df1 and d8dbcf2615ef, as released), whose configurations and DEFs are
+unchanged, so their sign-offs were not repeated.
+
+Closed in release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+* A ``JOB`` with ``gate_bypass`` at 1 runs a plain block. With the bit at 0 the locked
+  testbench passes unchanged on the patched RTL (workload 26,421 cycles), and the port traces of
+  every locked run equal release 1.5's in every cycle (``scripts/port_trace_compare.py``, which
+  fails on a patched copy that starts SE jobs at pass 2). No locked case sets bit 71
+  (``make descriptor-bit-check``, and its fault), and the patched generator writes every case
+  file again byte for byte (``make plain-cases-check``).
+* The plain workload takes 13,601 cycles against the goal of 14,000 at 16 lanes. The testbench
+  patch adds plain jobs at the limits and the mode changes, resets and aborts of the
+  specification's outcome tables, run after the interrupt test in one run, so the design
+  description keeps its twelve runs. Coverage of the patched RTL is 98.8% of lines and 98.9% of
+  branches, and gate-level simulation of the final netlist passes all 12 runs from four starts.
+* The change is an all-layer ECO on release 1.5's routed database: 60 cells added (the scan flop,
+  55 gates and 4 hold buffers), 23 removed, 9 resized in place, none moved, 190 nets rerouted
+  (sign-off ``frozen``, which keeps release 1.5's placement, pins, pin order, outline, ports,
+  clock tree and the layers V7 to V9). The equivalence checker and the sign-off's ``equiv`` and
+  ``rtl`` checks prove the final netlist equal to the patched RTL.
+* The new register is a scan flop on an ungated leaf of the tree and a port register of
+  ``s_axis_tdata[71]``, whose hold is +15.3 ps at FF. Every port register lies within 9.3 ps of
+  the mean at SS, and the register joins scan chain 2 (13,516 flops, flush passes). The insertion check shows no added
+  register behind a clock gate, with a fault that hangs it on a gated leaf.
+* Setup at SS is +37.4 ps (aim +15) on the forced-scale path, which had -72.0 ps at the ECO's
+  first timing; hold is +37.3 ps at SS and +14.1 ps at FF in both modes.
+* Insertion 344.7, 254.1 and 205.0 ps at SS, TT and FF, SLVT 1.1% of 70,916 cells with both trees
+  LVT, lane spread 14.2 and 15.5 ps, scale path 7 cycles, static drop 0.95%, power 63.7 mW at TT
+  (release 1.5: 63.7 mW).
+* ``make bypass-mutants`` kills all 10 hand-made mutants of the change. The one that only reads
+  the scale words in a plain job changes no port, and a monitor bound to ``u_pool_scale``'s model
+  in the plain workload kills it (the sign-off's design check keeps the testbench from reaching
+  inside the design, so the monitor is a run of the mutant script).
+* The abstract LEF equals release 1.5's (SHA-256 c07f3446...), and the Liberty views lie within
+  3 ps of the block, none kinder, harsher by at most 0.81 ps at SS, 0.59 ps at TT and 0.48 ps at
+  FF.
+* The spare cells stay free and the spare map is release 1.5's.
+* ``runs/README.rst`` indexes every run record since release 1.3.
+
+Open in release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+* Release 1.5's insertion, 344.7 ps at SS, carries over with its 5.3 ps under the cap, and
+  release 1.6 makes no tree change (plan, section Insertion delay of the compact part).
+* The plain workload's power was not computed, because the sign-off's power check reads the SE
+  workload's activity only.
+* The forced-scale path into ``scaled_q`` is the block's worst setup path (+37.4 ps at SS). It
+  is timed as a single-cycle path, although ``gate_bypass`` changes only at a ``JOB``.
+* The ECO's patch finder compares the netlists on random states; its choices are proved by the
+  equivalence check only afterwards, which caught one wrong choice in the first run (run record
+  of the ECO).
+* Seven DRC draws of release 1.6's GDS (the sign-off's own and seeds 1 to 6) found no violation
+  in a judged rule and read 184 of the die's 300 windows. The 21 windows that hold the change's
+  60 cells were all read. The 116 unread windows are mapped in the release record, on 117 grid
+  positions, one of which also holds a read window.
+* The SRAM views are typical only, so the memories' power and the paths through them are
+  estimates, and dynamic IR drop and flat timing at the NPU top were not run.
+* The release 1.4 power patch's two mutant survivors stay on ``signoff/pending``.
+* CI with release 1.6's sixth branch took 21.8 minutes beside one release sign-off and 27.0
+  beside two, over the 20 minutes that it is kept to.
+* The logic ECO stage repeats about 30 lines of the repair and metal ECO stages (legalizing with
+  old cells locked, the router's DRT-1231 retry), which the repeated-code check reports; those
+  stages were left as they are, so that releases 1.2 to 1.5 keep their routed DEFs.

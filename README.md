@@ -9,6 +9,8 @@ The block is one flat ASAP7 macro with ten SRAMs. Releases 1.2 to 1.4 drop into 
 release 1.2 with `core_clk` at 893 ps (1.12 GHz), release 1.3 at 800 ps (1.25 GHz),
 and release 1.4 at 893 ps with the SRAMs' clocks gated in their idle cycles.
 Release 1.5 is release 1.4 in a smaller site of its own, a 146.178 x 191.430 um die (12.5% less area).
+Release 1.6 adds plain blocks to release 1.5: a `JOB` with `gate_bypass` (descriptor bit 71) runs one pass
+without squeeze-excitation, made as a functional ECO on release 1.5's routed block, in the same site.
 The RTL is frozen at commit 83e3fc4, and each release's change is a patch on a copy of it.
 
 <img src="doc/peipus_se_layout.png" width="420" alt="Floorplan of the routed peipus_se: SRAM macros, cells coloured by unit, slice columns, spare cells">
@@ -16,41 +18,42 @@ The RTL is frozen at commit 83e3fc4, and each release's change is a patch on a c
 The picture (`make picture`, from the ECO's routed DEF of commit 3e94420) shows release 1.2 with the west edge on the left:
 the ten SRAM macros, the cells coloured by unit, the slice columns of the two MAC arrays, the spare-cell groups
 and, in magenta, the 15 spare cells that the release 1.2 change connected.
-`make grade-picture`, `make lp-picture` and `make compact-picture` draw [release 1.3](doc/peipus_se_1250mhz_layout.png),
-[release 1.4](doc/peipus_se_lp_layout.png) and [release 1.5](doc/peipus_se_compact_layout.png).
+`make grade-picture`, `make lp-picture`, `make compact-picture` and `make bypass-picture` draw [release 1.3](doc/peipus_se_1250mhz_layout.png),
+[release 1.4](doc/peipus_se_lp_layout.png), [release 1.5](doc/peipus_se_compact_layout.png) and
+[release 1.6](doc/peipus_se_bypass_layout.png), the last with the 60 cells that its change added in magenta.
 
 ## Targets and results
 
 Each column comes from that release's own run in a clean clone of its commit (commands and records in the [release notes](doc/release_notes.rst)).
 The SRAMs have typical views only, so figures on their paths are estimates. Slack is in ps.
 
-| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Release 1.5, 893 ps, compact | Measured by |
-|---|---|---|---|---|---|---|
-| Setup at SS, mode `func` | 893 / 800 ps period | +50.3 | +27.1 (aim +15) | +89.2 | +101.7 (aim +15) | sign-off `slack` |
-| Hold at SS and FF, both modes, ports included | +8 ps | +31.7 SS, +13.2 FF, input ports +15.5 FF | +29.8 SS, +14.4 FF | +35.8 SS, +14.4 FF | +40.1 SS, +14.3 FF, input ports +19.1 FF | sign-off `slack` |
-| `s_axis_tvalid` setup SS / hold FF | none | +51.0 (plan) / not quoted | +27.1 (sign-off) / +33.2 (layout) | +106.8 / +23.0 (hand-off check) | +105.3 / +21.9 (hand-off check) | sign-off `slack` |
-| Scan shift, mode `scan_shift` | 10 ns | +6.52 ns | +6.59 ns | +6.57 ns | +6.57 ns | sign-off `slack` |
-| Port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 FF | 9.1 ps SS, 5.7 FF | sign-off `clocks` |
-| Insertion delay, SS / TT / FF | 350 ps | 323.4 / 245.9 / 201.3 ps | 323.5 / 240.7 / 197.1 ps | 334.0 / 254.5 / 208.0 ps | 344.6 / 254.1 / 204.9 ps | `make check-insertion` |
-| SLVT share of cells | 32%, clock tree LVT | 0.3% | 2.8%, tree all LVT (892) | 0.9%, tree all LVT (1,051), scan-enable tree LVT (932) | 1.1%, tree all LVT (1,034), scan-enable tree LVT (947) | `make check-vt-mix` |
-| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV) | 1.09% (7.7 mV) | 0.95% (6.7 mV) | sign-off `ir` |
-| Power at the workload, TT | 72 mW (1.4, 1.5) | 97.0 mW | 107.8 mW | 63.9 mW | 63.7 mW | sign-off `power` |
-| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | 26,421 | sign-off `bench`, goal `block_cycles_at_16_lanes` |
-| Scale SRAM address to projection operand | 8 cycles | 7 | 7 | 7 | 7 | `make check-scale-latency` |
-| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
-| Accumulate slack spread, expansion / projection | 25 ps | 21.4 / 12.7 ps | 13.9 / 16.9 ps | 17.4 / 19.4 ps | 14.1 / 15.5 ps | `make check-slices` |
-| Starting utilization | 54% (1.2), reported | 54.2% | 54.6% | 54.2% | 62.2%, its own target; 67.6% placed | `make check-floorplan` |
-| Outline | 1.2's die exactly (1.3, 1.4), at most 28,000 um2 and height/width 1.28 to 1.32 (1.5) | 157.356 x 203.310 um die | the same, LEF equal to 1.2's | the same, LEF equal to 1.2's | 146.178 x 191.430 um die, 27,983 um2, 1.310 | sign-off goals, hand-off check |
-| Cells, synthesized / placed | 98,000 | 52,700 / 70,300 | 54,266 / 72,052 | 52,774 / 70,848 | 52,774 / 70,879 | sign-off `size`, `placement` |
-| Routing layers | signals M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off `routing` |
-| DRC, LVS | clean | 0 in 258 of 336 windows, LVS clean | 0 in 226 of 336, LVS clean | 0 in 222 of 336, LVS clean | 0 in 150 of 300 windows, LVS clean | sign-off `drc`, `lvs` |
-| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | 13,515 flops, flush passes | `make scan-flush` |
-| Control outputs known after reset | none unknown | pass | pass | pass, with the records' gate assertion | pass | `make -f tools/sim.mk reset-check` |
-| Coverage, lines / branches | 90% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | sign-off `coverage` |
-| Mutants killed, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same, and 6 of 8 of the change | the same, and 7 of 10 of the change (8 of 10 with the scan-enable gate test) | 26 of 30 / 18 of 20, and 8 of 10 of the change | sign-off `mutants`, `make grade-mutants`, `make lp-mutants` |
-| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | 666 in 37 groups | spare map |
-| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 more than 3 ps apart | none kinder, harsher at most 0.68 ps | none kinder, harsher at most 0.82 ps | `make handoff-check` |
-| Own checks failing on a bad input | every own check | 14 of 14 | 16 of 16 | 17 of 17 | 18 of 18 | sign-off `faults` |
+| Target | Limit | Release 1.2, 893 ps | Release 1.3, 800 ps | Release 1.4, 893 ps, low power | Release 1.5, 893 ps, compact | Release 1.6, 893 ps, plain blocks | Measured by |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, mode `func` | 893 / 800 ps period | +50.3 | +27.1 (aim +15) | +89.2 | +101.7 (aim +15) | +37.4 (aim +15), forced-scale path | sign-off `slack` |
+| Hold at SS and FF, both modes, ports included | +8 ps | +31.7 SS, +13.2 FF, input ports +15.5 FF | +29.8 SS, +14.4 FF | +35.8 SS, +14.4 FF | +40.1 SS, +14.3 FF, input ports +19.1 FF | +37.3 SS, +14.1 FF, input ports +15.3 FF (`s_axis_tdata[71]`) | sign-off `slack` |
+| `s_axis_tvalid` setup SS / hold FF | none | +51.0 (plan) / not quoted | +27.1 (sign-off) / +33.2 (layout) | +106.8 / +23.0 (hand-off check) | +105.3 / +21.9 (hand-off check) | +107.6 / +21.9 (hand-off check) | sign-off `slack` |
+| Scan shift, mode `scan_shift` | 10 ns | +6.52 ns | +6.59 ns | +6.57 ns | +6.57 ns | +6.57 ns | sign-off `slack` |
+| Port registers from the mean arrival | 30 ps | 9.6 ps | 18.4 ps | 10.9 ps SS, 11.5 FF | 9.1 ps SS, 5.7 FF | 9.3 ps SS, 5.7 FF | sign-off `clocks` |
+| Insertion delay, SS / TT / FF | 350 ps | 323.4 / 245.9 / 201.3 ps | 323.5 / 240.7 / 197.1 ps | 334.0 / 254.5 / 208.0 ps | 344.6 / 254.1 / 204.9 ps | 344.7 / 254.1 / 205.0 ps, new register behind no gate | `make check-insertion` |
+| SLVT share of cells | 32%, clock tree LVT | 0.3% | 2.8%, tree all LVT (892) | 0.9%, tree all LVT (1,051), scan-enable tree LVT (932) | 1.1%, tree all LVT (1,034), scan-enable tree LVT (947) | 1.1%, tree all LVT (1,034), scan-enable tree LVT (947) | `make check-vt-mix` |
+| Static IR drop per rail | 2% | 1.86% (13.0 mV) | 1.80% (12.6 mV) | 1.09% (7.7 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | sign-off `ir` |
+| Power at the workload, TT | 72 mW (1.4, 1.5) | 97.0 mW | 107.8 mW | 63.9 mW | 63.7 mW | 63.7 mW (plain workload not run) | sign-off `power` |
+| Workload cycles (14x14, 16/64/16) | 27,000 | 26,421 | 26,421 (21.1 us) | 26,421 | 26,421 | 26,421; plain block 13,601 (goal 14,000) | sign-off `bench`, goal `block_cycles_at_16_lanes` |
+| Scale SRAM address to projection operand | 8 cycles | 7 | 7 | 7 | 7 | 7 | `make check-scale-latency` |
+| Slice registers inside their slice | all | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | 2,560 of 2,560 | `make check-slices` |
+| Accumulate slack spread, expansion / projection | 25 ps | 21.4 / 12.7 ps | 13.9 / 16.9 ps | 17.4 / 19.4 ps | 14.1 / 15.5 ps | 14.2 / 15.5 ps | `make check-slices` |
+| Starting utilization | 54% (1.2), reported | 54.2% | 54.6% | 54.2% | 62.2%, its own target; 67.6% placed | release 1.5's placement, 60 cells added | `make check-floorplan` |
+| Outline | 1.2's die exactly (1.3, 1.4), at most 28,000 um2 and height/width 1.28 to 1.32 (1.5) | 157.356 x 203.310 um die | the same, LEF equal to 1.2's | the same, LEF equal to 1.2's | 146.178 x 191.430 um die, 27,983 um2, 1.310 | release 1.5's die, LEF equal to 1.5's | sign-off goals, hand-off check |
+| Cells, synthesized / placed | 98,000 | 52,700 / 70,300 | 54,266 / 72,052 | 52,774 / 70,848 | 52,774 / 70,879 | 52,886 / 70,916 | sign-off `size`, `placement` |
+| Routing layers | signals M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | M2 to M7, 0 violations | sign-off `routing` |
+| DRC, LVS | clean | 0 in 258 of 336 windows, LVS clean | 0 in 226 of 336, LVS clean | 0 in 222 of 336, LVS clean | 0 in 150 of 300 windows, LVS clean | 0 in 184 of 300 windows, every window with a new cell read, LVS clean | sign-off `drc`, `lvs` |
+| Scan chains | full scan, 8 chains | 13,514 flops, flush passes | 13,514 flops, flush passes | 13,515 flops, flush passes | 13,515 flops, flush passes | 13,516 flops, flush passes | `make scan-flush` |
+| Control outputs known after reset | none unknown | pass | pass | pass, with the records' gate assertion | pass | pass | `make -f tools/sim.mk reset-check` |
+| Coverage, lines / branches | 90% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | 98.8% / 98.9% | sign-off `coverage` |
+| Mutants killed, all / control | 85% / 70% | 26 of 30 / 18 of 20 | the same, and 6 of 8 of the change | the same, and 7 of 10 of the change (8 of 10 with the scan-enable gate test) | 26 of 30 / 18 of 20, and 8 of 10 of the change | 26 of 30 / 18 of 20, and 10 of 10 of the change | sign-off `mutants`, `make grade-mutants`, `make lp-mutants`, `make bypass-mutants` |
+| Spare cells | about 1% of the cells | 702 in 39 groups, 15 used | 702 in 39 groups | 702 in 39 groups | 666 in 37 groups | 666 in 37 groups, all free | spare map |
+| Liberty views against the block's port slacks | within 3 ps kinder | 3.69 ps kinder at `scan_in[7]` (SS), not met | 0 of 564 more than 3 ps apart | none kinder, harsher at most 0.68 ps | none kinder, harsher at most 0.82 ps | none kinder, harsher at most 0.81 ps | `make handoff-check` |
+| Own checks failing on a bad input | every own check | 14 of 14 | 16 of 16 | 17 of 17 | 18 of 18 | 20 of 20 | sign-off `faults` |
 
 ## Status
 
@@ -62,8 +65,9 @@ The SRAMs have typical views only, so figures on their paths are estimates. Slac
 | 1.3 | 9b09baa | PASS 29, PASS 30, 16 of 16 | SLVT scan-enable tree, 2 mutants survive, 110 DRC windows unread | [1.3](doc/release_notes.rst#release-1-3-the-1-25-ghz-grade) |
 | 1.4 | b09958b | PASS 29, PASS 30, 17 of 17 | SRAM saving rests on typical views, 3 mutants survive, 114 DRC windows unread | [1.4](doc/release_notes.rst#release-1-4-power-recovery-at-1-12-ghz) |
 | 1.5 | a88b03f | PASS 29, PASS 30, 18 of 18 | insertion 344.6 ps (cap 350), 2 mutants survive, 150 DRC windows unread | [1.5](doc/release_notes.rst#release-1-5-smaller-outline) |
+| 1.6 | 0df6db2 | PASS 30, PASS 31, 20 of 20 | insertion 344.7 ps (cap 350), plain workload power not run, 116 DRC windows unread | [1.6](doc/release_notes.rst#release-1-6-plain-blocks) |
 
-Releases 1.0 to 1.5 are signed off, release 1.2 with one own aim missed (the Liberty views). Release 1.5's figures come from its release run of commit a88b03f; later commits change only documents and records.
+Releases 1.0 to 1.6 are signed off, release 1.2 with one own aim missed (the Liberty views). Release 1.6's figures come from its release run of commit 0df6db2; later commits change only documents and records.
 In every release the SRAM views are typical only, and dynamic IR drop and flat timing at the NPU top were not run.
 `signoff/pending` holds the open items that the sign-off tracks, each with its figure.
 
@@ -73,12 +77,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-After the model's own tests it runs five branches side by side (`make -j 5`), each in folders of its own:
-release 1.1's block (`make ci-block`), release 1.2's patched copy (`make eco-source`) with its mutants (`make ci-eco`), the grade (`make grade-ci`), release 1.4 (`make lp-ci`) and release 1.5 (`make compact-ci`).
+After the model's own tests it runs six branches side by side (`make -j 6`), each in folders of its own:
+release 1.1's block (`make ci-block`), release 1.2's patched copy (`make eco-source`) with its mutants (`make ci-eco`), the grade (`make grade-ci`), release 1.4 (`make lp-ci`), release 1.5 (`make compact-ci`)
+and release 1.6's patched copy (`make ci-bypass`: its sources, bench and coverage, the patched model's tests and cases, the descriptor bit check and `make bypass-mutants`).
+Release 1.6's change needs release 1.5's routed block, so it runs in `make bypass-signoff`, not in CI.
 The block, the grade and releases 1.4 and 1.5 run `signoff run CONFIG --only lock,design,bench,coverage` (with `mutants` for the block),
 then their flow through placement, the equivalence check of the placed netlist against the RTL, `signoff run --early` and the floorplan check.
 Release 1.2's copy runs `--only design,bench,coverage` and `make eco-mutants`.
-Side by side they took 13.1 minutes on commit a88b03f, within the 20 that CI is kept to.
+On clean clones of release 1.6's commit 0df6db2 with an empty HOME, CI passed in 27.0 minutes beside two release sign-offs and
+in 21.8 minutes beside one, over the 20 that CI is kept to (release 1.5's five branches took 13.1); the sixth branch's mutant runs,
+five side by side, are the longest part of it.
 
 | Target | Does |
 |---|---|
@@ -86,11 +94,11 @@ Side by side they took 13.1 minutes on commit a88b03f, within the 20 that CI is 
 | `make final views`, `make eco-paths` | release 1.1's layout and views alone, and the timing of the paths that the change made |
 | `make handoff`, `make handoff-check` | the ECO's hand-off set with its manifest, after `make signoff`, and its read-back (LEF, Liberty views against the block's port slacks, netlist with each SDC). `HANDOFF_DATABASE=block` takes release 1.1's database |
 | `signoff run CONFIG --release` | the release bars and every fault of the configuration |
-| `make grade-TARGET`, `make lp-TARGET`, `make compact-TARGET` | any target on the 1.25 GHz grade (`flow/grade.mk`), release 1.4 (`flow/power_recovery.mk`) or release 1.5 (`flow/area_recovery.mk`), each a part of `flow/part.mk` in a build folder of its own |
+| `make grade-TARGET`, `make lp-TARGET`, `make compact-TARGET`, `make bypass-TARGET` | any target on the 1.25 GHz grade (`flow/grade.mk`), release 1.4 (`flow/power_recovery.mk`), release 1.5 (`flow/area_recovery.mk`) or release 1.6 (`flow/bypass.mk`), each a part of `flow/part.mk` in a build folder of its own. `make bypass` builds release 1.5 and makes the change on a copy of its routed block (`flow/7_logic_eco.tcl`, `eco/gate_bypass.tcl`) |
 | `make congestion-map`, `make check-slices-placement` | the global route's M6 congestion as a picture in the reports, and the lane spread estimated at placement (with a part's prefix, on that part) |
 | `make drc-draws`, `make drc-coverage` | sign-off DRC draws of a GDS side by side (the grade's unless `DRC_CONFIG` and `DRC_DEF` name another), and a map of the windows none of them read |
 
-The hand-off check of the grade and release 1.4 compares their LEF with release 1.2's SHA-256 (in `flow/part.mk`), so it also runs in a clone that built only that part. Release 1.5 defines a new site, so its LEF is compared with its own GDS only.
+The hand-off check of the grade and release 1.4 compares their LEF with release 1.2's SHA-256 (in `flow/part.mk`), so it also runs in a clone that built only that part. Release 1.5 defines a new site, so its LEF is compared with its own GDS only, and release 1.6's with release 1.5's SHA-256 (in `flow/bypass.mk`).
 The [integration notes](doc/integration.rst) describe the hand-off sets.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout, Verilator, Python 3 with NumPy
@@ -103,7 +111,7 @@ are described in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/`, `model/`, `tests/` | frozen RTL, testbench, reference model, cases, faults and mutants |
-| `eco/`, `grade/`, `lp/`, `compact/` | the changes of releases 1.2, 1.3 and 1.4 (patches, design descriptions, mutants) and release 1.5's design description |
+| `eco/`, `grade/`, `lp/`, `compact/`, `bypass/` | the changes of releases 1.2, 1.3, 1.4 and 1.6 (patches, design descriptions, mutants, the ECO script) and the design descriptions of releases 1.5 and 1.6 |
 | `constraints/`, `flow/`, `scripts/` | SDC per mode and release, layout stages, own checks and the picture |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/`, `runs/` | plan, interface, design review, integration and release notes, run records |
