@@ -31,6 +31,25 @@ peipus_se_1250mhz,setup_slack_ns,0.027104
 peipus_se_1250mhz,synth_cells,54266
 peipus_se_1250mhz,timed_endpoints,56452
 peipus_se_1250mhz,wire_length_um,419256
+peipus_se_bypass,bench_block_cycles,26421
+peipus_se_bypass,bench_job_cycles,26827
+peipus_se_bypass,bench_lanes,16
+peipus_se_bypass,bench_plain_block_cycles,13601
+peipus_se_bypass,block_cycles_at_16_lanes,26421
+peipus_se_bypass,cell_area_um2,10531.5
+peipus_se_bypass,core_area_um2,26543.1
+peipus_se_bypass,die_area_um2,27982.9
+peipus_se_bypass,die_aspect,1.30957
+peipus_se_bypass,excepted_endpoints,0
+peipus_se_bypass,exceptions,2
+peipus_se_bypass,hold_slack_ns,0.01412
+peipus_se_bypass,period_ns,0.893
+peipus_se_bypass,plain_block_cycles_at_16_lanes,13601
+peipus_se_bypass,power_mw,63.7299
+peipus_se_bypass,setup_slack_ns,0.037392
+peipus_se_bypass,synth_cells,52886
+peipus_se_bypass,timed_endpoints,56490
+peipus_se_bypass,wire_length_um,419553
 peipus_se_compact,bench_block_cycles,26421
 peipus_se_compact,bench_job_cycles,26827
 peipus_se_compact,bench_lanes,16
