@@ -76,7 +76,7 @@ diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
      input  logic                       gate_busy,
      input  logic                       records_valid,
      output logic                       gate_start,
-@@ -428,7 +429,9 @@
+@@ -436,7 +437,9 @@
      end
  
      assign gate_start = gate_start_q;

@@ -62,7 +62,7 @@ index 3aac7f3..ee4ebb8 100644
      always_ff @(posedge clk) begin
          if (reset) begin
 diff --git a/rtl/stream_out.sv b/rtl/stream_out.sv
-index 8ad0655..763354c 100644
+index aed13a9..cbbe188 100644
 --- a/rtl/stream_out.sv
 +++ b/rtl/stream_out.sv
 @@ -28,7 +28,8 @@ module stream_out
@@ -74,8 +74,8 @@ index 8ad0655..763354c 100644
 +    input  logic         irq_on_done
  );
  
-     localparam int QUEUE = 3;
-@@ -114,7 +115,7 @@ module stream_out
+     localparam int QUEUE = OUTPUT_ENTRIES - 1;
+@@ -115,7 +116,7 @@ module stream_out
              irq <= 1'b0;
          end else begin
              done <= status_taken;

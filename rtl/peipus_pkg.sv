@@ -30,6 +30,12 @@ package peipus_pkg;
     localparam logic [7:0] RECORD_PROJECTION_BASE = 8'd176;
     localparam logic [7:0] RECORD_REDUCE_BASE = 8'd208;
 
+    // Output queue entries, the head register included, and so the sequencer's
+    // credits. A beat leaves up to 141 cycles after its pixel's issue decision,
+    // so at two beats every 32 cycles seven are still out when the next pixel
+    // asks for two.
+    localparam int OUTPUT_ENTRIES = 9;
+
     // Status beat
     localparam logic [7:0] STATUS_TAG = 8'h5E;
     localparam int ERROR_SHORT = 0;

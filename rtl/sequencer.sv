@@ -82,9 +82,10 @@ module sequencer
     logic [3:0]  column_q;
     logic [2:0]  group_q;
     logic        buffer_q;
+    logic        run_start;
 
     // Row of the candidate pixel against the strip rows. The flags of the
-    // next row are ready long before the row moves on, so the issue decision
+    // next row are ready before the row moves on, so the issue decision
     // starts from registers.
     typedef struct packed {
         logic ge_1;
@@ -136,8 +137,14 @@ module sequencer
     logic       row_lt_h;
     logic       row_lt_2h;
 
+    // A run can decide its first pixel in the cycle after it starts, so the
+    // start loads row 1's flags itself.
     always_ff @(posedge clk) begin
-        next_row_flags_q <= flags_of(row_q + 17'd1);
+        if (run_start) begin
+            next_row_flags_q <= flags_of(17'd1);
+        end else begin
+            next_row_flags_q <= flags_of(row_q + 17'd1);
+        end
     end
 
     assign row_ge_1 = row_flags_q.ge_1;
@@ -234,7 +241,9 @@ module sequencer
     assign boundary = phase_q == 4'd15 && !extend_q;
 
     // Issue conditions
-    logic [2:0] credits_q;
+    localparam int CREDIT_BITS = $clog2(OUTPUT_ENTRIES + 1);
+
+    logic [CREDIT_BITS-1:0] credits_q;
     logic       pass_1_issued_q;
     logic       gate_hold;
     logic       second_output;
@@ -245,7 +254,7 @@ module sequencer
     assign gate_hold = pass_1_issued_q && !gate_done;
     assign second_output = candidate.output_valid && candidate.output_pass;
     assign input_ready = !source_real || pixel_valid[buffer_q];
-    assign output_ready = !second_output || (records_valid && credits_q >= (double_beats ? 3'd2 : 3'd1));
+    assign output_ready = !second_output || (records_valid && credits_q >= (double_beats ? CREDIT_BITS'(2) : CREDIT_BITS'(1)));
     assign can_issue = run_q && !(merge_point && !decided_q)
                     && (!pixel_start || (input_ready && !gate_hold && output_ready));
 
@@ -309,7 +318,6 @@ module sequencer
     assign release_buffer = expansion_q.buffer;
 
     // Walk the strip
-    logic run_start;
     logic merge_take;
     logic advance;
 
@@ -385,10 +393,10 @@ module sequencer
     // Output credits: one per queue entry, taken for every beat a pixel will send
     always_ff @(posedge clk) begin
         if (reset) begin
-            credits_q <= 3'd4;
+            credits_q <= CREDIT_BITS'(OUTPUT_ENTRIES);
         end else begin
-            credits_q <= credits_q + 3'(beat_taken)
-                       - ((advance && pixel_start && second_output) ? (double_beats ? 3'd2 : 3'd1) : 3'd0);
+            credits_q <= credits_q + CREDIT_BITS'(beat_taken)
+                       - ((advance && pixel_start && second_output) ? (double_beats ? CREDIT_BITS'(2) : CREDIT_BITS'(1)) : '0);
         end
     end
 

@@ -1,5 +1,5 @@
-// Output stream: a head register that drives the port, a three-beat queue
-// behind it, the status beat, and the done and irq sideband. The head is
+// Output stream: a head register that drives the port, a queue of eight
+// beats behind it, the status beat, and the done and irq sideband. The head is
 // refilled in the cycle after it is taken, so m_axis_tready only reaches a
 // few control registers. One beat every two cycles is more than any pixel
 // rate needs.
@@ -31,12 +31,13 @@ module stream_out
     input  logic         irq_clear
 );
 
-    localparam int QUEUE = 3;
+    localparam int QUEUE = OUTPUT_ENTRIES - 1;
+    localparam int COUNT_BITS = $clog2(QUEUE + 1);
 
     logic [127:0] queue_data_q [QUEUE];
     logic         queue_last_q [QUEUE];
     logic         queue_status_q [QUEUE];
-    logic [1:0]   queue_count_q;
+    logic [COUNT_BITS-1:0] queue_count_q;
     logic [127:0] head_data_q;
     logic         head_last_q;
     logic         head_status_q;
@@ -45,7 +46,7 @@ module stream_out
     logic         push;
     logic         pop;
     logic         refill;
-    logic [1:0]   push_slot;
+    logic [COUNT_BITS-1:0] push_slot;
     logic [127:0] push_data;
     logic         push_last;
 
@@ -53,8 +54,8 @@ module stream_out
     assign push_data = status_push ? {STATUS_TAG, 112'd0, status_flags} : beat_data;
     assign push_last = status_push || beat_last;
     assign pop = head_valid_q && m_axis_tready && !reset;
-    assign refill = !head_valid_q && queue_count_q != 2'd0;
-    assign push_slot = queue_count_q - 2'(refill);
+    assign refill = !head_valid_q && queue_count_q != '0;
+    assign push_slot = queue_count_q - COUNT_BITS'(refill);
 
     // Head register
     always_ff @(posedge clk) begin
@@ -82,13 +83,13 @@ module stream_out
         if (reset) begin
             queue_count_q <= '0;
         end else begin
-            queue_count_q <= queue_count_q - 2'(refill) + 2'(push);
+            queue_count_q <= queue_count_q - COUNT_BITS'(refill) + COUNT_BITS'(push);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < QUEUE; i++) begin
-            if (push && push_slot == 2'(i)) begin
+            if (push && push_slot == COUNT_BITS'(i)) begin
                 queue_data_q[i] <= push_data;
                 queue_last_q[i] <= push_last;
                 queue_status_q[i] <= status_push;
@@ -103,7 +104,7 @@ module stream_out
     assign m_axis_tdata = head_data_q;
     assign m_axis_tvalid = head_valid_q;
     assign m_axis_tlast = head_last_q;
-    assign status_room = 3'(queue_count_q) + 3'(head_valid_q) < 3'd4;
+    assign status_room = 32'(queue_count_q) + 32'(head_valid_q) < OUTPUT_ENTRIES;
     assign beat_taken = pop && !head_status_q;
     assign status_taken = pop && head_status_q;
 
@@ -126,6 +127,6 @@ module stream_out
     single_push : assert property (@(posedge clk) disable iff (reset !== 1'b0 || $isunknown({beat_push, status_push}))
         !(beat_push && status_push));
     no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || $isunknown({push, refill, queue_count_q}))
-        !(push && !refill && queue_count_q == 2'(QUEUE)));
+        !(push && !refill && queue_count_q == COUNT_BITS'(QUEUE)));
 
 endmodule
