@@ -55,6 +55,8 @@ Bits       Field     Meaning
 63:32      length    Number of beats that follow the header in this packet
 =========  ========  ===========================================================
 
+Header bits outside ``type``, ``length`` and the fields of the packet's type are ignored.
+
 The packet ends on the beat with ``s_axis_tlast`` high.
 The block counts the beats after the header against ``length``.
 A packet whose ``tlast`` comes before ``length`` beats is short, and one whose
@@ -66,7 +68,6 @@ JOB
 ~~~
 
 A ``JOB`` has ``length`` = 1: the header and one descriptor beat.
-Header bits other than ``type`` and ``length`` are ignored.
 
 =========  ====================  ===============================================
 Bits       Field                 Range
@@ -170,7 +171,7 @@ strips                                         the new ``JOB`` then starts the n
 ``JOB`` after the running job's last strip     Held (``s_axis_tready`` low) until the running
 was received                                   job's status beat has been accepted, then starts
                                                the next job
-``LOAD`` or ``STRIP`` with no job running      Discarded without a status beat
+Any header but ``JOB`` with no job running     Discarded without a status beat
 ``STRIP`` other than the one expected          Order error
 ``STRIP`` with pass bit 1 in a plain job       Expected, if its ``index`` is the next one
 ``STRIP`` with pass bit 0 in a plain job       Order error, whatever its ``index``
@@ -182,7 +183,13 @@ strips                                         new ``JOB`` is held until its sta
 Any header after the running job's last        Held (``s_axis_tready`` low) until the running
 strip was received                             job's status beat has been accepted, then
                                                treated as with no job running
-Any other type                                 Bad type error
+Any header but ``JOB`` after an abort          Discarded. It is taken once the failing packet
+                                               has ended (a short ``STRIP`` once its missing
+                                               pixels have been filled with zeros), at once
+                                               while the aborted job's status beat is not yet
+                                               queued, and from the time that beat is queued
+                                               only after it has been accepted
+Any other type while a job runs                Bad type error
 =============================================  ================================================
 
 A ``LOAD`` header is accepted only when the datapath is idle: every pixel accepted
@@ -279,6 +286,10 @@ Bits       Field
 =========  ====================================================================
 
 All other bits are 0.
+A packet can set more than one flag: a ``STRIP`` out of order whose width or length is wrong
+at its own index also sets bit 5.
+A packet that is bad at its header or descriptor is discarded through its ``tlast``, and it
+sets neither the short nor the long flag.
 A job without an error has a status beat of 8'h5E in bits 127:120 and zeros elsewhere.
 ``done`` is high for the one cycle after the edge that takes the status beat.
 ``irq`` is set at that same edge if bit 7 is set or the job's ``irq_on_done`` is 1, and
@@ -372,6 +383,7 @@ Memory                       Words                        Contents
 
 In the depthwise memory, record word i of group g (i = 0, 1, 2) holds the records of
 channels 16g + 6i + k in bits 21k+20:21k, for k = 0 to 5 (k = 0 to 3 in word 2).
+The other bits of these record words and of the ``Rproj`` and ``Rred`` words are ignored.
 Scale word i of group g holds channels 16g + 3i + k in bits 9k+8:9k, for i = 0 to 3 and
 k = 0 to 2, and word 4 and 5 hold channels 16g + 12 + 2(i-4) + k for k = 0 and 1.
 The engine writes words 0 to 175 of ``u_pool_scale`` itself before it reads them in a job,
@@ -390,6 +402,8 @@ The minimum reset is four cycles: ``core_rst_n`` low at four consecutive rising 
 A reset clears every job, packet and output state, and every beat held inside the block is
 dropped, including an output beat that was offered but not taken.
 Memory contents survive a reset.
+Every ``LOAD`` word whose beat moved before the reset, also at the edge that first samples
+``core_rst_n`` low, is written.
 After a reset the host starts again on a packet boundary with a ``JOB`` and reloads every
 memory it relies on.
 The first cycle after the reset ends, ``s_axis_tready`` may be high, and a beat may be

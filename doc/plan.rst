@@ -105,7 +105,10 @@ Running                  other type      At once, and flagged as a bad type
 Running                  ``JOB``         Not while the job runs, because the header raises the
                                          order error at once and aborts the job (next row)
 Aborted                  ``JOB``         The aborted job's status beat has been taken
-Aborted                  other           At once, and the packet is discarded
+Aborted                  other           Once the failing packet has ended (a short ``STRIP``
+                                         once its missing pixels are filled with zeros), and the
+                                         packet is discarded. From the time the aborted job's
+                                         status beat is queued, only once it has been taken
 Last strip received      any             The job's status beat has been taken
 =======================  ==============  ==========================================================
 
