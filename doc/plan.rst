@@ -116,10 +116,18 @@ The datapath is idle when the sequencer has issued and drained every slot, no st
 waiting, both pixel buffers are empty, and the gate is neither running nor due.
 ``LOAD`` writes to words 0 to 175 of ``u_pool_scale`` are dropped at the memory port.
 
-``stream_out`` holds a four-beat output queue, a head register that drives ``m_axis``
-with three beats behind it.
+``stream_out`` holds a nine-beat output queue, a head register that drives ``m_axis``
+with eight beats behind it.
 The sequencer counts the free entries as credits, and a pixel that gives output starts
 only when ceil(``cout``/16) credits are free, so a started pixel never waits for the port.
+A credit is taken at the issue decision of the pixel's first slot and returned when
+``m_axis`` takes the beat.
+With ``m_axis_tready`` high that is 93 cycles later at one group and ``cout`` up to 16,
+and 125 and 141 cycles later for the two beats of a pixel at one group and ``cout`` above 16.
+The fastest pass-2 pixel rates are one beat every 16 cycles and two beats every 32, and
+at the second, seven beats are still in flight when the next pixel asks for two.
+Nine entries therefore keep every shape at the rate of section Schedule, and eight would
+slow 16/16/32 to about 36 cycles a pixel.
 The head is refilled in the cycle after it is taken, so ``m_axis_tready`` reaches only
 control flops.
 The port then sends at most one beat every two cycles, which is more than any pixel rate
@@ -135,6 +143,10 @@ pixel each.
 A free-running counter divides time into 16-cycle phases.
 The issue decision is taken in phase 14 from registers, and a slot starts only on a
 phase boundary.
+The flags that compare the row with the strip's rows are registered, and those of the next
+row are computed a cycle ahead.
+A strip can be taken in any phase, so its first decision can come in the next cycle, and
+the start of a run loads the flags of rows 0 and 1 itself.
 The first slot of a pixel is issued only when:
 
 * its input pixel is in a pixel buffer (internal pixels need none),
@@ -337,7 +349,12 @@ Shape (``cin``, ``cexp``, ``cout``)            Pass 1     Pass 2     Pass-2 pixe
 24, 40, 32                                     32         32         96
 32, 128, 32 (largest)                          32         32         256
 16, 16, 16                                     16         16         16
+16, 16, 32                                     16         32         32
 =============================================  =========  =========  ==============
+
+The pass-2 pixel is the steady rate with ``m_axis_tready`` high and the input never idle.
+The output credits of section Stream interface cover the fastest of these rates, so no
+shape waits for them.
 
 Every unit acts at fixed offsets of a slot, counted in cycles from the end of its
 expansion slot.
