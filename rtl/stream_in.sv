@@ -331,11 +331,13 @@ module stream_in
     logic header_go;
 
     // After the last strip of a job every header waits until the status beat
-    // of that job has been taken, and then finds no job running
+    // of that job has been taken, and then finds no job running. An aborted
+    // job's status beat is queued at the edge that would take the header, so
+    // the header waits from that cycle on.
     always_comb begin
         unique case (job_q)
             JOB_NONE:     header_go = !status_outstanding_q;
-            JOB_ABORTED:  header_go = s_axis_tdata[3:0] != TYPE_JOB;
+            JOB_ABORTED:  header_go = s_axis_tdata[3:0] != TYPE_JOB && !status_push;
             JOB_FINISHED: header_go = 1'b0;
             default: begin
                 case (s_axis_tdata[3:0])
