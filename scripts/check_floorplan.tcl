@@ -3,11 +3,27 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
+# A miss listed in signoff/pending under floorplan_NAME is still printed as a failure, but it
+# fails the check only when the row is stale: items of that name were judged and none failed.
+set open_rows {}
+set pending_file [file join $flow_root signoff pending]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^floorplan_(\w+)\s} $line -> name]} { dict set open_rows $name 0 }
+    }
+    close $file
+}
+
 set failures 0
 proc result {name passed text} {
-    global failures
+    global failures open_rows
     if {$passed} {
         puts "PASS  $name: $text"
+        if {[dict exists $open_rows $name] && [dict get $open_rows $name] ne "failed"} { dict set open_rows $name passed }
+    } elseif {[dict exists $open_rows $name]} {
+        puts "FAIL  $name: $text (open, signoff/pending row floorplan_$name)"
+        dict set open_rows $name failed
     } else {
         puts "FAIL  $name: $text"
         incr failures
@@ -558,9 +574,21 @@ foreach inst [$block getInsts] {
 }
 result chains [expr {![llength $plain]}] "[llength $plain] flops without scan [lrange $plain 0 2]"
 
+dict for {name state} $open_rows {
+    if {$state eq "passed"} {
+        puts "FAIL  pending: row floorplan_$name of signoff/pending is stale, since $name passes"
+        incr failures
+    }
+}
+
+set open [llength [lmap {name state} $open_rows { expr {$state eq "failed" ? $name : [continue]} }]]
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"
     exit 1
 }
-puts "check_floorplan: PASS"
+if {$open} {
+    puts "check_floorplan: OPEN ($open listed in signoff/pending)"
+} else {
+    puts "check_floorplan: PASS"
+}
 exit 0
