@@ -33,11 +33,7 @@ $(RESULTS)/eco_source.inputs: $(ECO_SOURCE_FILES) $(ECO_PATCHES) FORCE | $(RESUL
 
 # $(call patched_copy,FOLDER,PATCHES): a copy of the frozen sources with the patches applied in turn
 define patched_copy
-rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb model tests $(1)/ && \
-for patch in $(2); do \
-    patch -d $(1) -p1 --no-backup-if-mismatch -s < $$patch || { echo "patch $$patch does not apply"; exit 1; }; \
-done && \
-sha256sum $(2) > $(1)/applied
+sh scripts/patched_copy.sh $(1) $(2)
 endef
 
 $(ECO_SOURCE)/applied: $(RESULTS)/eco_source.inputs
