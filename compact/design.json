@@ -53,13 +53,13 @@
       "+test=workload +cases=build/peipus_se_compact/source/tests/cases",
       "+test=largest +cases=build/peipus_se_compact/source/tests/cases",
       "+test=shapes +cases=build/peipus_se_compact/source/tests/cases",
-      "+test=gate +cases=build/peipus_se_compact/source/tests/cases",
+      "+test=gate +then=pixel_rate +cases=build/peipus_se_compact/source/tests/cases",
       "+test=loads +cases=build/peipus_se_compact/source/tests/cases",
       "+test=errors +cases=build/peipus_se_compact/source/tests/cases",
       "+test=stress +seed=1 +cases=build/peipus_se_compact/source/tests/cases",
       "+test=stress +seed=2 +case=shapes +cases=build/peipus_se_compact/source/tests/cases",
       "+test=stress +seed=3 +case=errors +cases=build/peipus_se_compact/source/tests/cases",
-      "+test=reset_mid +cases=build/peipus_se_compact/source/tests/cases",
+      "+test=reset_mid +then=phase +cases=build/peipus_se_compact/source/tests/cases",
       "+test=reset_random +seed=1 +seeds=2 +cases=build/peipus_se_compact/source/tests/cases",
       "+test=irq +cases=build/peipus_se_compact/source/tests/cases"
     ]

@@ -1,20 +1,19 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -19,6 +19,12 @@
+@@ -21,6 +21,11 @@
  The thirteenth run, ``reset_known``, is run by the four-state reset check
  (``make -f tools/sim.mk reset-check``) in the four-state simulator.
  
-+Release 1.6 adds five runs of plain jobs (descriptor bit 71), which read the ``plain_*``
-+cases and need the RTL of ``eco/gate_bypass.patch``, and ``plain_all``, which makes the five
-+in one run. The sign-off takes at most twelve runs, so release 1.6's design description runs
-+``plain_all`` after the interrupt test in one run (``+test=irq +then=plain_all``): ``+then=TEST``
-+runs a second test from its own reset once the first has passed.
++Release 1.6 adds six runs of plain jobs (descriptor bit 71), which read the ``plain_*``
++cases and need the RTL of ``eco/gate_bypass.patch``, and ``plain_all``, which makes the six
++in one run. Release 1.6's design description runs ``plain_all`` after the interrupt test in
++one run (``+test=irq +then=plain_all``).
 +
  Checks in every run
  -------------------
  
-@@ -116,6 +122,36 @@
+@@ -134,6 +139,40 @@
         While a status beat is held, the next ``JOB`` header is offered and ``s_axis_tready``
         must stay low.
         ``irq`` must be low again before the second job's status beat of the back-to-back step.
@@ -44,9 +43,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       job and once by an SE job from the first cycle after the reset. Then the steps of
 +       ``reset_random`` on a small plain job.
 +     - As for ``reset_mid`` and ``reset_random``.
++   * - ``+test=plain_phase``
++     - The sweep of ``+then=phase`` on the two jobs of ``plain_phase``, which are those of
++       ``phase`` as plain jobs. Their only ``STRIP`` header is the one held back.
++     - As for ``+then=phase``.
 +   * - ``+test=plain_all +seed=4``
-+     - The five plain runs above one after the other in one run, each from its own reset,
-+       for a design description that has no room for five runs.
++     - The six plain runs above one after the other in one run, each from its own reset,
++       for a design description that has no room for six runs.
 +     - As for each of them.
     * - ``+test=reset_known``
       - Registers that start unknown, a minimum reset, 32 idle cycles and a small job.
@@ -54,15 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 --- a/tb/peipus_se_tb.sv
 +++ b/tb/peipus_se_tb.sv
-@@ -133,6 +133,7 @@
-   int unsigned random_state;
- 
-   string test_name;
-+  string then_name;
-   string case_name;
-   string case_folder;
-   int    seed;
-@@ -636,7 +637,7 @@
+@@ -648,7 +648,7 @@
  
    // Job A is cut by a minimum reset in mid pass-2 STRIP while results are coming out,
    // then job B is offered in the first cycle after the reset.
@@ -71,7 +66,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int a_stimulus_first;
      int a_expected_first;
      int b_stimulus_first;
-@@ -646,21 +647,21 @@
+@@ -658,21 +658,21 @@
      int received;
      bit trigger;
  
@@ -97,7 +92,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
  
      apply_reset();
      held_since = -1;
-@@ -705,7 +706,7 @@
+@@ -717,7 +717,7 @@
  
    // From an arbitrary state a minimum reset, job B, then B again cut by a reset while an
    // output beat waits on a low m_axis_tready, then B once more.
@@ -106,7 +101,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      int stimulus_first [3];
      int expected_first [3];
      int warmup;
-@@ -714,14 +715,14 @@
+@@ -726,14 +726,14 @@
      int stalled_cycles;
  
      for (int copy = 0; copy < 3; copy++)
@@ -123,9 +118,9 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
      for (int i = 0; i < warmup; i++) begin
        @(negedge core_clk);
        if (input_taken_raw)
-@@ -950,6 +951,88 @@
-     report_counts();
-   endtask
+@@ -1124,6 +1124,91 @@
+     return a > b ? a : b;
+   endfunction
  
 +  // Plain blocks
 +
@@ -185,8 +180,7 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +    report_counts();
 +  endtask
 +
-+  // A plain job cut by a reset, then a plain and an SE job in the first cycle after it, and
-+  // the random reset test on a plain job.
++  // every plain test, each from its own reset
 +  task automatic run_plain_all();
 +    run_plain_block();
 +    start_state();
@@ -199,8 +193,12 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +    run_plain_case("plain_modes");
 +    start_state();
 +    run_plain_reset();
++    start_state();
++    run_phase_sweep("plain_phase");
 +  endtask
 +
++  // A plain job cut by a reset, then a plain and an SE job in the first cycle after it, and
++  // the random reset test on a plain job.
 +  task automatic run_plain_reset();
 +    run_reset_mid("plain_reset_a", "plain_reset_b");
 +    start_state();
@@ -209,10 +207,10 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
 +    run_reset_random("plain_reset_b");
 +  endtask
 +
-   // Monitor and driver state as at time zero. A run that repeats a test calls this again,
-   // so that each pass starts with the bench unjudged until its first reset, as a new run does.
-   task automatic start_state();
-@@ -1038,22 +1121,41 @@
+   task automatic run_test(input string name);
+     case (name)
+       "workload": run_workload();
+@@ -1133,21 +1218,31 @@
          clear_random = 1'b1;
          run_case(case_name);
        end
@@ -225,35 +223,25 @@ diff -ruN a/tb/peipus_se_tb.sv b/tb/peipus_se_tb.sv
            start_state();
            seed++;
            seed_random();
-           $display("test %s, seed %0d", test_name, seed);
+           $display("test %s, seed %0d", name, seed);
 -          run_reset_random();
 +          run_reset_random("reset_b");
          end
        end
        "reset_known": run_reset_known();
+       "phase": run_phase_sweep("phase");
+       "pixel_rate": run_pixel_rate();
        "irq": run_irq();
 +      "plain_block": run_plain_block();
-+      "plain_limits", "plain_modes": run_plain_case(test_name);
++      "plain_limits", "plain_modes": run_plain_case(name);
 +      "plain_stress": begin
 +        traffic_bursts = 1'b1;
 +        clear_random = 1'b1;
 +        run_plain_case("plain_modes");
 +      end
 +      "plain_reset": run_plain_reset();
++      "plain_phase": run_phase_sweep("plain_phase");
 +      "plain_all": run_plain_all();
-       default: fail($sformatf("unknown test '%s'", test_name));
+       default: fail($sformatf("unknown test '%s'", name));
      endcase
- 
-+    // A second test in the same run, after the first, so that the plain tests need no run of their own
-+    if (!failed && $value$plusargs("then=%s", then_name)) begin
-+      start_state();
-+      $display("test %s, seed %0d", then_name, seed);
-+      case (then_name)
-+        "plain_all": run_plain_all();
-+        default: fail($sformatf("unknown test '%s'", then_name));
-+      endcase
-+    end
-+
-     if (!failed) begin
-       $display("BENCH PASS");
-       $finish;
+   endtask

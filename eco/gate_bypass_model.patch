@@ -108,7 +108,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
              for index in range(len(self.strips)):
                  beats += strip_packet(self, strip_pass, index)
          return beats
-@@ -643,8 +663,137 @@
+@@ -669,9 +689,148 @@
      return [on, off, errors, pair, order]
  
  
@@ -236,14 +236,25 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    return [first, second]
 +
 +
++# The jobs of the phase sweep as plain jobs, with cr 0
++def plain_phase():
++    case = Case("plain_phase")
++    for seed, cout, height in [(1601, 1, 1), (1602, 17, 2)]:
++        spec = plain_job(seed, 1, 1, cout, height, [1], relu=(False, False), corners=False)
++        if not np.all(spec.forward()):
++            raise ValueError(f"plain phase job {seed} has a zero output")
++        case.add(spec.job(), spec)
++    return case
++
++
 +def plain_cases():
-+    return [plain_workload(), plain_limits(), plain_modes(), *plain_reset_cases()]
++    return [plain_workload(), plain_limits(), plain_modes(), *plain_reset_cases(), plain_phase()]
 +
 +
  def all_cases():
--    return [workload(), largest(), shapes(), errors(), gate(), loads(), *reset_cases(), stress(), *irq_cases()]
-+    return [workload(), largest(), shapes(), errors(), gate(), loads(), *reset_cases(), stress(), *irq_cases(),
-+            *plain_cases()]
+     return [workload(), largest(), shapes(), errors(), gate(), loads(), *reset_cases(), stress(), phase(),
+-            pixel_rate(), *irq_cases()]
++            pixel_rate(), *irq_cases(), *plain_cases()]
  
  
  # Files

@@ -19,9 +19,14 @@ $(ECO_DIR)/7_metal_eco.def: $(RESULTS)/6_final.odb flow/7_metal_eco.tcl $(ECO_CH
 # Release 1.2: the frozen sources with the change patches applied, in a copy
 # The copy holds the RTL, testbench, model and cases, so that the change's bench, model and
 # synthesis read exactly what the patches make. The frozen tree stays as it is.
-ECO_PATCHES = eco/irq_on_done.patch $(wildcard eco/irq_on_done_bench.patch)
+# The testbench and model are locked, so the runs that test the sequencer mends (the phase sweep
+# and the pass-2 pixel rate) and the cases they read are a patch as well, applied in every copy
+# after release 1.2's.
+MEND_TEST_PATCHES = eco/sequencer_mends_tests.patch
+ECO_PATCHES = eco/irq_on_done.patch $(wildcard eco/irq_on_done_bench.patch) $(MEND_TEST_PATCHES)
 ECO_SOURCE = $(BUILD)/eco_source
-ECO_SOURCE_FILES = $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv model/*.py tests/cases/*) design.json
+ECO_SOURCE_FILES = $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv model/*.py tests/cases/*) design.json \
+    scripts/patched_copy.sh
 
 .PHONY: eco-source
 
