@@ -31,7 +31,7 @@ $(eval $(call part,bypass))
 
 # Release 1.5's routed block, whose DEF must be the one signed off
 BYPASS_START = build/$(DESIGN_TOP)_compact/results
-BYPASS_START_DEF_SHA256 = 14bd184e460849c32dda09a547990b8b46683257e259061de3c07ab0acb14057
+BYPASS_START_DEF_SHA256 = ae292051d3b1696070ed0bc08cfa170421693d3008f410c0387beade76f8c7bc
 BYPASS_STAGE = $(bypass_BUILD)/change
 BYPASS_SCRIPT = eco/gate_bypass.tcl
 BYPASS_INPUTS = $(BYPASS_START)/6_final.odb $(BYPASS_START)/6_final.def $(BYPASS_START)/6_final.spef \

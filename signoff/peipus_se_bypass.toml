@@ -20,13 +20,12 @@ gds = "build/peipus_se_bypass/results/6_final.gds"
 start = "build/peipus_se_compact/results/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
-# The 23 gates that the change left without a load and swept, and the new register, which joins a
+# The 17 gates that the change left without a load and swept, and the new register, which joins a
 # leaf of the tree as a sink (the change record lists both).
 except = [
-    "_081505_", "_083768_", "_083770_", "_086565_", "_086568_", "_086574_", "_086575_", "_086576_",
-    "_086577_", "_086578_", "_086579_", "_086580_", "_086581_", "_086582_", "_087182_", "_087184_",
-    "_087219_", "_087220_", "_087467_", "_087477_", "_087478_", "rebuffer762", "rebuffer765",
-    "u_stream_in.gate_bypass$_DFFE_PP_",
+    "_065103_", "_088481_", "_088531_", "_094578_", "_094605_", "_094607_", "_066763_", "_078744_",
+    "_078889_", "_088340_", "_088341_", "_089340_", "_089365_", "_066634_", "_088339_", "_089364_",
+    "_089341_", "u_stream_in.gate_bypass$_DFFE_PP_",
 ]
 reason = "release 1.5's closure, site and abstract carry over: the change adds cells in free sites and sweeps the gates that it leaves without a load, and its new register joins a leaf of the existing clock tree"
 
