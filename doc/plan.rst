@@ -128,6 +128,9 @@ The fastest pass-2 pixel rates are one beat every 16 cycles and two beats every 
 at the second, seven beats are still in flight when the next pixel asks for two.
 Nine entries therefore keep every shape at the rate of section Schedule, and eight would
 slow 16/16/32 to about 36 cycles a pixel.
+The status beat takes no credit and returns none.
+It is queued only once the datapath is idle, so no result beat is then in flight, and only
+while the queue has an entry free.
 The head is refilled in the cycle after it is taken, so ``m_axis_tready`` reaches only
 control flops.
 The port then sends at most one beat every two cycles, which is more than any pixel rate
