@@ -586,3 +586,72 @@ the plan already carries the fixes below.
        this is one AND gate on bit 8 of the scale and the three field selects held off.
      - The plain tests (every lane, channel counts that are not multiples of 16) and the
        forced-scale path's slack at the ECO's first timing run (run record of the first ECO run).
+
+Change review of the sequencer mends
+------------------------------------
+
+The sequencer mends give every delivered configuration a run start that loads the row flags of
+rows 0 and 1, a nine-beat output queue with nine credits, and a header after an abort that waits
+from the cycle in which the status beat is queued (Peipus-SE plan, sections Stream interface,
+Sequencer and Schedule). The review read the requirements and the plan with those sections, and
+no RTL. Its credit model gave 23.9, 16 and 16 cycles a pixel at 16/16/16 and 71.8, 35.9 and 32 at
+16/16/32 for four, eight and nine credits, as the plan states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - Row
+     - Case
+     - Rating
+     - Fix
+     - Covered by
+   * - C1
+     - Five more queue entries are at least 645 scan flops with their hold and shift logic, about
+       400 um2. Release 1.2's outline was fixed at RTL freeze at 54% starting utilization and its
+       die is at the 32,000 um2 goal, so the mended synthesis starts above 54.5%, and growing the
+       die would also move the site that releases 1.3 and 1.4 share.
+     - serious
+     - The outline stays, and the starting utilization of 55.4% is listed open in
+       ``signoff/pending`` (``floorplan_utilization``), where the floorplan check reads it.
+     - ``make check-floorplan`` (FAIL utilization, open), in CI and on the routed block.
+   * - C2
+     - Release 1.5's die is 27,983 um2 of at most 28,000, it started at 62.2%, its first global
+       route had overflowed, and its insertion was 5.4 ps under the cap, while the queue adds
+       about 645 sinks behind no gate at the west edge.
+     - serious
+     - None to the plan. The part is laid out again in the same die. It starts at 63.6% and is
+       69.0% after placement, routes without overflow, and its insertion at SS came out at 310.8
+       ps, below release 1.5's 344.6, since the tree was built again.
+     - The part's sign-off and ``make compact-check-insertion`` (release record of the mends).
+   * - C3
+     - The cell, size and power figures of the plan and the README were those of the old queue.
+       Eight shift entries at 0.18 mW each would now pass the power recovery's rule of at least
+       0.3 mW to gain for a gated bank.
+     - minor
+     - The README and release notes carry the figures of the mended runs. The queue is not
+       gated, because the mends add no feature; the bank is listed as open in the release notes.
+     - Sign-off ``power`` of each part (release record of the mends).
+   * - C4
+     - Nothing ran the new rates, and at 16/16/32 the ninth credit comes back with no cycle to
+       spare, so a round trip three cycles longer would slow that shape to about 36 cycles a pixel.
+     - minor
+     - A run measures the steady pass-2 pixel period of every shape of the schedule table,
+       16/16/32, 16/32/32 and 16/48/32, and fails above the figure.
+     - ``+then=pixel_rate`` (after ``+test=gate``) in every delivered configuration.
+   * - C5
+     - Where the status beat waits, and whether it takes or returns a credit, was not stated. A
+       returned credit would let the next job put ten beats into nine entries.
+     - note
+     - The plan states that the status beat takes and returns no credit and is queued only with the
+       datapath idle and an entry free. The RTL returns a credit only for a result beat.
+     - ``+test=stress`` (random back-pressure over back-to-back jobs) with the queue's overflow
+       assertion, and ``+test=errors``.
+   * - C6
+     - In a one-strip job the merged rows stand in for pass 1's last rows, which are the rows whose
+       flags a run start loads. The plan did not say whether the merge is a run start.
+     - note
+     - The merge takes the pass-2 strip into the running strip and is not a run start, so the row
+       flags run on. Only a strip taken by an idle sequencer loads rows 0 and 1.
+     - ``+then=phase``: one-strip jobs of height 1 and 2, one column wide, taken at every phase,
+       and ``plain_phase`` in release 1.6.

@@ -1950,11 +1950,15 @@ The block is one flat level, so there is no flat timing across a hierarchy to ch
 Status
 ------
 
-The RTL is frozen at commit 83e3fc4.
-From here on, a change to it needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 83e3fc4.
+From there on, a change to it needs a reason from a report, a review or a failing test.
 The frozen synthesis has 51,971 cells, and at 54% starting utilization it gives a core of
 153.0 x 199.0 um inside a die of 157.4 x 203.3 um (31,992 um2, inside the outline goal of
 32,000 um2).
+The RTL has changed since only for the sequencer mends of commits b389c28 and a7c023a: the
+run start that loads the flags of rows 0 and 1, the nine-beat output queue and the header that
+waits behind an aborted job's queued status beat.
+In the same outline the mended synthesis starts at 55.4%, which is listed open.
 The testbench passes all twelve runs, with 98.6% of lines and 98.4% of branches covered,
 and the mutant check catches 26 of 30 mutants over all modules and 18 of 20 in control
 logic.
