@@ -42,12 +42,17 @@ BYPASS_INPUTS = $(BYPASS_START)/6_final.odb $(BYPASS_START)/6_final.def $(BYPASS
 .PHONY: bypass-start bypass-change ci-bypass
 
 # CI: the part's sources and tests, the patched model's tests and cases, the check that no earlier
-# case sets descriptor bit 71 (and its fault), and the mutants of the change. The change itself needs release
-# 1.5's routed block, so it runs in 'make bypass-signoff' and not in CI.
+# case sets descriptor bit 71 (and its fault), and the mutants of the change, side by side once the
+# copies are made. The change itself needs release 1.5's routed block, so it runs in
+# 'make bypass-signoff' and not in CI.
 ci-bypass:
-	$(MAKE) bypass-ci
+	$(MAKE) bypass-source plain-tests-source
+	$(MAKE) -j 3 bypass-ci plain-checks bypass-mutants
+
+.PHONY: plain-checks
+
+plain-checks:
 	$(MAKE) plain-model-test plain-cases-check descriptor-bit-check descriptor-bit-fault
-	$(MAKE) bypass-mutants
 
 bypass: bypass-start
 

@@ -134,4 +134,4 @@ ECO_MUTANTS ?= $(wildcard tests/eco_mutants/*.patch)
 
 eco-mutants: $(ECO_SOURCE)/applied
 	@rm -rf $(BUILD)/eco_mutants && mkdir -p $(BUILD)/eco_mutants
-	@sh scripts/eco_mutants.sh eco/design.json $(BUILD)/eco_mutants $(ECO_MUTANTS)
+	@MUTANT_JOBS=3 MUTANT_BUILD_JOBS=2 sh scripts/eco_mutants.sh eco/design.json $(BUILD)/eco_mutants $(ECO_MUTANTS)
