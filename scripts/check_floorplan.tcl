@@ -544,13 +544,22 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 
 # The stitcher balances the chains to one flop. A functional change's new scan flops join the
-# chain of their nearest flop, so each may add one more to the spread (its change table counts them).
+# chain of their nearest flop, so each may add one more to the spread. A logic change's table counts
+# its added flops, and a metal change's spare table the spare flops that it put into a chain.
 set added_flops 0
 if {[file exists $results_dir/change.tsv]} {
     set table [open $results_dir/change.tsv]
     while {[gets $table line] >= 0} {
         lassign [split $line \t] kind name cell
         if {$kind eq "added" && [string match SDF* $cell]} { incr added_flops }
+    }
+    close $table
+}
+if {[file exists $results_dir/spare_use.tsv]} {
+    set table [open $results_dir/spare_use.tsv]
+    while {[gets $table line] >= 0} {
+        lassign [split $line \t] group name cell x y use
+        if {[string match SDF* $cell] && [string match "*chain*" $use]} { incr added_flops }
     }
     close $table
 }
