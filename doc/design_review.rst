@@ -621,7 +621,7 @@ no RTL. Its credit model gave 23.9, 16 and 16 cycles a pixel at 16/16/16 and 71.
        about 645 sinks behind no gate at the west edge.
      - serious
      - None to the plan. The part is laid out again in the same die. It starts at 63.6% and is
-       69.0% after placement, routes without overflow, and its insertion at SS came out at 310.8
+       69.1% after placement, routes without overflow, and its insertion at SS came out at 323.2
        ps, below release 1.5's 344.6, since the tree was built again.
      - The part's sign-off and ``make compact-check-insertion`` (release record of the mends).
    * - C3

@@ -904,6 +904,47 @@ and 0.92% on VSS (release). The plain workload's power was not computed, because
 power check reads the SE workload's activity only.
 
 
+Release 1.7: the sequencer mends
+--------------------------------
+
+Release 1.7 lays every configuration out again with three mends of the RTL, in the same sites,
+with the same pins, straps and abstract LEFs (the hand-off check compares each abstract's SHA-256
+with release 1.2's, c8d14a0b..., or release 1.5's, c07f3446...). The sets are built by the same
+targets as before, from the new layouts, and replace the earlier sets of each configuration, whose
+figures in the sections above no longer apply to them. Every view of one instance must come from
+one set.
+
+At the ports three things change. A one-column job whose pixel is one beat and one slot no longer
+hangs at one phase in sixteen. Pass 2 runs at the schedule's pixel rate at every shape, so small
+shapes now send output beats up to about four times as often (16/16/32: a pixel every 32 cycles,
+against 72), still far below one beat every two cycles. A header behind an aborted job now waits
+from the cycle in which the job's status beat is queued, so ``s_axis_tready`` can rise one cycle
+later there. The host rules are unchanged.
+
+==========================  ============  ============  ============  ============  ============
+Figure (release record)     Release 1.2   Grade         Release 1.4   Release 1.5   Release 1.6
+==========================  ============  ============  ============  ============  ============
+Latest clock pin, SS        329.5 ps      311.9 ps      330.2 ps      323.2 ps      323.2 ps
+Latest clock pin, FF        199.7 ps      195.9 ps      205.6 ps      196.8 ps      196.8 ps
+Port registers from mean    16.4 ps       12.5 ps       14.0 ps       18.5 ps       18.5 ps
+Setup, SS                   +40.7 ps      +21.0 ps      +83.5 ps      +42.1 ps      +23.6 ps
+Hold, FF                    +14.0 ps      +13.0 ps      +14.4 ps      +14.3 ps      +14.3 ps
+``s_axis_tvalid`` setup SS  +46.5 ps      +25.1 ps      +84.7 ps      not checked   +71.0 ps
+``s_axis_tvalid`` hold FF   +21.9 ps      +25.1 ps      +24.5 ps      not checked   +24.0 ps
+Worst input hold, FF        +20.0 ps      +21.5 ps      +21.2 ps      not checked   +15.0 ps
+Power at TT, workload       98.2 mW       108.9 mW      65.2 mW       64.3 mW       64.4 mW
+Static drop, VDD            1.85%         1.78%         1.23%         0.93%         0.93%
+Scan flops in 8 chains      14,167        14,167        14,168        14,168        14,169
+==========================  ============  ============  ============  ============  ============
+
+Port slacks are the block reference of the Liberty read-back (``make handoff-check`` and the
+parts' hand-off checks); release 1.5's hand-off was not built in release 1.7. The read-back
+found every view within its aim at every port but ``m_axis_tready``, whose setup the views read
+kinder than the block: by 10.2 ps at SS in release 1.2, 7.8 ps in the grade, 12.6 ps in release 1.4
+and 13.3 ps in release 1.6. An integrator should take the block's figure, since the port now
+reaches the sequencer's credit count through the output queue's pop. The scan chains' lengths
+and order come from each set's own chain table.
+
 SRAM models
 -----------
 
@@ -946,6 +987,6 @@ Static IR drop                                measured, an estimate (section Pow
 Length and polarity of each scan chain        measured (section Scan)
 Die size and pin positions                    measured (section Pins)
 Liberty view of mode ``scan_shift``           delivered and read back (section Views)
-Liberty port slacks within 3 ps of the block  not met, 3.7 ps kinder at ``scan_in[7]`` (section Views)
+Liberty port slacks within 3 ps of the block  not met, up to 13.3 ps kinder (release 1.7)
 Dynamic IR drop                               not analysed
 ============================================  ==============================================

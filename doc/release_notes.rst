@@ -3,11 +3,14 @@ Peipus-SE release notes
 
 Peipus-SE (``peipus_se``) is one flat ASAP7 macro with ten SRAMs. Releases 1.0 to 1.4 drop
 into one site of the NPU core, and releases 1.5 and 1.6 into a smaller one.
-All releases are built from the RTL frozen at commit 83e3fc4.
-A later RTL change needs a reason from a report, a review or a failing test, and comes as a
-patch that make applies to a copy of the frozen sources:
-``eco/`` for release 1.2, ``grade/speed/`` for the 1.25 GHz grade (release 1.3) and
+Releases 1.0 to 1.6 are built from the RTL frozen at commit 83e3fc4, and release 1.7 from that
+RTL with the sequencer mends of commits b389c28 and a7c023a.
+A release's own RTL change needs a reason from a report, a review or a failing test, and comes as a
+patch that make applies to a copy of the sources:
+``eco/`` for release 1.2, ``grade/speed/`` for the 1.25 GHz grade (release 1.3),
 ``lp/power/`` for release 1.4 and ``eco/gate_bypass.patch`` for release 1.6.
+The testbench and model are locked, so their changes are patches too, among them
+``eco/sequencer_mends_tests.patch`` with the tests of the mends, which every copy applies.
 The released figures stand side by side in Peipus-SE, section Targets and results.
 
 The sign-off keeps its open items in ``signoff/pending``.
@@ -496,6 +499,103 @@ Open in release 1.5
   estimates, and dynamic IR drop and flat timing at the NPU top were not run.
 * The scan-enable gate test's bench declares the block's ports in the same 21 lines as the scan
   flush bench, which the repeated-code check reports; each bench is kept self-contained.
+
+Release 1.7: the sequencer mends
+--------------------------------
+
+Release 1.7 is commit 9aa6cf4. It carries three mends of the RTL into every delivered
+configuration, and lays each of them out again: release 1.2 (release 1.1's block with the metal
+change), the 1.25 GHz grade (release 1.3), release 1.4, release 1.5 and release 1.6 (the logic
+change on release 1.5's new block). Each keeps its site, sign-off configuration and abstract.
+
+* A strip that the idle sequencer took in phase 13 was decided in the next cycle, before the look-ahead
+  row flags had caught up, so a one-column job with one-beat, one-slot pixels hung (or a plain job
+  sent a wrong first beat) at one phase in sixteen. The run start now loads the flags of row 1.
+* The output queue had four entries and the sequencer four credits, which covered about 93 cycles
+  of a round trip of up to 141, so pass 2 ran at about 24 cycles a pixel at 16/16/16 and 72 at
+  16/16/32. The queue and the credits are now nine, and every shape of the schedule table runs at
+  its figure (Peipus-SE plan, sections Stream interface and Schedule).
+* A header behind an aborted job could be taken at the edge that queued the job's status beat.
+  It now waits from that cycle until the beat has been taken, as the interface states.
+
+The testbench and generator are locked, so the tests of the mends are
+``eco/sequencer_mends_tests.patch``, which every copy applies: a phase sweep of one-column jobs
+(SE and, in release 1.6, plain) and the pass-2 pixel rate of every shape of the table. Both fail
+on the unmended RTL (run record *Sequencer mends*).
+
+Sign-off
+~~~~~~~~
+
+Three clean clones of 3c961d8 built their parts (release record *Release 1.7*). Commit 9aa6cf4
+differs from it in the CI targets and in the floorplan check, which now also counts the spare
+flop that release 1.2's change puts into a chain; the release 1.2 clone took that commit before
+its hand-off and release run.
+
+.. code-block:: text
+
+   SIGNOFF PASS peipus_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_eco: 31 passed; not applicable: antenna, rebuilt, levels   (at 9aa6cf4, record 18/18)
+   SIGNOFF PASS peipus_se_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS peipus_se_bypass: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on every configuration, the mutants of release 1.6's change were all
+killed, and every hand-off was built and read back but release 1.5's. The release runs did not
+pass. Release 1.2's and release 1.4's ended in SIGNOFF FAIL on ``faults`` alone, with every other
+check passing, 12 of 14 and 15 of 17 faults caught, and the two faults of the Liberty read-back
+reported as ``the command fails without the fault``: the read-back itself now fails, because every
+view reads ``m_axis_tready``'s setup 7.8 to 13.3 ps kinder than the block at SS (open, below).
+Release 1.6's ended the same way, with 18 of 20 faults caught. The grade's and release 1.5's release runs were stopped by hand, since
+they would have failed the same way and the machine had no memory to spare for them.
+
+Release 1.7 is therefore signed off in every configuration's sign-off, but not released: its
+hand-off views need the read-back to pass first.
+
+Closed in release 1.7
+~~~~~~~~~~~~~~~~~~~~~
+
+* The one-column job ends at every phase in every configuration, and pass 2 runs at the schedule's
+  rate at every shape; the workload stays at 26,421 cycles and the plain block at 13,601.
+* A header behind an aborted job waits for the queued status beat, as the interface now says.
+* The interface states seven port behaviours that it had left open (headers after an abort, any
+  type with no job, a strip with two flags, no short or long flag on a bad header, ignored header
+  and record bits, and ``LOAD`` words at the reset edge).
+* Every configuration meets its timing, insertion, Vt, drop, power, slice and scan targets on its
+  new layout (Peipus-SE, section Targets and results). The compact part's insertion fell from
+  344.6 to 323.2 ps at SS with its new tree.
+* Release 1.6's logic change was found again on release 1.5's new block: 63 cells added, 17
+  removed, 14 resized, none moved and 212 nets rerouted (sign-off ``frozen``), with its forced-scale
+  path at -107.6 ps at the first timing and +23.6 ps at sign-off, where it is the worst setup path.
+
+Open in release 1.7
+~~~~~~~~~~~~~~~~~~~
+
+* The Liberty views read ``m_axis_tready``'s setup kinder than the block at SS: by 10.2 ps in
+  release 1.2 (aim 5), 7.8 ps in the grade, 12.6 ps in release 1.4 and 13.3 ps in release 1.6
+  (aim 3), so the read-back fails and the release runs with it. The port now reaches the sequencer's
+  credit count through the output queue's pop, the grade's worst setup path. The grade, which
+  buffers every input at its pin, reads it kinder too, so the port net alone does not explain it,
+  and the cause was not traced (``signoff/pending``, ``liberty_views_within_3ps``).
+* Release 1.2's block starts at 55.4% of its outline, against the 54% at which the outline was
+  fixed at RTL freeze. The nine-beat queue adds about 400 um2, the die is at the 32,000 um2 goal,
+  and the grade and release 1.4 share the site, so the outline stays (``signoff/pending``,
+  ``floorplan_utilization``).
+* The queue's eight shift entries load on every refill and are not gated. At about 0.18 mW each
+  they would pass release 1.4's rule for a gated bank, but the mends add no feature.
+* DRC read only the sign-off's own draw of each configuration (68 of 336 windows, 60 of 300 in
+  the smaller site), and for release 1.6 two more draws (126 of 300 windows). Two of the 12
+  windows that hold release 1.6's 63 new cells were not read. No draw found a violation in a
+  judged rule.
+* The plain workload's power is still not computed, and the forced-scale path is still timed as a
+  single-cycle path.
+* The SRAM views are typical only, so the memories' power and the paths through them are
+  estimates, and dynamic IR drop and flat timing at the NPU top were not run.
+* The release 1.4 power patch's two mutant survivors stay on ``signoff/pending``.
+* CI took 25.1 minutes on a clean clone of 9aa6cf4 beside one or two sign-offs, over the 20
+  minutes that it is kept to, although release 1.6's checks and release 1.2's mutants now run
+  side by side.
+* The logic ECO stage still repeats about 30 lines of the repair and metal ECO stages.
 
 Release 1.6: plain blocks
 -------------------------
