@@ -87,7 +87,7 @@ there fails it, seen with a row for the aspect, which passes: ``FAIL pending ...
 Development build          Release 1.2  Grade        Release 1.4  Release 1.5
 =========================  ===========  ===========  ===========  ===========
 Starting utilization       55.4%        55.8%        55.4%        63.6%
-After placement            60.4%        60.9%        60.2%        69.0%
+After placement            60.4%        60.8%        60.3%        69.1%
 Setup SS, layout timer     +40.6 ps     +20.8 ps     +83.2 ps     +42.1 ps
 Hold FF, layout timer      +14.0 ps     +13.0 ps     +14.4 ps     +14.3 ps
 =========================  ===========  ===========  ===========  ===========

@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. The rows of 2026-12-24 up to release 1.3 are of
 the 1.25 GHz grade (800 ps), and from release 1.2's power split on they are at 893 ps again, for
-release 1.2's ECO and releases 1.4 to 1.6. Slack is at the slow corner (SS, 0.63 V,
+release 1.2's ECO and releases 1.4 to 1.7. Slack is at the slow corner (SS, 0.63 V,
 100 C) in mode ``func``, in ps. Before the clock tree the clock is ideal, so hold is not
 yet meaningful and is left blank. The slack of synthesis is its own estimate of the
 layout, and that of release 1.5's three macro map tries is the one after the clock tree, on
@@ -14,6 +14,8 @@ run's own reports give is marked not measured. The four rows of release 1.4's fi
 its four builds in the order of the record, and the three rows of release 1.5's macro map are
 its tries 1 to 3. The two rows of release 1.6's ECO are the first timing of the routed change and
 the timing after the stage's repair round, both on the layout's own timer and extraction.
+The row of the sequencer mends is release 1.2's block at its first route, and the two rows of
+release 1.7 are the sign-offs of release 1.2's change and of release 1.6.
 
 ============================================  ==========  ============  ============  ============  ============  ============  ============  ============
 Record                                        Date        Stage         WNS           TNS           Hold          Overflow      DRC           Area (um2)
@@ -55,4 +57,7 @@ Record                                        Date        Stage         WNS     
 2026-12-25-release-1.6-eco.rst                2026-12-25  ECO           \-72          not measured  \-8           not measured  0             not measured
 2026-12-25-release-1.6-eco.rst                2026-12-25  ECO           \+29          0             \+14          not measured  0             19,154
 2026-12-25-release-1.6.rst                    2026-12-25  sign-off      \+37          0             \+14          0             0             19,154
+2026-12-25-sequencer-mends.rst                2026-12-25  routing       \+41          0             \+14          0             0             not measured
+2026-12-25-release-1.7.rst                    2026-12-25  sign-off      \+41          0             \+14          0             0             19,422
+2026-12-25-release-1.7.rst                    2026-12-25  sign-off      \+24          0             \+14          0             0             19,432
 ============================================  ==========  ============  ============  ============  ============  ============  ============  ============
